@@ -1,0 +1,50 @@
+{
+  "top": "ulrx",
+  "files": [
+    "rtl/ulrx_sync.sv",
+    "rtl/ulrx_reset_sync.sv",
+    "rtl/ulrx_clock_gate.sv",
+    "rtl/ulrx_sram.sv",
+    "rtl/ulrx_dl_pipe.sv",
+    "rtl/ulrx_sample_writer.sv",
+    "rtl/ulrx_apb_bridge.sv",
+    "rtl/ulrx_regs.sv",
+    "rtl/ulrx_code_gen.sv",
+    "rtl/ulrx_code_seeder.sv",
+    "rtl/ulrx_lane.sv",
+    "rtl/ulrx_read_path.sv",
+    "rtl/ulrx_canceller.sv",
+    "rtl/ulrx_regen.sv",
+    "rtl/ulrx_peak_table.sv",
+    "rtl/ulrx_peak_unit.sv",
+    "rtl/ulrx_soft_out.sv",
+    "rtl/ulrx_dec_fifo.sv",
+    "rtl/ulrx_pass_seq.sv",
+    "rtl/ulrx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "apb_pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ulrx_tb",
+    "files": ["tb/ulrx_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ulrx_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ulrx_func.sdc"]},
+  "goal": {"figure": "bench_pass_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": [
+    "Temporal Logic Decomposition of Finite State Machine",
+    "Design of Mealy FSM with transformation of Objects Codes in the System of Excitation Functions"
+  ]}
+}
