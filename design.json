@@ -31,11 +31,13 @@
   "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "ulrx_tb",
-    "files": ["tb/ulrx_tb.sv"],
+    "files": ["tb/sram_model.sv", "tb/ulrx_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 15,
+    "plusargs": ["+test=workload", "+test=stall_load", "+test=stall_cancel", "+test=budget",
+                 "+test=reset_flight", "+test=apb_reset", "+test=registers", "+test=cases",
+                 "+test=deadlock"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ulrx_model.py",

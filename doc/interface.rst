@@ -251,9 +251,13 @@ without reset. Its value in the first two cycles after ``clk`` starts is undefin
 Registers
 ---------
 
-The registers lie in the clk domain and are reached through the APB bridge. Each
-transfer takes about six ``apb_pclk`` cycles, and the next can complete only after
-the handshake has returned to idle. Unlisted addresses read as 0 and ignore writes.
+The registers lie in the clk domain and are reached through the APB bridge. An
+isolated transfer takes six or seven ``apb_pclk`` cycles, and back-to-back transfers
+eight or nine, because the next can complete only after the handshake has returned
+to idle. The APB half learns of the clk domain's reset and of its release through a
+synchronizer, so an access that starts up to about 65 ns after ``rst_n`` rises can
+still complete with ``apb_pslverr``. The 100 ns minimum of ``rst_n`` holds for an
+``apb_pclk`` of 24 MHz or faster. Unlisted addresses read as 0 and ignore writes.
 A transfer completes with ``apb_pslverr`` high, and has no effect, when the clk
 domain is in reset or when that reset takes the request away.
 

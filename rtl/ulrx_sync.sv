@@ -1,0 +1,27 @@
+// Two-flop synchronizer for levels that cross into this clock domain.
+module ulrx_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;  // first stage, may go metastable
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+    end
+  end
+
+  assign q = stage2;
+
+endmodule
