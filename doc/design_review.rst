@@ -24,9 +24,12 @@ Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - During a stall each read port takes the address and chip select that it took
        at the previous edge, through a mux on ``pass_stall`` beside the macro.
-     - ``test=stall_load``, ``test=stall_cancel``: stalls of 1, 2 and 7 cycles at the
-       first cycle, mid-pass, words 511 and 512, the last cycle and the write-back
-       cycles, results checked against the model
+     - ``test=stall_cancel``: stalls of 1, 2 and 7 cycles on read words 511, 512, 528,
+       1023, 1024, 1535 and 1560, the pass end and the write-back of words 511, 1535
+       and 2047, results checked against the model. ``test=stall_load``: stalls in
+       the first cycles of a load pass only, because a load pass stalls only on
+       decisions that the previous symbol still owes. Mid-pass stalls of a load pass
+       cannot be driven from the ports and are not tested
    * - R2
      - At 16 lanes the last search pass covers offsets 496 to 511, and its results
        are drained only during the next pass, so a strongest user at offset 500 has no
@@ -34,9 +37,10 @@ Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - A turnaround of at most one pass slot drains the last results, sends the soft
        symbols, sweeps the seeder and waits for the first decisions. A sweep also runs
-       after reset. The budget counts 73 slots.
-     - ``test=turnaround``: users at offsets 500 and 2, both rebuilt, and a full
-       symbol's period against 73 slots
+       after reset. The budget counts S + 41 slots, 73 at 16 lanes and 63 at 24.
+     - ``test=budget``: users at offsets 511 and 2, both rebuilt in the first
+       cancellation pass, and a full symbol's period against S + 41 slots (63 at 24
+       lanes)
    * - R3
      - Twenty passes from the load pass are all search passes at every lane count, so
        the reference trace would hold no soft symbol, decision or stall.
@@ -52,7 +56,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - ``fec_flush`` during reset and four cycles after it. Decisions that match no
        queued user are dropped and counted. The in-flight count saturates at zero.
-     - ``test=reset_clk``, with a decoder that honours ``fec_flush`` and one that
+     - ``test=reset_flight``, with a decoder that honours ``fec_flush`` and one that
        ignores it
    * - R5
      - With both halves of the bridge cleared by either reset, ``apb_presetn`` clears
@@ -62,7 +66,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Each reset clears only its own domain. The halves use a four-phase handshake,
        the APB half sees the clk reset through a synchronizer, and a transfer that
        meets it ends with ``apb_pslverr``.
-     - Sign-off's crossing check, and ``test=reset_apb`` with each reset in every cycle
+     - Sign-off's crossing check, and ``test=apb_reset`` with each reset in every cycle
        of a write and a read
    * - R6
      - The SRAM address and write-mask pins carry a 0.04 ns slew limit. At ss a buf_12
@@ -97,7 +101,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - "512 offsets" read as chips would leave a terminal at chip 300 unsearched.
      - minor
      - Offsets count samples, covering code phases 0 to 255.5 chips.
-     - ``test=registers``: users at sample offsets 511 and at an odd offset
+     - ``test=budget``: users at sample offset 511 and at odd offsets
    * - R11
      - The Liberty charges about 4.4 mW a macro at 80 MHz, and the plan adds 4 mW on
        each of the eight macros, so macro power is counted twice.
@@ -112,7 +116,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - The decision is applied relative to the sign of the amplitude's real part, so
        the symbol's sign counts once.
-     - ``test=review_cases``: a user with symbol -1 is removed
+     - ``test=budget``: a user with symbol -1 is removed and measured again
    * - S2
      - Pass C1's results show user U at full strength. C2 rebuilds and frees U, then
        drains C1's hit on U and queues it again as a new user. The last cancellation
@@ -120,7 +124,8 @@ Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - A drained hit within one sample of a user being rebuilt in the current pass is
        ignored, and results drained in a load pass are discarded.
-     - ``test=review_cases``
+     - ``test=budget`` (a queued user's old result ignored) and ``test=cases``
+       (the last pass's results stay out of the next table)
    * - S3
      - At offsets 9 and 11 a user at offset 10 still measures about half its amplitude,
        so one user takes three entries and is subtracted three times.
@@ -128,7 +133,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - A hit within one sample of an entry belongs to the same user. In search the
        stronger one is kept, and in cancellation only a hit at the entry's own offset
        measures it again.
-     - ``test=review_cases``
+     - ``test=cases``
    * - S4
      - With no FIFO depths stated, a decoder that holds eight and blocks while its
        output is blocked, an eight-deep decision FIFO and a four-deep soft FIFO hang a
@@ -136,7 +141,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - The decision FIFO holds 32, more than the 24 users that can wait, and stale
        decisions are dropped at the head without waiting for a pass.
-     - ``test=review_cases``: 24 users with a decoder that answers only after the
+     - ``test=deadlock``: 24 users with a decoder that answers only after the
        whole table is sent
    * - S5
      - A user written at the end of C5, while the stall froze the seeder, is rebuilt in
@@ -144,7 +149,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - The seeder sweeps at the start of each pass, and a user is seeded only if its
        entry was written before that sweep started.
-     - ``test=review_cases``
+     - ``test=cases``: a user found in pass 2 is rebuilt in pass 5, not 4
    * - S6
      - ``apb_presetn`` clears the APB-side address and data just before the clk half
        writes the register, so a mixed value can be written to a wrong address. The
@@ -152,4 +157,4 @@ Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - The transfer registers in both directions have no reset and change only while
        the handshake is idle.
-     - ``test=reset_apb``
+     - ``test=apb_reset``

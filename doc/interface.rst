@@ -3,8 +3,8 @@ TOUBA-ULRX interface notes
 
 These notes give what is seen at the ports and registers of ``ulrx``, fully enough to
 verify the block from them. The behaviour behind them is in the specification
-(``doc/plan.rst``). LANES is 16 unless a build states otherwise, and
-``S = ceil(512 / LANES)``.
+(``doc/plan.rst``). LANES is 24 (the top level's parameter), and
+``S = ceil(512 / LANES)`` is 22.
 
 Ports
 -----

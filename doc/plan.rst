@@ -7,7 +7,7 @@ symbol window of samples, search it for users, and then rebuild and subtract the
 strongest users two at a time, so that weaker users become visible to the next pass.
 Soft symbols go to the FEC decoder, and its decisions come back to rebuild each user.
 
-The block is one flat level, ``ulrx``, in sky130hd at 80 MHz. It holds eight
+The block is one flat level, ``ulrx``, in sky130hd at 80 MHz, with 24 lanes. It holds eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 36,000 standard cells.
 Revision B, the functional ECO described at the end, is signed off as ``ulrx_revb``
 against the same limits. Ports and registers are given in the interface notes
@@ -112,13 +112,20 @@ takes at most one pass slot when the decoder answers in time. In it:
 #. the sequencer waits until the decisions of those users have been taken from the
    decision FIFO, or until no decisions are in flight and none wait in the FIFO.
 
-This wait is not a stall. With CANCEL_PASSES at 0 the symbol ends after step 2 has
+This wait is not part of any pass. ``pass_stall`` may be high during it, which
+holds nothing that moves, because the sweep has ended before the wait begins. With
+CANCEL_PASSES at 0 the symbol ends after step 2 has
 pushed its soft symbols.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-At 16 lanes a symbol holds 32 search passes, the turnaround and 40 cancellation
+The block is built with 24 lanes, so a full search takes 22 passes and a symbol
+holds 22 search passes, the turnaround and 40 cancellation passes, 63 slots of
+2,064 cycles, or 130,032 cycles. That leaves 33,808 cycles (20.6%) of the
+163,840-cycle symbol for stalls and for the decoder's latency.
+
+For other lane counts: at 16 lanes a symbol holds 32 search passes, the turnaround and 40 cancellation
 passes, 73 slots of 2,064 cycles, or 150,672 cycles. That leaves 13,168 cycles
 (8.0%) of the 163,840-cycle symbol for stalls and for the decoder's latency. At 14
 lanes (37 search passes) 78 slots leave 2,848 cycles (1.7%). Every lane count of 14

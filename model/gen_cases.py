@@ -1,6 +1,6 @@
 """Writes the testbench vector files in tests/cases from the reference model.
 
-Run as: python3 model/gen_cases.py [--summary] [--out FOLDER]
+Run as: python3 model/gen_cases.py [--summary] [--out FOLDER] [--lanes N]
 """
 
 import os
@@ -9,6 +9,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import numpy as np  # noqa: E402
+
 import ulrx_model as model  # noqa: E402
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
@@ -16,9 +18,16 @@ CASES = os.path.join(ROOT, "tests", "cases")
 COMMAND = "python3 model/gen_cases.py"
 OUTPUT = [CASES]
 
-# The lane count is the top level's default parameter, so the vectors follow the RTL.
-with open(os.path.join(ROOT, "rtl", "ulrx.sv")) as rtl_file:
-    LANES = int(re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", rtl_file.read()).group(1))
+
+def rtl_lanes():
+    # The lane count is the top level's default parameter, so the vectors follow the RTL.
+    with open(os.path.join(ROOT, "rtl", "ulrx.sv")) as rtl_file:
+        return int(re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", rtl_file.read()).group(1))
+
+
+LANES = rtl_lanes()
+S = model.search_passes_max(LANES)
+MIN_LANES = 14
 THRESH_NONE = 0xFFFFF
 NEVER = 0xFF
 TURNAROUND = 0xFE
@@ -224,6 +233,28 @@ def expect(condition, message):
 
 # SCENARIOS
 
+# Users are placed by lane pass and lane position. Positions below 14 exist at every lane count
+# from 14 to 24, so a user is found in the same pass whatever LANES is.
+
+def at(g, position):
+    expect(0 <= position < MIN_LANES, "lane position %d" % position)
+    offset = (g % S) * LANES + position
+    expect(offset < model.OFFSETS, "offset %d of pass %d" % (offset, g))
+    return offset
+
+
+def before_end(g, position):
+    # Counted back from the last lane, so the lanes drained after the user do not depend on LANES.
+    return at(g, 0) + LANES - 1 - position
+
+
+def pushes_of(info):
+    pushes = {}
+    for soft in info["soft"]:
+        pushes[soft.pass_index] = pushes.get(soft.pass_index, 0) + 1
+    return pushes
+
+
 SEARCH_AMPS = [(20, 6), (-18, 7), (15, -10), (22, 3), (-14, -8), (17, 5), (13, 13), (-21, 2),
                (15, -6), (18, 7), (16, -9), (-19, -4)]
 
@@ -248,24 +279,28 @@ def noise_window(run, seed):
 def workload():
     run = Run("workload")
     thresh = 40000
-    first = search_users([3, 10, 17, 28, 35, 44, 51, 60], [1, -1, 1, 1, -1, 1, 1, -1])
-    first += weak_users([66, 99, 112], 14, 3) + weak_users([81, 131], -14, 4, -1)
+    search = 4
+    first = search_users([at(0, 3), at(0, 10), at(1, 1), at(1, 12), at(2, 3), at(2, 12), at(3, 3),
+                          at(3, 12)], [1, -1, 1, 1, -1, 1, 1, -1])
+    first += weak_users([at(4, 2), at(6, 3), at(7, 0)], 14, 3)
+    first += weak_users([at(5, 1), at(8, 3)], -14, 4, -1)
     # Fifteen users at the turnaround, so that eight can wait in the soft-symbol FIFO, strong
     # users above 2**17 in magnitude that shift, and users stronger in Q than in I.
-    second = search_users([1 + 4 * index for index in range(15)],
+    second = search_users([at(index // 4, (0, 4, 8, 11)[index % 4]) for index in range(15)],
                           [1, -1, 1, 1, -1, 1, 1, -1, 1, 1, -1, 1, -1, 1, 1])
-    second[2] = User(9, 44, 10)
-    second[7] = User(29, 52, -12, -1)
-    second[10] = User(41, 7, 14)
-    second[14] = User(57, -5, -17, -1)
-    second += weak_users([71], 16, -2) + weak_users([90], 14, -2) + weak_users([107, 138], -15, 1, -1)
-    second += [User(120, 3, -15)]
+    second[1] = User(at(0, 4), 44, 10)
+    second[5] = User(at(1, 4), 52, -12, -1)
+    second[10] = User(at(2, 8), 7, 14)
+    second[14] = User(at(3, 8), -5, -17, -1)
+    second += weak_users([at(4, 7)], 16, -2) + weak_users([at(5, 10)], 14, -2)
+    second += weak_users([at(6, 11), at(8, 10)], -15, 1, -1)
+    second += [User(at(7, 8), 3, -15)]
     w1 = run.window(first, seed=11)
     w2 = run.window(second, seed=12)
     noise = noise_window(run, 13)
     symbols = [
-        Symbol(w1, 4, 6, thresh, flips=[35]),
-        Symbol(w2, 4, 6, thresh),
+        Symbol(w1, search, 6, thresh, flips=[at(2, 3)]),
+        Symbol(w2, search, 6, thresh),
         Symbol(noise, 1, 2, THRESH_NONE),
         Symbol(noise, 1, 3, THRESH_NONE),
         Symbol(noise, 2, 2, THRESH_NONE),
@@ -277,89 +312,117 @@ def workload():
     w1_info = symbol_rows[0][2]
     expect(len(w1_info["rebuilt"]) >= 10, "workload rebuilds")
     expect(any(soft.pass_index != "turnaround" for soft in w1_info["soft"]), "workload new users")
-    w2_info = symbol_rows[1][2]
-    pushes = [soft.pass_index for soft in w2_info["soft"]]
-    expect(pushes.count("turnaround") == 15 and 5 in pushes, "workload second symbol %r" % offsets_of(w2_info))
+    w2_pushes = pushes_of(symbol_rows[1][2])
+    # The user found by the first cancellation pass waits behind the full soft-symbol FIFO.
+    expect(w2_pushes.get("turnaround") == 15 and search + 1 in w2_pushes,
+           "workload second symbol %r" % w2_pushes)
     return run
 
 
 def stall_load():
     run = Run("stall_load")
     thresh = 40000
-    owed = search_users([1, 4, 7, 10, 13, 16, 19, 22, 25, 28, 31], [1, -1] * 5 + [1])
-    owed += weak_users([34, 40, 46], 14, 2)
-    stalled = search_users([2, 6, 11, 15, 20, 26, 33, 38], [1, 1, -1, 1, -1, 1, 1, -1])
-    stalled += weak_users([52, 58, 71], 14, -3)
-    after = search_users([5, 9, 14, 24], [-1, 1, 1, 1]) + weak_users([37, 43], 15, 1)
+    search = 3
+    owed = search_users([at(index // 5, 1 + 3 * (index % 5)) for index in range(11)],
+                        [1, -1] * 5 + [1])
+    owed += weak_users([at(2, 5), at(2, 8), at(2, 11)], 14, 2)
+    stalled = search_users([at(0, 2), at(0, 6), at(0, 11), at(1, 0), at(1, 4), at(1, 10), at(2, 1),
+                            at(2, 6)], [1, 1, -1, 1, -1, 1, 1, -1])
+    stalled += weak_users([at(3, 4), at(3, 10), at(4, 7)], 14, -3)
+    after = search_users([at(0, 5), at(0, 9), at(0, 13), at(1, 8)], [-1, 1, 1, 1])
+    after += weak_users([at(2, 5), at(2, 11)], 15, 1)
     w_owed = run.window(owed, seed=21)
     w_stalled = run.window(stalled, seed=22)
     w_after = run.window(after, seed=23)
     noise = noise_window(run, 24)
     symbols = [
-        Symbol(w_owed, 3, 0, thresh),
-        Symbol(w_stalled, 3, 3, thresh),
-        Symbol(w_after, 3, 2, thresh),
+        Symbol(w_owed, search, 0, thresh),
+        Symbol(w_stalled, search, 3, thresh),
+        Symbol(w_after, search, 2, thresh),
         Symbol(noise, 1, 0, THRESH_NONE),
     ]
     run.phases = [Phase(symbols)]
     run.tables = [(0, 2, "table_final")]
     symbol_rows, _ = write(run)
     expect(symbol_rows[0][2]["drops"] >= 12, "stall_load owed decisions")
+    pushes = pushes_of(symbol_rows[1][2])
+    expect(search + 1 in pushes and search + 2 in pushes, "stall_load new users %r" % pushes)
     return run
 
 
 def stall_cancel():
     run = Run("stall_cancel")
     thresh = 40000
-    users = search_users([1 + 3 * index for index in range(10)],
-                         [1 if index % 3 else -1 for index in range(10)])
-    users += weak_users([33 + 2 * index for index in range(6)], 13, 4)
-    users += weak_users([49 + 3 * index for index in range(5)], -13, 4)
-    users += weak_users([66 + 4 * index for index in range(3)], 14, 2)
-    users += weak_users([98 + 4 * index for index in range(3)], 13, -5)
+    search = 3
+    first = search
+    # Twelve users at the turnaround: the decoder takes four and eight fill the soft-symbol FIFO.
+    users = search_users([3 * index for index in range(12)],
+                         [1 if index % 3 else -1 for index in range(12)])
+    expect(users[-1].offset < MIN_LANES * search, "stall_cancel users in the search passes")
+    # Five users for the second cancellation pass, each pushed by a stall. The last one lies two
+    # lanes before the end of its pass, so that the drain after it takes the same time at every
+    # lane count, and all five have odd offsets.
+    users += weak_users([before_end(first, 10 - 2 * index) for index in range(5)], 13, 4)
+    # Seven for the third, which ends in a drain wait.
+    users += weak_users([at(first + 1, 1 + 2 * index) for index in range(7)], -13, 4)
+    users += weak_users([at(first + 2, 2), at(first + 2, 6), at(first + 2, 10)], 14, 2)
+    users += weak_users([at(first + 4, 2), at(first + 4, 6), at(first + 4, 10)], 13, -5)
     window = run.window(users, seed=31)
     noise = noise_window(run, 32)
-    symbols = [Symbol(window, 2, 6, thresh), Symbol(noise, 1, 0, THRESH_NONE)]
+    symbols = [Symbol(window, search, 6, thresh), Symbol(noise, 1, 0, THRESH_NONE)]
     run.phases = [Phase(symbols)]
     run.tables = [(0, 0, "table_final")]
     symbol_rows, _ = write(run)
     info = symbol_rows[0][2]
-    pushes = {}
-    for soft in info["soft"]:
-        pushes[soft.pass_index] = pushes.get(soft.pass_index, 0) + 1
-    expect(pushes.get("turnaround") == 10, "stall_cancel turnaround pushes %r" % pushes)
-    expect(pushes.get(3, 0) >= 6 and pushes.get(4, 0) >= 7, "stall_cancel pending hits %r" % pushes)
+    pushes = pushes_of(info)
+    expect(pushes.get("turnaround") == 12, "stall_cancel turnaround pushes %r" % pushes)
+    expect(pushes.get(first + 1, 0) == 5 and pushes.get(first + 2, 0) >= 7,
+           "stall_cancel pending hits %r" % pushes)
+    last = max(soft.offset for soft in info["soft"] if soft.pass_index == first + 1)
+    expect(last == before_end(first, 2), "stall_cancel last hit of the first cancellation pass")
+    expect(all(soft.offset % 2 for soft in info["soft"] if soft.pass_index == first + 1),
+           "stall_cancel odd offsets")
     return run
 
 
 def budget():
     run = Run("budget")
     thresh = 40000
-    users = [User(500, 24, 8), User(2, 21, -6, -1), User(8, 18, 7), User(12, -17, 5),
-             User(511, 15, 3), User(301, -16, -4, -1), User(15, 14, 4)]
+    # The strongest user lies in the last search pass at every lane count, and four users lie
+    # in the lanes of the first cancellation pass, which restarts the sweep at offset 0.
+    users = [User(511, 24, 8), User(at(0, 2), 21, -6, -1), User(at(0, 6), 18, 7),
+             User(at(0, 10), -17, 5), User(500, 15, 3), User(301, -16, -4, -1),
+             User(at(0, 13), 14, 4)]
     window = run.window(users, seed=41)
     noise = noise_window(run, 42)
-    symbols = [Symbol(window, 32, 40, thresh), Symbol(noise, 1, 0, THRESH_NONE)]
+    symbols = [Symbol(window, S, 40, thresh), Symbol(noise, 1, 0, THRESH_NONE)]
     run.phases = [Phase(symbols)]
     run.tables = [(0, 0, "table_final")]
     symbol_rows, _ = write(run)
     info = symbol_rows[0][2]
-    expect(offsets_of(info)[:2] == [500, 2], "budget order %r" % offsets_of(info))
-    expect(sorted(offsets_of(info)) == [2, 8, 12, 15, 301, 500, 511], "budget users %r" % offsets_of(info))
-    expect(info["rebuilt"][0][0] == 32 and info["rebuilt"][1][0] == 32, "budget first rebuilds")
+    expect(model.lane_offsets(S - 1, LANES)[0] <= 511, "budget last search pass")
+    expect(offsets_of(info)[:2] == [511, at(0, 2)], "budget order %r" % offsets_of(info))
+    expect(sorted(offsets_of(info)) == sorted(user.offset for user in users),
+           "budget users %r" % offsets_of(info))
+    expect(info["rebuilt"][0][0] == S and info["rebuilt"][1][0] == S, "budget first rebuilds")
     expect(info["rule1"] >= 2, "budget rule 1")
     expect(info["rule2"] >= 1, "budget rule 2")
     expect(info["sign_conflicts"] == 0, "budget sign of a replaced amplitude")
+    # The bench reads the final table thirteen passes after the search ends.
+    expect(max(row[0] for row in info["rebuilt"]) <= S + 3, "budget last rebuild")
+    expect(all(soft.pass_index == "turnaround" for soft in info["soft"]), "budget new users")
     return run
 
 
 def reset_flight():
     run = Run("reset_flight")
     thresh = 40000
+    search = 4
     held = search_users([1 + 3 * index for index in range(12)],
                         [1, -1, 1, 1, -1, 1, -1, 1, 1, -1, 1, 1])
     held += weak_users([37, 40, 43], 14, 3)
-    quick = search_users([4, 9], [1, -1]) + weak_users([20, 27], 14, 2)
+    expect(43 < MIN_LANES * search, "reset_flight users in the search passes")
+    quick = search_users([at(0, 4), at(0, 9)], [1, -1]) + weak_users([at(1, 4), at(1, 11)], 14, 2)
     w_held = run.window(held, seed=51)
     w_quick = run.window(quick, seed=52)
     w_held2 = run.window(held, seed=53)
@@ -372,19 +435,21 @@ def reset_flight():
         return symbol_index == 0 or soft.pass_index == "turnaround"
 
     run.phases = [
-        Phase([Symbol(w_held, 3, 4, thresh)], keep=turnaround_only),
-        Phase([Symbol(w_quick, 2, 2, thresh), Symbol(w_held2, 3, 4, thresh)], keep=after_reset_one),
+        Phase([Symbol(w_held, search, 4, thresh)], keep=turnaround_only),
+        Phase([Symbol(w_quick, 2, 2, thresh), Symbol(w_held2, search, 4, thresh)],
+              keep=after_reset_one),
         Phase([Symbol(w_quick, 2, 2, thresh), Symbol(noise, 1, 0, THRESH_NONE)]),
     ]
     symbol_rows, soft_records = write(run)
+    # The bench resets with ten of fifteen decisions in flight and one in the FIFO.
     expect(symbol_rows[0][4] == 15, "reset_flight held soft symbols %d" % symbol_rows[0][4])
-    expect(symbol_rows[2][4] >= 14, "reset_flight second held %d" % symbol_rows[2][4])
+    expect(symbol_rows[2][4] == 15, "reset_flight second held %d" % symbol_rows[2][4])
     return run
 
 
 def apb_reset():
     run = Run("apb_reset")
-    users = search_users([3, 9, 14]) + weak_users([22, 37], 14, 2)
+    users = search_users([at(0, 3), at(0, 9), at(0, 13)]) + weak_users([at(1, 6), at(2, 5)], 14, 2)
     window = run.window(users, seed=61)
     run.phases = [Phase([Symbol(window, 2, 6, 40000)], keep=lambda index, soft: False)]
     write(run)
@@ -394,16 +459,18 @@ def apb_reset():
 def registers():
     run = Run("registers")
     thresh = 40000
-    first = search_users([2, 9]) + weak_users([20, 37], 14, 2)
-    second = search_users([5, 12, 19, 24]) + weak_users([40, 55], 14, -2)
-    spread = search_users([3, 14, 27, 35, 46, 58, 67, 79, 88, 97, 106, 118],
+    first = search_users([at(0, 2), at(0, 9)]) + weak_users([at(1, 4), at(2, 5)], 14, 2)
+    second = search_users([at(0, 5), at(0, 12), at(1, 3), at(1, 8)])
+    second += weak_users([at(2, 8), at(3, 7)], 14, -2)
+    spread = search_users([at(0, 3), at(0, 13), at(1, 11), at(2, 3), at(2, 13), at(3, 10),
+                           at(4, 3), at(4, 13), at(5, 8), at(6, 1), at(6, 10), at(7, 6)],
                           [1, -1, 1, 1, -1, 1, 1, -1, 1, 1, -1, 1])
-    spread += [User(51, 6, 13), User(124, -7, 45)]
-    late = search_users([6, 11, 16])
+    spread += [User(at(3, 3), 6, 13), User(at(7, 12), -7, 45)]
+    late = search_users([at(0, 6), at(0, 11), at(1, 0)])
     w1 = run.window(first, seed=71)
     w2 = run.window(second, seed=72)
     w3 = run.window(spread, seed=73)
-    owed = search_users([4, 11])
+    owed = search_users([at(0, 4), at(0, 11)])
     w4 = run.window(late, seed=74)
     w5 = run.window(owed, seed=76)
     noise = noise_window(run, 75)
@@ -422,56 +489,158 @@ def registers():
     # The fifth symbol ends at its turnaround, so the next load pass starts owing its decisions.
     run.params[0] = sum(len(symbol.info["soft"]) for symbol in symbols[:4]) + 1
     expect(len(symbols[4].info["soft"]) == 2, "registers owed decisions %r" % offsets_of(symbols[4].info))
+    expect(len(symbols[3].info["soft"]) >= 2, "registers late decision %r" % offsets_of(symbols[3].info))
+    expect(len(symbols[2].info["soft"]) >= 12, "registers table reads %r" % offsets_of(symbols[2].info))
     write(run)
     return run
+
+
+def strong_users(run):
+    # Seven users above 2**17 in magnitude, the last one found the strongest, so that it enters
+    # at the top and shifts the other six down, and the users found after them go below them all.
+    strong = [User(offset, amp, amp) for offset, amp in
+              zip([at(0, 1), at(0, 6), at(0, 11), at(1, 2), at(1, 7), at(1, 12), at(2, 4)],
+                  [34, 34, 35, 35, 36, 36, 44])]
+    later = [User(at(2, 10), 18, 18), User(at(3, 4), 20, -8)]
+    return run.window(strong + later, seed=84), len(strong), [user.offset for user in later]
+
+
+def crosses_step(amp):
+    # One wrong low bit of an amplitude within 8 of a rounding step of the scale moves a_i.
+    return ((amp ^ 8) * model.SCALE) >> 20 != (amp * model.SCALE) >> 20
+
+
+def step_to_crossing(amp):
+    for distance in range(model.GAIN):
+        for step in (distance, -distance):
+            if crosses_step(amp + step):
+                return step
+    raise SystemExit("scenario check failed: no rounding step near %d" % amp)
+
+
+def boundary_users(run):
+    # The two users rebuilt together get amplitudes just beside a rounding step of the scale.
+    # Of a few amplitude pairs the one nearest to such steps is taken, and then single I samples
+    # where the user's chip has the sign of the remaining step are raised by one, in pairs that
+    # leave the other user unchanged. A user found in the same pass shows the rebuilt samples in
+    # its soft value.
+    best = None
+    for first_amp in range(21, 28):
+        for second_amp in range(14, 20):
+            users = [User(at(0, 3), first_amp, 5), User(at(0, 9), second_amp, 4),
+                     User(at(1, 6), 15, 2)]
+            x_i, x_q = model.synth_window(users, 2.0, 85)
+            steps = [step_to_crossing(model.correlate(x_i, x_q, user.offset)[0])
+                     for user in users[:2]]
+            cost = sum(abs(step) for step in steps)
+            if best is None or cost < best[0]:
+                best = (cost, users, x_i.copy(), x_q)
+    _, users, x_i, x_q = best
+    tuned = users[:2]
+    waves = [model.chip_wave(user.offset) for user in tuned]
+    for attempt in range(8):
+        amps = [model.correlate(x_i, x_q, user.offset)[0] for user in tuned]
+        if all(crosses_step(amp) for amp in amps):
+            run.windows.append((x_i, x_q))
+            return len(run.windows) - 1, users
+        index = 0 if not crosses_step(amps[0]) else 1
+        step = step_to_crossing(amps[index])
+        sign = 1 if step > 0 else -1
+        quiet = np.abs(x_i) < 100
+        places = [np.flatnonzero((waves[index] == sign) & (waves[1 - index] == side) & quiet)
+                  for side in (1, -1)]
+        for count in range(abs(step)):
+            x_i[places[count % 2][count // 2]] += 1
+    raise SystemExit("scenario check failed: no amplitude beside a rounding step")
 
 
 def cases():
     run = Run("cases")
     thresh = 40000
-    first = search_users([3, 10, 13, 24], [1, -1, 1, -1])
-    first += weak_users([40], 14, 3)
-    first += weak_users([86], 15, -2)
-    first += weak_users([100], 15, 2)
-    second = search_users([6, 17, 29]) + weak_users([37], 14, 2)
+    search = 2
+    cancel = 5
+    # A user found by the first cancellation pass, one by the last but one, which is never
+    # rebuilt, and one by the last, whose results the next load pass discards.
+    new_user = at(search, 8)
+    late_user = at(search + cancel - 2, 6)
+    last_user = at(search + cancel - 1, 4)
+    first = search_users([at(0, 3), at(0, 10), at(0, 13), at(1, 8)], [1, -1, 1, -1])
+    first += weak_users([new_user], 14, 3)
+    first += weak_users([late_user], 15, -2)
+    first += weak_users([last_user], 15, 2)
+    # Seven users at the second symbol's turnaround, so that decisions stay in flight while the
+    # bench sends stale ones between the first two.
+    second = search_users([at(0, 1), at(0, 5), at(0, 9), at(0, 13), at(1, 3), at(1, 7), at(1, 11)])
+    second += weak_users([at(2, 5)], 14, 2)
     w1 = run.window(first, seed=81)
     w2 = run.window(second, seed=82)
+    w_strong, strong_count, later = strong_users(run)
+    w_boundary, boundary = boundary_users(run)
     noise = noise_window(run, 83)
     symbols = [
-        Symbol(w1, 2, 5, thresh, flips=[24]),
-        Symbol(w2, 2, 1, thresh),
+        Symbol(w1, search, cancel, thresh, flips=[at(1, 8)]),
+        Symbol(w2, search, 1, thresh),
+        Symbol(w_strong, 4, 0, 50000),
+        Symbol(w_boundary, 1, 2, thresh),
         Symbol(noise, 1, 0, THRESH_NONE),
     ]
     run.phases = [Phase(symbols)]
     run.tables = [(0, 0, "table_final"), (0, 1, "table_final")]
     simulate(run)
     softs = symbols[0].info["soft"]
-    # Soft symbol indices of the users whose decisions the bench delays.
+    # Soft symbol indices of the users whose decisions the bench delays: the second user of the
+    # second cancellation pass, the first user found by a cancellation pass, and the second user
+    # of the turnaround of the second symbol.
     run.params[0] = 3
-    run.params[1] = [soft.offset for soft in softs].index(40)
-    expect(softs[3].rebuilt_pass == 3, "cases second slot user")
+    run.params[1] = [soft.offset for soft in softs].index(new_user)
+    run.params[2] = len(softs) + 1
+    expect(softs[3].rebuilt_pass == search + 1, "cases second slot user")
     symbol_rows, _ = write(run)
     info = symbol_rows[0][2]
     found = {soft.offset: soft for soft in info["soft"]}
-    expect(sorted(found) == [3, 10, 13, 24, 40, 86], "cases users %r" % sorted(found))
-    expect(found[40].pass_index == 3 and found[40].rebuilt_pass == 5, "cases eligibility")
-    expect(found[86].rebuilt_pass is None, "cases late user")
-    expect(100 not in offsets_of(symbol_rows[1][2]), "cases last pass discarded")
+    expected = [at(0, 3), at(0, 10), at(0, 13), at(1, 8), new_user, late_user]
+    expect(sorted(found) == sorted(expected), "cases users %r" % sorted(found))
+    expect(found[new_user].pass_index == search + 1 and found[new_user].rebuilt_pass == search + 3,
+           "cases eligibility")
+    expect(found[late_user].rebuilt_pass is None, "cases late user")
+    expect(last_user not in offsets_of(symbol_rows[1][2]), "cases last pass discarded")
+    second_softs = symbol_rows[1][2]["soft"]
+    expect(len(second_softs) >= 7 and second_softs[1].rebuilt_pass == search,
+           "cases late decision at the turnaround")
+    strong_info = symbol_rows[2][2]
+    shifted = [move for move in strong_info["shifts"] if move[1] >= 6 and move[2] >= 1 << 17]
+    expect(any(move[0] == 5 for move in shifted), "cases strong entries shifted")
+    order = offsets_of(strong_info)
+    expect(len(order) == strong_count + len(later) and sorted(order[strong_count:]) == sorted(later),
+           "cases strong order %r" % order)
+    boundary_info = symbol_rows[3][2]
+    expect([row[2] for row in boundary_info["rebuilt"]] == [boundary[0].offset, boundary[1].offset],
+           "cases boundary rebuilds %r" % boundary_info["rebuilt"])
+    expect([soft.pass_index for soft in boundary_info["soft"]] == ["turnaround", "turnaround", 2],
+           "cases boundary soft symbols %r" % pushes_of(boundary_info))
     return run
 
 
 def deadlock():
     run = Run("deadlock")
     thresh = 40000
+    search = 6
+    # Twenty-six users in the search passes at every lane count, two more than the table holds.
     offsets = [1 + 3 * index for index in range(26)]
+    expect(offsets[-1] < MIN_LANES * search, "deadlock users in the search passes")
     users = search_users(offsets, [1 if index % 4 else -1 for index in range(26)])
     window = run.window(users, seed=91)
+    # The second full table runs the decision FIFO past the end of its storage.
+    again = run.window(users, seed=93)
     noise = noise_window(run, 92)
-    symbols = [Symbol(window, 5, 3, thresh), Symbol(noise, 1, 0, THRESH_NONE)]
+    symbols = [Symbol(window, search, 3, thresh), Symbol(again, search, 3, thresh),
+               Symbol(noise, 1, 0, THRESH_NONE)]
     run.phases = [Phase(symbols)]
-    run.tables = [(0, 0, "table_final")]
+    run.tables = [(0, 0, "table_final"), (0, 1, "table_final")]
     symbol_rows, _ = write(run)
-    expect(symbol_rows[0][2]["soft"].__len__() >= 24, "deadlock soft symbols")
+    for row in symbol_rows[:2]:
+        pushes = pushes_of(row[2])
+        expect(pushes.get("turnaround") == model.TABLE_SIZE, "deadlock soft symbols %r" % pushes)
     return run
 
 
@@ -483,19 +652,24 @@ def summary(run):
     for phase_index, phase in enumerate(run.phases):
         for symbol_index, symbol in enumerate(phase.symbols):
             info = symbol.info
-            pushes = {}
-            for soft in info["soft"]:
-                pushes[soft.pass_index] = pushes.get(soft.pass_index, 0) + 1
             print("  phase %d symbol %d tag %d: soft %d rebuilt %d drops %d pushes %s" % (
                 phase_index, symbol_index, info["tag"], len(info["soft"]), len(info["rebuilt"]),
-                info["drops"], pushes))
+                info["drops"], pushes_of(info)))
             print("    offsets %s" % [(soft.offset, soft.pass_index, soft.rebuilt_pass)
                                       for soft in info["soft"]])
+
+
+def set_lanes(lanes):
+    global LANES, S
+    LANES = lanes
+    S = model.search_passes_max(lanes)
 
 
 def main():
     if "--out" in sys.argv:
         OUTPUT[0] = sys.argv[sys.argv.index("--out") + 1]
+    if "--lanes" in sys.argv:
+        set_lanes(int(sys.argv[sys.argv.index("--lanes") + 1]))
     os.makedirs(OUTPUT[0], exist_ok=True)
     verbose = "--summary" in sys.argv
     for scenario in SCENARIOS:

@@ -108,6 +108,18 @@ class User:
         self.symbol = symbol
 
 
+NOISE = {}
+
+
+def window_noise(sigma, seed):
+    # Kept by settings, because scenarios that tune an amplitude build many windows.
+    key = (sigma, seed)
+    if key not in NOISE:
+        rng = Rng(seed)
+        NOISE[key] = (rng.noise(SAMPLES, sigma), rng.noise(SAMPLES, sigma))
+    return NOISE[key]
+
+
 def synth_window(users, sigma=0.0, seed=1):
     """Samples of one window as int arrays (i, q), saturated to 8 bits."""
     acc_i = np.zeros(SAMPLES, dtype=np.float64)
@@ -116,10 +128,10 @@ def synth_window(users, sigma=0.0, seed=1):
         shaped = shape_wave(user.offset) / 2.0
         acc_i += user.symbol * user.amp_i * shaped
         acc_q += user.symbol * user.amp_q * shaped
-    rng = Rng(seed)
     if sigma > 0:
-        acc_i += rng.noise(SAMPLES, sigma)
-        acc_q += rng.noise(SAMPLES, sigma)
+        noise_i, noise_q = window_noise(sigma, seed)
+        acc_i += noise_i
+        acc_q += noise_q
     x_i = np.clip(np.floor(acc_i + 0.5), -128, 127).astype(np.int64)
     x_q = np.clip(np.floor(acc_q + 0.5), -128, 127).astype(np.int64)
     return x_i, x_q
@@ -225,6 +237,7 @@ class Table:
     def __init__(self):
         self.slots = [Slot() for _ in range(TABLE_SIZE)]
         self.slots_reset()
+        self.shifts = []
 
     def slots_reset(self):
         for slot in self.slots:
@@ -272,12 +285,17 @@ class Table:
         entries = self.sorted_list()
         near = [index for index, entry in enumerate(entries) if abs(entry.offset - offset) <= 1]
         assert len(near) <= 1, "two entries within one sample of a search hit"
+        end = len(entries)
         if near:
             index = near[0]
             if entries[index].mag >= mag:
                 return False
             del entries[index]
+            end = index
         position = sum(1 for entry in entries if entry.mag >= mag)
+        # Entries between the insertion and a removed neighbour or the end move down one place.
+        for index in range(position, min(end, TABLE_SIZE - 1)):
+            self.shifts.append((index, index + 1, entries[index].mag))
         if len(entries) == TABLE_SIZE:
             if position >= TABLE_SIZE:
                 return False
@@ -411,6 +429,8 @@ class Receiver:
             "passes": [], "sign_conflicts": 0,
         }
 
+        shifts_before = len(self.table.shifts)
+
         # LOAD PASS
         if self.table.clear():
             self.table_events += 1
@@ -470,6 +490,7 @@ class Receiver:
             info["passes"].append(("cancel", g, users))
 
         info["table_final"] = self.table.snapshot()
+        info["shifts"] = self.table.shifts[shifts_before:]
         info["queue_final"] = list(queue)
         info["residual"] = (res_i, res_q)
         info["drops"] = len(info["soft"]) - len(info["rebuilt"])

@@ -1,6 +1,6 @@
 // Uplink baseband receiver with successive interference cancellation.
 module ulrx #(
-  parameter int LANES = 16
+  parameter int LANES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

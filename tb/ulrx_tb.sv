@@ -5,10 +5,14 @@ module ulrx_tb;
   // SETTINGS
   localparam int VEC_WORDS = 32768;
   localparam int TABLE_SIZE = 24;
-  // Stall positions are aimed with the pass length and the drain tail of the reference RTL.
-  // Only where the stalls fall depends on them, never a checked result.
+  // Stall positions are aimed with timing of the reference RTL: the pass length, the cycles
+  // from the decision that ends the turnaround to the first pass cycle, the drain wait after
+  // the last push two lanes before the end of a pass, and the read to write-back lag. Only where
+  // the stalls fall depends on them, never a checked result.
   localparam int PASS_NOMINAL = 2055;
-  localparam int DRAIN_TAIL = 12;
+  localparam int START_DELAY = 5;
+  localparam int DRAIN_TAIL = 5;
+  localparam int WRITE_LAG = 4;
   localparam real PCLK_PERIOD = 20.0;
   localparam real PCLK_PHASE = 3.3;
   localparam real RST_MIN_NS = 100.0;
@@ -1081,57 +1085,49 @@ module ulrx_tb;
   task automatic run_stall_cancel();
     int reference;
     int accumulated;
-    int in_flight;
-    int dec_count;
     int stales;
     int tag;
-    int start;
     tag = 1;
     soft_mode = 2;
-    soft_take = 2;
+    soft_take = 4;
     dec_manual = 1;
-    dec_release = 2;
+    dec_release = 0;
     program_symbol(0);
     start_front_end(0, 2);
     enable_after_window(20000);
     wait_tag(1, 20000);
     program_symbol(1);
 
-    // Turnaround: two soft symbols go out, eight stay in the FIFO.
-    wait_dec_real(2, 60000);
-    repeat (700) @(posedge clk);
+    // Turnaround: four soft symbols go out and eight fill the FIFO. Stale decisions for the eight
+    // leave only the four real ones in flight, and those come once the turnaround waits for them,
+    // so the first cancellation pass starts a fixed time after the second is taken.
+    wait_soft(4, 60000);
+    repeat (1200) @(posedge clk);
     for (int index = 0; index < 8; index++) stale_words.push_back(stale_decision(tag + 8));
     wait_stale(8, 2000);
-    reference = dec_accept_cycle + 2;
-
-    // First cancellation pass: take the two users seeded for the next pass.
-    wait_until(reference + 300);
-    soft_take = 2;
-    wait_until(reference + 400);
     dec_release = 4;
+    wait_dec_real(2, 2000);
+    reference = dec_accept_cycle + START_DELAY;
+    $display("first cancellation pass from cycle %0d", reference);
+    wait_dec_real(4, 2000);
 
-    // Second cancellation pass: the two free places fill at once, then stalls at chosen cycles.
-    wait_until(reference + PASS_NOMINAL - 60);
-    start = cycle;
-    forever begin
-      read_flight(in_flight, dec_count);
-      if (in_flight >= 2 || cycle - start > 400) break;
-    end
-    stale_words.push_back(stale_decision(tag + 8));
-    stale_words.push_back(stale_decision(tag + 8));
-    wait_stale(10, 2000);
-    reference = dec_accept_cycle + 2 - 11;
+    // Second cancellation pass: the FIFO stays full, so each stall takes one soft symbol and the
+    // waiting hit that follows it is pushed with nothing in flight. Positions count pass cycles
+    // of read words, and the write-back of word w comes WRITE_LAG cycles after its read.
+    reference = reference + PASS_NOMINAL;
     accumulated = 0;
     stall_event(reference, 511, 1, 1, accumulated, tag);
     stall_event(reference, 528, 2, 1, accumulated, tag);
     stall_event(reference, 1023, 7, 0, accumulated, tag);
-    stall_event(reference, PASS_NOMINAL - 5, 2, 0, accumulated, tag);
+    stall_event(reference, 1535 + WRITE_LAG, 2, 0, accumulated, tag);
+    stall_event(reference, 2047 + WRITE_LAG, 2, 0, accumulated, tag);
 
-    // Third cancellation pass: bank boundaries, a write-back cycle, then the drain wait. The
+    // Third cancellation pass: bank boundaries, write-back cycles, then the drain wait. The
     // previous pass ends with a drain wait while the peak unit finishes its last lanes.
     reference = reference + PASS_NOMINAL + accumulated + DRAIN_TAIL;
     accumulated = 0;
     stall_event(reference, 512, 7, 1, accumulated, tag);
+    stall_event(reference, 511 + WRITE_LAG, 1, 0, accumulated, tag);
     stall_event(reference, 1024, 1, 1, accumulated, tag);
     stall_event(reference, 1535, 2, 0, accumulated, tag);
     stall_event(reference, 1560, 1, 0, accumulated, tag);
@@ -1157,6 +1153,7 @@ module ulrx_tb;
   // TURNAROUND AND CYCLE BUDGET
   task automatic run_budget();
     int period;
+    int slots;
     soft_mode = 0;
     dec_delay_min = 1;
     dec_delay_max = 4;
@@ -1167,13 +1164,19 @@ module ulrx_tb;
     program_symbol(1);
     wait_soft(sym_field(0, 4), 150000);
     wait_rises(1, 1000);
-    wait_until(load_rise[0] + 45 * PASS_NOMINAL);
+    // The seven users are rebuilt by the fourth cancellation pass, and the table keeps its final
+    // state from then on.
+    wait_until(load_rise[0] + (s_full + 13) * PASS_NOMINAL);
     check_table(0, "budget table after the last rebuild");
     wait_tag(2, 120000);
     wait_rises(2, 1000);
     period = load_rise[1] - load_rise[0];
+    slots = s_full + 1 + 40;
     $display("FIGURE symbol_cycles %0d", period);
-    if (period > 73 * 2064) fail($sformatf("symbol period %0d cycles, more than 73 slots of 2064", period));
+    if (period > slots * 2064) begin
+      fail($sformatf("symbol period %0d cycles, more than %0d slots of 2064", period, slots));
+    end
+    if (period > 163840) fail($sformatf("symbol period %0d cycles, longer than a symbol", period));
     wait_decoder_empty(2000);
     repeat (40) @(posedge clk);
     check_drops(drops_of(0, 1), "budget final");
@@ -1632,26 +1635,44 @@ module ulrx_tb;
     dec_delay_min = 0;
     dec_delay_max = 150;
     // Late decisions for the second user seeded for the second cancellation pass and for the
-    // first user of a later one, so that each start-wait slot holds a pass.
+    // first user found by a cancellation pass, which throttle the passes before them. At the
+    // second symbol's turnaround the first user answers after the seeder's sweep, and the second
+    // user, which the turnaround must still wait for, much later.
     late_index.push_back(int'(param(0)));
     late_delay.push_back(PASS_NOMINAL + 700);
     late_index.push_back(int'(param(1)));
     late_delay.push_back(2 * PASS_NOMINAL + 900);
+    late_index.push_back(int'(param(2)) - 1);
+    late_delay.push_back(600);
+    late_index.push_back(int'(param(2)));
+    late_delay.push_back(1200);
     program_symbol(0);
-    start_front_end(0, 3);
+    start_front_end(0, 5);
     enable_after_window(20000);
     wait_tag(1, 20000);
     final_table(0, sym_field(1, 5), "cases symbol 1 final table");
     program_symbol(1);
     enable(1);
     wait_tag(2, 40000);
+
+    // Four stale decisions follow the first user's decision at the second symbol's turnaround,
+    // so the FIFO is not empty while the turnaround still waits for the second user, and the
+    // later users keep decisions in flight.
+    wait_dec_real(sym_field(1, 5) + 1, 40000);
+    for (int index = 0; index < 4; index++) stale_words.push_back(stale_decision(1));
     final_table(1, sym_field(2, 5), "cases symbol 2 final table");
+
+    // Strong users that shift through the table, then amplitudes beside a rounding step.
     program_symbol(2);
     enable(1);
     wait_tag(3, 40000);
+    program_symbol(3);
+    wait_tag(4, 40000);
+    program_symbol(4);
+    wait_tag(5, 40000);
     wait_decoder_empty(20000);
     repeat (40) @(posedge clk);
-    check_drops(drops_of(0, 2), "cases final");
+    check_drops(drops_of(0, 4) + dec_stale_sent, "cases final");
   endtask
 
   // NO DEADLOCK WITH A DECODER THAT WAITS FOR THE WHOLE TABLE
@@ -1662,16 +1683,24 @@ module ulrx_tb;
     dec_delay_min = 0;
     dec_delay_max = 20;
     program_symbol(0);
-    start_front_end(0, 2);
+    start_front_end(0, 3);
     enable_after_window(20000);
     wait_tag(1, 20000);
-    final_table(0, sym_field(1, 5), "deadlock final table");
+    final_table(0, sym_field(1, 5), "deadlock first final table");
+    wait_decoder_empty(20000);
+
+    // The second symbol's decoder also waits for its whole table.
+    dec_hold_count = sym_field(1, 5) + sym_field(1, 4);
     program_symbol(1);
     enable(1);
     wait_tag(2, 40000);
+    final_table(1, sym_field(2, 5), "deadlock second final table");
+    program_symbol(2);
+    enable(1);
+    wait_tag(3, 40000);
     wait_decoder_empty(20000);
     repeat (40) @(posedge clk);
-    check_drops(drops_of(0, 1), "deadlock final");
+    check_drops(drops_of(0, 2), "deadlock final");
   endtask
 
 endmodule

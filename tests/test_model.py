@@ -2,6 +2,7 @@ import os
 import sys
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 
@@ -205,9 +206,21 @@ def test_table_order_and_overflow():
     assert table.sorted_list()[-1].offset == 303
 
 
-def single_symbol(users, config, sigma=0.0, seed=3):
+def test_search_insertion_records_shifts():
+    table = model.Table()
+    assert table.search_hit(3, 100, 100, 0)
+    assert table.search_hit(9, 90, 90, 0)
+    assert table.search_hit(20, 300, 300, 0)
+    assert table.shifts == [(0, 1, 100), (1, 2, 90)]
+    # A stronger neighbour replaces its entry, so only the entries above it move.
+    assert table.search_hit(10, 200, 200, 0)
+    assert table.shifts[2:] == [(1, 2, 100)]
+    assert [entry.offset for entry in table.sorted_list()] == [20, 10, 3]
+
+
+def single_symbol(users, config, sigma=0.0, seed=3, lanes=16):
     x_i, x_q = model.synth_window(users, sigma, seed)
-    receiver = model.Receiver()
+    receiver = model.Receiver(lanes=lanes)
     return receiver, receiver.run_symbol(x_i, x_q, config)
 
 
@@ -218,22 +231,37 @@ def test_half_chip_neighbours_give_one_entry_per_user():
     assert offsets == [10, 23]
 
 
-def test_cancellation_user_rebuilt_three_passes_later():
-    # Search covers 0..15, so the user at 40 is found by the pass of g = 2.
-    users = [model.User(4, 20, 0), model.User(40, 20, 0)]
-    _, info = single_symbol(users, model.SymbolConfig(1, 6, 45000))
-    found = [soft for soft in info["soft"] if soft.offset == 40]
+@pytest.mark.parametrize("lanes", [14, 16, 24])
+def test_lane_offsets_cover_the_search_once(lanes):
+    s = model.search_passes_max(lanes)
+    seen = []
+    for g in range(s):
+        seen.extend(model.lane_offsets(g, lanes))
+    assert seen == list(range(model.OFFSETS))
+    assert model.lane_offsets(s, lanes) == model.lane_offsets(0, lanes)
+
+
+@pytest.mark.parametrize("lanes", [14, 16, 24])
+def test_cancellation_user_rebuilt_three_passes_later(lanes):
+    # The search covers lane pass 0, so the user in lane pass 2 is found by the pass of g = 2.
+    late = 2 * lanes + 8
+    users = [model.User(4, 20, 0), model.User(late, 20, 0)]
+    _, info = single_symbol(users, model.SymbolConfig(1, 6, 45000), lanes=lanes)
+    found = [soft for soft in info["soft"] if soft.offset == late]
     assert len(found) == 1
     assert found[0].pass_index == 3
     assert found[0].rebuilt_pass == 5
 
 
-def test_rebuilt_user_measured_in_same_pass_is_ignored():
-    # Cancellation passes restart the sweep at offsets 0..15 when the search was full.
-    users = [model.User(500, 30, 0), model.User(2, 25, 0), model.User(8, 22, 0)]
-    _, info = single_symbol(users, model.SymbolConfig(32, 3, 45000))
-    assert [soft.offset for soft in info["soft"]] == [500, 2, 8]
-    assert [entry[2] for entry in info["rebuilt"]] == [500, 2, 8]
+@pytest.mark.parametrize("lanes", [14, 16, 24])
+def test_rebuilt_user_measured_in_same_pass_is_ignored(lanes):
+    # Cancellation passes restart the sweep at offset 0 when the search was full.
+    s = model.search_passes_max(lanes)
+    users = [model.User(511, 30, 0), model.User(2, 25, 0), model.User(8, 22, 0)]
+    _, info = single_symbol(users, model.SymbolConfig(s, 3, 45000), lanes=lanes)
+    assert [soft.offset for soft in info["soft"]] == [511, 2, 8]
+    assert [entry[2] for entry in info["rebuilt"]] == [511, 2, 8]
+    assert [entry[0] for entry in info["rebuilt"]] == [s, s, s + 1]
     assert info["rule1"] >= 1
 
 
@@ -247,6 +275,15 @@ def test_tag_counts_load_passes():
 
 
 # COMMITTED VECTORS
+
+@pytest.mark.parametrize("lanes", range(14, 25))
+def test_scenarios_hold_at_every_lane_count(lanes, tmp_path):
+    import subprocess
+    script = os.path.join(os.path.dirname(__file__), "..", "model", "gen_cases.py")
+    result = subprocess.run([sys.executable, script, "--lanes", str(lanes), "--out", str(tmp_path)],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+
 
 def test_committed_vectors_are_current(tmp_path):
     import subprocess
