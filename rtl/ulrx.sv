@@ -175,10 +175,13 @@ module ulrx #(
   logic [19:0] thresh;
   logic [3:0]  tag;
   logic [5:0]  dec_count;
+  logic [5:0]  dec_count_next;
   logic        dec_written;
   logic        soft_push;
   logic        seed_wait;
+  logic        seed_wait_next;
   logic        drain_busy;
+  logic        drain_busy_next;
   logic        push_busy;
   logic [7:0]  read_csb;
   logic [8:0]  read_addr;
@@ -222,10 +225,13 @@ module ulrx #(
     .load_busy          (load_busy),
     .load_word          (load_word),
     .dec_count          (dec_count),
+    .dec_count_next     (dec_count_next),
     .dec_written        (dec_written),
     .soft_push          (soft_push),
     .seed_wait          (seed_wait),
+    .seed_wait_next     (seed_wait_next),
     .drain_busy         (drain_busy),
+    .drain_busy_next    (drain_busy_next),
     .push_busy          (push_busy),
     .pass_stall         (pass_stall),
     .read_csb           (read_csb),
@@ -490,6 +496,7 @@ module ulrx #(
     .event_form        (event_form),
     .event_seed        (event_seed),
     .drain_busy        (drain_busy),
+    .drain_busy_next   (drain_busy_next),
     .push_busy         (push_busy),
     .result_i          (result_i),
     .result_q          (result_q),
@@ -518,6 +525,7 @@ module ulrx #(
     .slot_taken        (slot_taken),
     .slot_decision     (slot_decision),
     .seed_wait         (seed_wait),
+    .seed_wait_next    (seed_wait_next),
     .st_table_update   (st_table_update),
     .st_dec_drop       (st_dec_drop)
   );
@@ -616,6 +624,7 @@ module ulrx #(
     .head_valid    (dec_valid),
     .head_data     (dec_data),
     .count         (dec_count),
+    .count_next    (dec_count_next),
     .written       (dec_written)
   );
 

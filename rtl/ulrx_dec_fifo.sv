@@ -10,6 +10,7 @@ module ulrx_dec_fifo (
   output logic       head_valid,
   output logic [9:0] head_data,
   output logic [5:0] count,          // head and stored entries
+  output logic [5:0] count_next,     // count after this edge
   output logic       written         // a decision enters the FIFO this cycle
 );
 
@@ -80,7 +81,6 @@ module ulrx_dec_fifo (
     return (pointer == 5'(STORE - 1)) ? 5'd0 : pointer + 5'd1;
   endfunction
 
-  logic [5:0] count_next;
   logic       ready_next;
 
   // Room for one more after this edge, counting a decision taken now

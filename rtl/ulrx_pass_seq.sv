@@ -19,10 +19,13 @@ module ulrx_pass_seq #(
   output logic [10:0] load_word,
   // STALL TERMS
   input  logic [5:0]  dec_count,
+  input  logic [5:0]  dec_count_next,
   input  logic        dec_written,
   input  logic        soft_push,
   input  logic        seed_wait,
+  input  logic        seed_wait_next,
   input  logic        drain_busy,
+  input  logic        drain_busy_next,
   input  logic        push_busy,
   output logic        pass_stall,
   // MEMORIES
@@ -112,22 +115,9 @@ module ulrx_pass_seq #(
   logic        sweep_cycle;
   logic        last_cycle;
 
-  // STALL
-
-  // Revision B changes only the threshold operand of the throttle compare
-  logic outstanding;
-  logic throttle;
-  logic start_wait;
-  logic drain_wait;
-
-  assign outstanding = (in_flight != 6'd0) | (dec_count != 6'd0);
-  assign throttle = (dec_count <= {4'd0, stall_threshold}) & (in_flight != 6'd0);
-  assign start_wait = first_cycle & cancel_pass & seed_wait & outstanding;
-  assign drain_wait = last_cycle & drain_busy;
-  assign pass_stall = run & (throttle | start_wait | drain_wait);
-
   // SCHEDULE
 
+  logic outstanding;
   logic pass_end;
   logic take_edge;
   logic symbol_last;
@@ -139,6 +129,7 @@ module ulrx_pass_seq #(
   logic [9:0] base_step;
   logic [5:0] slot_step;
 
+  assign outstanding = (in_flight != 6'd0) | (dec_count != 6'd0);
   assign pass_end = run & last_cycle & ~pass_stall;
   assign take_edge = run & first_cycle & ~pass_stall;
   assign symbol_last = last_pass & (cancel_pass | (cancel_count == 6'd0));
@@ -210,6 +201,10 @@ module ulrx_pass_seq #(
 
   // SYMBOL STATE
 
+  logic [1:0] stall_threshold_next;
+
+  assign stall_threshold_next = load_go ? cfg_stall_thr : stall_threshold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cancel_count <= '0;
@@ -218,9 +213,9 @@ module ulrx_pass_seq #(
       tag <= '0;
       st_busy <= 1'b0;
     end else begin
+      stall_threshold <= stall_threshold_next;
       if (load_go) begin
         cancel_count <= cfg_cancel_passes;
-        stall_threshold <= cfg_stall_thr;
         thresh <= cfg_thresh;
         tag <= tag + 4'd1;
       end
@@ -235,16 +230,23 @@ module ulrx_pass_seq #(
   // DECISIONS IN FLIGHT
 
   logic [6:0] in_flight_sum;
+  logic [5:0] in_flight_next;
 
   assign in_flight_sum = {1'b0, in_flight} + {6'd0, soft_push} - {6'd0, dec_written};
+
+  always_comb begin
+    if (in_flight_sum[6]) begin
+      in_flight_next = (soft_push) ? 6'd63 : 6'd0;
+    end else begin
+      in_flight_next = in_flight_sum[5:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
-    end else if (in_flight_sum[6]) begin
-      in_flight <= (soft_push) ? 6'd63 : 6'd0;
     end else begin
-      in_flight <= in_flight_sum[5:0];
+      in_flight <= in_flight_next;
     end
   end
 
@@ -257,6 +259,8 @@ module ulrx_pass_seq #(
   logic        load_next;
   logic        search_next;
   logic        cancel_next;
+  logic        first_cycle_next;
+  logic        last_cycle_next;
   logic        writeback_next;
   logic [10:0] read_word_next;
   logic [10:0] write_word_next;
@@ -293,6 +297,8 @@ module ulrx_pass_seq #(
     end else if (run) begin
       cycle_next = cycle + 12'd1;
     end
+    first_cycle_next = run_next & (cycle_next == 12'd0);
+    last_cycle_next = run_next & (cycle_next == PASS_LAST);
     writeback_next = load_next | cancel_next;
     read_next = run_next & in_span(cycle_next, READ_FIRST, READ_LAST);
     write_next = run_next & writeback_next & in_span(cycle_next, WRITE_FIRST, WRITE_LAST);
@@ -362,9 +368,9 @@ module ulrx_pass_seq #(
       end
 
       // Cycle decode
-      first_cycle <= run_next & (cycle_next == 12'd0);
+      first_cycle <= first_cycle_next;
       sweep_cycle <= run_next & (cycle_next == SWEEP_CYCLE);
-      last_cycle <= run_next & (cycle_next == PASS_LAST);
+      last_cycle <= last_cycle_next;
 
       // Read port and select
       read_csb <= 8'hFF;
@@ -392,6 +398,47 @@ module ulrx_pass_seq #(
   end
 
   assign take_cycle = first_cycle;
+
+  // STALL
+
+  // The stall is a flop, so that the clock gates and replay muxes see it
+  // early in the cycle. Its input is the stall condition on the values that
+  // its terms' registers take at this edge, which makes it a delayed copy of
+  // the stall condition (Temporal Logic Decomposition of Finite State
+  // Machine, section 2). The pipeline registers hold in a stall, so their
+  // values after the edge are then their present ones.
+  logic run_after;
+  logic first_cycle_after;
+  logic last_cycle_after;
+  logic cancel_pass_after;
+  logic flight_after;
+  logic outstanding_after;
+  logic throttle_after;
+  logic start_wait_after;
+  logic drain_wait_after;
+  logic stall_after;
+
+  assign run_after = pass_stall ? run : run_next;
+  assign first_cycle_after = pass_stall ? first_cycle : first_cycle_next;
+  assign last_cycle_after = pass_stall ? last_cycle : last_cycle_next;
+  assign cancel_pass_after = pass_stall ? cancel_pass : cancel_next;
+  assign flight_after = (in_flight_next != 6'd0);
+  assign outstanding_after = flight_after | (dec_count_next != 6'd0);
+
+  // Revision B changes only the threshold operand of the throttle compare
+  assign throttle_after = (dec_count_next <= {4'd0, stall_threshold_next}) & flight_after;
+  assign start_wait_after = first_cycle_after & cancel_pass_after & seed_wait_next & outstanding_after;
+  assign drain_wait_after = last_cycle_after & drain_busy_next;
+  assign stall_after = run_after & (throttle_after | start_wait_after | drain_wait_after);
+
+  // Reset value is the condition in reset, where run is low
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_stall <= 1'b0;
+    end else begin
+      pass_stall <= stall_after;
+    end
+  end
 
   // Clock gates of the lanes and regenerators
   assign lane_clock_enable = ~pass_stall & (run | sweep_active);

@@ -16,6 +16,7 @@ module ulrx_peak_unit #(
   input  logic                  event_form,      // turnaround: queue and soft symbols
   input  logic                  event_seed,      // take the next users for the sweep
   output logic                  drain_busy,
+  output logic                  drain_busy_next,
   output logic                  push_busy,
   // LANE RESULTS
   input  logic [LANES*21-1:0]   result_i,
@@ -49,6 +50,7 @@ module ulrx_peak_unit #(
   output logic [1:0]            slot_taken,
   output logic [1:0]            slot_decision,
   output logic                  seed_wait,
+  output logic                  seed_wait_next,
   // STATUS
   output logic                  st_table_update,
   output logic                  st_dec_drop
@@ -85,6 +87,7 @@ module ulrx_peak_unit #(
   } drain_state_t;
 
   drain_state_t       drain_state;
+  drain_state_t       drain_state_next;
   logic [4:0]         lane;
   logic [9:0]         base;
   logic               search;
@@ -222,6 +225,48 @@ module ulrx_peak_unit #(
   assign hit_amp_i = res_i;
   assign hit_amp_q = res_q;
 
+  // The sequencer registers its stall from the next state
+  always_comb begin
+    drain_state_next = drain_state;
+    case (drain_state)
+      DRAIN_IDLE: begin
+        if (event_drain) begin
+          drain_state_next = DRAIN_FETCH;
+        end
+      end
+      DRAIN_FETCH: begin
+        if (lanes_done) begin
+          drain_state_next = DRAIN_IDLE;
+        end else begin
+          drain_state_next = DRAIN_ABS;
+        end
+      end
+      DRAIN_ABS: begin
+        drain_state_next = DRAIN_MAG;
+      end
+      DRAIN_MAG: begin
+        drain_state_next = DRAIN_COMPARE;
+      end
+      DRAIN_COMPARE: begin
+        if (hit) begin
+          drain_state_next = DRAIN_WRITE;
+        end else begin
+          drain_state_next = DRAIN_FETCH;
+        end
+      end
+      DRAIN_WRITE: begin
+        if (drain_write) begin
+          drain_state_next = DRAIN_FETCH;
+        end
+      end
+      default: begin
+        drain_state_next = DRAIN_IDLE;
+      end
+    endcase
+  end
+
+  assign drain_busy_next = (drain_state_next != DRAIN_IDLE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_state <= DRAIN_IDLE;
@@ -229,46 +274,15 @@ module ulrx_peak_unit #(
       base <= '0;
       search <= 1'b0;
     end else begin
-      case (drain_state)
-        DRAIN_IDLE: begin
-          if (event_drain) begin
-            drain_state <= DRAIN_FETCH;
-            lane <= '0;
-            base <= drain_base;
-            search <= drain_search;
-          end
-        end
-        DRAIN_FETCH: begin
-          if (lanes_done) begin
-            drain_state <= DRAIN_IDLE;
-          end else begin
-            drain_state <= DRAIN_ABS;
-          end
-        end
-        DRAIN_ABS: begin
-          drain_state <= DRAIN_MAG;
-        end
-        DRAIN_MAG: begin
-          drain_state <= DRAIN_COMPARE;
-        end
-        DRAIN_COMPARE: begin
-          if (hit) begin
-            drain_state <= DRAIN_WRITE;
-          end else begin
-            drain_state <= DRAIN_FETCH;
-            lane <= lane + 5'd1;
-          end
-        end
-        DRAIN_WRITE: begin
-          if (drain_write) begin
-            drain_state <= DRAIN_FETCH;
-            lane <= lane + 5'd1;
-          end
-        end
-        default: begin
-          drain_state <= DRAIN_IDLE;
-        end
-      endcase
+      drain_state <= drain_state_next;
+      if (drain_state == DRAIN_IDLE && event_drain) begin
+        lane <= '0;
+        base <= drain_base;
+        search <= drain_search;
+      end
+      if ((drain_state == DRAIN_COMPARE && !hit) || drain_write) begin
+        lane <= lane + 5'd1;
+      end
     end
   end
 
@@ -425,6 +439,27 @@ module ulrx_peak_unit #(
 
   // SLOTS
 
+  logic [1:0] slot_valid_next;
+  logic [1:0] slot_taken_next;
+
+  always_comb begin
+    slot_valid_next = slot_valid;
+    slot_taken_next = slot_taken;
+    if (event_clear || event_take) begin
+      slot_valid_next = '0;
+      slot_taken_next = '0;
+    end else if (event_seed) begin
+      slot_valid_next[0] = (queue_count > 5'd0);
+      slot_valid_next[1] = (queue_count > 5'd1);
+      slot_taken_next = '0;
+    end else if (dec_take) begin
+      slot_taken_next[expect_position[0]] = 1'b1;
+    end
+  end
+
+  // The sequencer registers its stall from the next state
+  assign seed_wait_next = (slot_valid_next[0] & ~slot_taken_next[0]) | (slot_valid_next[1] & ~slot_taken_next[1]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
@@ -437,25 +472,19 @@ module ulrx_peak_unit #(
       rebuild_offset[0] <= '0;
       rebuild_offset[1] <= '0;
     end else begin
+      slot_valid <= slot_valid_next;
+      slot_taken <= slot_taken_next;
       if (event_clear) begin
-        slot_valid <= '0;
-        slot_taken <= '0;
         rebuild_valid <= '0;
       end else if (event_take) begin
-        slot_valid <= '0;
-        slot_taken <= '0;
         rebuild_valid <= slot_valid & slot_taken;
         rebuild_offset[0] <= slot_offset[8:0];
         rebuild_offset[1] <= slot_offset[17:9];
       end else if (event_seed) begin
-        slot_valid[0] <= (queue_count > 5'd0);
-        slot_valid[1] <= (queue_count > 5'd1);
-        slot_taken <= '0;
         slot_entry[0] <= queue[0];
         slot_entry[1] <= queue[1];
         slot_offset <= {head_offset[1], head_offset[0]};
       end else if (dec_take) begin
-        slot_taken[expect_position[0]] <= 1'b1;
         slot_decision[expect_position[0]] <= dec_data[0];
       end
     end
