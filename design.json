@@ -24,29 +24,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "apb_pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ulrx_tb",
-    "files": ["tb/sram_model.sv", "tb/ulrx_tb.sv"],
+    "files": [
+      "tb/sram_model.sv",
+      "tb/ulrx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 15,
-    "plusargs": ["+test=workload", "+test=stall_load", "+test=stall_cancel", "+test=budget",
-                 "+test=reset_flight", "+test=apb_reset", "+test=registers", "+test=cases",
-                 "+test=deadlock"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stall_load",
+      "+test=stall_cancel",
+      "+test=budget",
+      "+test=reset_flight",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=cases",
+      "+test=deadlock"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ulrx_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ulrx_func.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Temporal Logic Decomposition of Finite State Machine",
-    "Design of Mealy FSM with transformation of Objects Codes in the System of Excitation Functions"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ulrx_func.sdc",
+      "constraints/ulrx_common.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Temporal Logic Decomposition of Finite State Machine",
+      "Design of Mealy FSM with transformation of Objects Codes in the System of Excitation Functions"
+    ]
+  }
 }

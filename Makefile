@@ -1,0 +1,142 @@
+SHELL = bash
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+include $(PLATFORM_DIR)/config.mk
+export SRAM_LEF = $(ULRX_VIEWS)/$(SRAM).lef
+export SRAM_LIB = $(ULRX_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+
+BUILD = build/ulrx
+ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/sky130hd/ulrx/base
+OPENROAD = openroad -no_init -no_splash -exit
+STAGE = flow/run_stage.sh
+RTL_FILES = $(VERILOG_FILES:$(ULRX_ROOT)/%=%)
+FLOW_SDC = constraints/ulrx_flow.sdc constraints/ulrx_common.sdc
+MODE_SDC = constraints/ulrx_func.sdc constraints/ulrx_scan.sdc $(FLOW_SDC)
+COMMON_TCL = flow/libs.tcl flow/config.mk
+
+# CONTENT STAMPS
+# A stage reruns when the content of an input changes, not its date: each input
+# has a hash file that is rewritten only when the hash differs.
+HASH = $(BUILD)/hash
+hashed = $(addprefix $(HASH)/,$(addsuffix .sha,$(1)))
+$(HASH)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+# VIEWS
+$(SRAM_LEF) $(SRAM_LIB) &: $(call hashed,flow/make_views.py)
+	python3 flow/make_views.py $(ULRX_VIEWS)
+
+# SYNTHESIS
+$(BUILD)/1_synth.v: $(call hashed,$(RTL_FILES) design.json flow/config.mk constraints/ulrx_func.sdc $(SRAM_LIB) $(SRAM_LEF))
+	rm -rf $(ORFS_RESULTS)/1_* $(ORFS_WORK)/logs/sky130hd/ulrx/base/1_*
+	$(STAGE) synth $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	  $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/sky130hd/ulrx/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	python3 flow/count_cells.py $(BUILD)/synth_stat.txt | tee $(BUILD)/synth_cells.txt
+
+# FLOORPLAN
+$(BUILD)/2_1_floorplan.odb: $(call hashed,flow/floorplan.tcl flow/scan_cells.tcl $(COMMON_TCL) $(BUILD)/1_synth.v)
+	$(STAGE) 2_1_floorplan $(OPENROAD) flow/floorplan.tcl
+
+$(BUILD)/2_2_macros.odb: $(call hashed,flow/macros.tcl $(COMMON_TCL) $(BUILD)/2_1_floorplan.odb)
+	$(STAGE) 2_2_macros $(OPENROAD) flow/macros.tcl
+
+$(BUILD)/2_3_pins.odb: $(call hashed,flow/pins.tcl flow/pin_order.cfg $(COMMON_TCL) $(BUILD)/2_2_macros.odb)
+	$(STAGE) 2_3_pins $(OPENROAD) flow/pins.tcl
+
+$(BUILD)/2_4_grid.odb: $(call hashed,flow/grid.tcl $(COMMON_TCL) $(BUILD)/2_3_pins.odb)
+	$(STAGE) 2_4_grid $(OPENROAD) flow/grid.tcl
+
+$(BUILD)/2_5_taps.odb: $(call hashed,flow/taps.tcl $(COMMON_TCL) $(BUILD)/2_4_grid.odb)
+	$(STAGE) 2_5_taps $(OPENROAD) flow/taps.tcl
+
+$(BUILD)/2_6_scan.odb: $(call hashed,flow/scan_replace.tcl flow/scan_cells.tcl $(COMMON_TCL) $(BUILD)/2_5_taps.odb)
+	$(STAGE) 2_6_scan $(OPENROAD) flow/scan_replace.tcl
+
+# PLACEMENT
+$(BUILD)/3_1_global.odb: $(call hashed,flow/global_place.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/2_6_scan.odb)
+	$(STAGE) 3_1_global $(OPENROAD) flow/global_place.tcl
+
+$(BUILD)/3_2_stitch.odb: $(call hashed,flow/scan_stitch.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/3_1_global.odb)
+	$(STAGE) 3_2_stitch $(OPENROAD) flow/scan_stitch.tcl
+
+$(BUILD)/3_3_spares.odb: $(call hashed,flow/spares.tcl $(COMMON_TCL) $(BUILD)/3_2_stitch.odb)
+	$(STAGE) 3_3_spares $(OPENROAD) flow/spares.tcl
+
+$(BUILD)/3_4_repair.odb: $(call hashed,flow/repair.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/3_3_spares.odb)
+	$(STAGE) 3_4_repair $(OPENROAD) flow/repair.tcl
+
+$(BUILD)/3_place.odb: $(call hashed,flow/detail_place.tcl $(COMMON_TCL) $(BUILD)/3_4_repair.odb)
+	$(STAGE) 3_place $(OPENROAD) flow/detail_place.tcl
+
+# REPORTS AND PICTURE
+$(BUILD)/reports/place.txt: $(call hashed,flow/report.tcl $(COMMON_TCL) $(MODE_SDC) $(BUILD)/3_place.odb)
+	$(STAGE) report_func env ULRX_MODE=func $(OPENROAD) flow/report.tcl
+	$(STAGE) report_scan env ULRX_MODE=scan $(OPENROAD) flow/report.tcl
+	cat $(BUILD)/reports/place_func.txt $(BUILD)/reports/place_scan.txt > $@
+
+$(BUILD)/reports/stall.txt: $(call hashed,flow/report_stall.tcl $(COMMON_TCL) $(MODE_SDC) $(BUILD)/3_place.odb)
+	$(STAGE) report_stall $(OPENROAD) flow/report_stall.tcl
+
+runs/ulrx_place.png: $(call hashed,flow/picture.tcl $(BUILD)/3_place.odb)
+	QT_QPA_PLATFORM=offscreen $(STAGE) picture $(OPENROAD) flow/picture.tcl
+	pngquant --force --ext .png 64 $@
+
+# The [power] feed points of signoff/ulrx.toml, after the outline changes.
+power-sources: $(BUILD)/2_4_grid.odb
+	@openroad -python -no_splash -exit flow/power_sources.py $(BUILD)/2_4_grid.odb 2> /dev/null
+
+# CHECKS
+check-floorplan: $(BUILD)/3_2_stitch.odb
+	openroad -python -no_splash -exit flow/check_floorplan.py $(BUILD)/3_2_stitch.odb flow/config.mk
+
+check-floorplan-fault: $(BUILD)/3_2_stitch.odb
+	openroad -python -no_splash -exit flow/broken_copy.py $(BUILD)/3_2_stitch.odb build/flow/fault
+	! openroad -python -no_splash -exit flow/check_floorplan.py build/flow/fault/flipped.odb flow/config.mk
+	! openroad -python -no_splash -exit flow/check_floorplan.py $(BUILD)/3_2_stitch.odb build/flow/fault/met5.mk
+	@echo "check_floorplan fails on both broken copies"
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/ulrx.toml --early $(BUILD)/3_place.odb --out build/flow/early
+
+ci-flow: $(BUILD)/3_2_stitch.odb
+	$(MAKE) check-floorplan check-floorplan-fault
+	signoff run signoff/ulrx.toml --early $(BUILD)/3_2_stitch.odb --out build/flow/early
+
+# CONTINUOUS INTEGRATION
+# The test command that the README gives. Each step fails the target on its own.
+ci: ci-model ci-function ci-trace ci-formal ci-flow
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-function:
+	signoff run signoff/ulrx.toml --only lock,design,bench,mutants,coverage --out build/ci/function
+
+ci-trace:
+	python3 tests/trace_match.py
+
+ci-formal:
+	sby -f -d build/formal/pass_stall tests/formal/pass_stall.sby
+
+# TARGETS BY STAGE
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_6_scan.odb
+place: $(BUILD)/3_place.odb
+report: $(BUILD)/reports/place.txt $(BUILD)/reports/stall.txt
+picture: runs/ulrx_place.png
+
+cts route gds signoff:
+	@echo "make $@: not built yet" >&2
+	@false
+
+.PHONY: ci ci-model ci-function ci-trace ci-formal
+.PHONY: synth floorplan place report picture power-sources check-floorplan check-floorplan-fault early ci-flow cts route gds signoff

@@ -1,0 +1,13 @@
+# CLOCKS
+# Scan shift runs both clock ports at 25 MHz.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name apb_pclk -period 40.0 [get_ports apb_pclk]
+set_clock_uncertainty -setup 0.4 [get_clocks clk]
+set_clock_uncertainty -setup 0.6 [get_clocks apb_pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk apb_pclk}]
+
+# TEST CONTROLS
+# Shift mode holds scan_en and test_mode high, so the reset synchronisers are bypassed
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
