@@ -186,6 +186,12 @@ first rule that applies:
    peak unit waits while that FIFO is full.
 #. With no free entry the hit is dropped.
 
+Lane results drain in lane order, so in a cancellation pass a new user is often
+entered at the offset one sample below its peak, where it measures about two thirds
+of its amplitude, and is rebuilt there. Rule 3 then ignores its stronger neighbour.
+This is a known limit of these rules: the user is still removed in part, and its
+residual is found again by later passes.
+
 STATUS.TABLE_UPDATES counts every cycle in which any entry changes.
 
 Rebuild queue, soft symbols and decisions

@@ -1,0 +1,79 @@
+Stall path through the restructuring
+====================================
+
+``pass_stall`` freezes the whole pass pipeline. In the first RTL it was a
+combinational function of registers in the sequencer: the decision FIFO's count
+against the stall threshold, the in-flight count, the start wait and the drain wait.
+It fans out to the 26 clock-gate enables of the lanes and regenerators, about 500
+held flops in the read path, canceller, seeder and sequencer, and the read-port
+replay muxes beside all eight macros, the farthest in the west macro column.
+
+Before
+------
+
+Placed database of RTL ``4973a77`` (run place24a), ``flow/report_stall.tcl``:
+
+.. code-block:: text
+
+   worst slack through pass_stall 2.253 ns, endpoint u_win0/read_data[8]$_DFFE_PN_/D
+   u_win0/read_data[8]$_DFFE_PN_/D (sky130_fd_sc_hd__sdfxtp_4)   11.81    9.56    2.25 (MET)
+   Startpoint: u_dec_fifo/count[5]$_DFF_PN0_
+
+The path runs from the FIFO count through the compare and the OR of the stall terms,
+then across the die to the replay mux and read register of ``u_win0``. Most of the
+9.56 ns is the fan-out tree and its wire. After clock tree synthesis the clock gates
+need their enables earlier still, so this margin would shrink.
+
+Change
+------
+
+We applied "Temporal Logic Decomposition of Finite State Machine", section 2: an
+output that is a function of the present state equals a delayed copy of the same
+function taken on the next state. ``pass_stall`` is now a flop whose input is the
+stall condition evaluated on the values that its terms' registers take at the edge
+(``dec_count_next``, ``in_flight_next``, ``seed_wait_next``, ``drain_busy_next``, and
+the sequencer's cycle decode, which holds in a stall). The flop resets to 0, the
+value of the old function in reset. Commit ``c653d3a``.
+
+Checks on the change:
+
+* ``python3 tests/trace_match.py``: TRACE MATCH over 74,020 cycles of the workload.
+* ``signoff run --only lock,design,bench,mutants,coverage``: pass.
+* ``tests/formal/pass_stall.sby`` (SBY, smtbmc with z3): the flop equals the old
+  function in every cycle, proved by 1-induction in about 1.5 s on the sequencer,
+  peak unit and decision FIFO with free inputs. The proof failed as expected on a
+  harness with the threshold off by one, on an RTL copy that used the present
+  ``first_cycle``, and on a flop that reset to 1.
+
+After
+-----
+
+Placed database of RTL ``c653d3a`` (run place24b):
+
+.. code-block:: text
+
+   worst slack through pass_stall 4.408 ns, endpoint u_win0/read_data[8]$_DFFE_PN_/D
+   u_pass_seq/pass_stall$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_4)   11.40    8.71    2.69 (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Into the stall decision (ns)
+     - Stall to its loads (ns)
+     - Block WNS func (ns)
+   * - place24a, combinational
+     - 2.253 (one path)
+     - 2.253 (one path)
+     - +0.203
+   * - place24b, registered
+     - 2.69
+     - 4.408
+     - +0.055
+
+The loads now get the stall from a flop at the start of the cycle, with 4.4 ns to
+spare. The flop's own input path carries the next-state logic of the FIFO count and
+the peak unit's drain, and has 2.69 ns. Block WNS moved by 0.15 ns because the
+placer ran on a new netlist; the worst path is the peak unit's lane-result select,
+not the stall (see ``placement.rst``). These are placement figures with ideal clocks,
+and the second technique of the plan (encoded output sets) was not needed.
