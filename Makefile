@@ -113,7 +113,7 @@ ci-flow: $(BUILD)/3_2_stitch.odb
 
 # CONTINUOUS INTEGRATION
 # The test command that the README gives. Each step fails the target on its own.
-ci: ci-model ci-function ci-trace ci-formal ci-flow
+ci: ci-model ci-function ci-trace ci-formal ci-four-state ci-flow
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -127,6 +127,11 @@ ci-trace:
 ci-formal:
 	sby -f -d build/formal/pass_stall tests/formal/pass_stall.sby
 
+# The second run removes a reset from a copy of the RTL and must report a failure.
+ci-four-state:
+	python3 tests/four_state/run.py
+	python3 tests/four_state/run.py --fault
+
 # TARGETS BY STAGE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_6_scan.odb
@@ -138,5 +143,5 @@ cts route gds signoff:
 	@echo "make $@: not built yet" >&2
 	@false
 
-.PHONY: ci ci-model ci-function ci-trace ci-formal
+.PHONY: ci ci-model ci-function ci-trace ci-formal ci-four-state
 .PHONY: synth floorplan place report picture power-sources check-floorplan check-floorplan-fault early ci-flow cts route gds signoff

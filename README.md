@@ -59,8 +59,10 @@ Open:
   IR drop, DRC, LVS, gate-level simulation, equivalence, crossings after layout) has
   not been run, so there is no signoff/pending list yet and the block is not signed
   off.
-- The project's own scripts for scan shift simulation, the four-state simulation,
-  clock skew and clock-pin slew at every corner, and the SRAM pin slew at tt.
+- The project's own scripts for scan shift simulation, clock skew and clock-pin slew
+  at every corner, and the SRAM pin slew at tt. The four-state reset simulation
+  (`tests/four_state/run.py`, Icarus) runs in CI and is seen to fail with one reset
+  removed.
 - Revision B: only its register patch exists (`eco/revb.patch`). The ECO stage and
   `signoff/ulrx_revb.toml` are not written.
 - The worst placed path is the peak unit's 24-way lane-result select, a 16-level
@@ -102,7 +104,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the sign-off command on the lock, design and bench groups
-(with mutants and coverage), the reference trace match, and the flow from synthesis
+(with mutants and coverage), the reference trace match, the stall proof, the
+four-state reset simulation, and the flow from synthesis
 through global placement with the floorplan check and the early sign-off.
 
 Stages of the flow: `make synth`, `make floorplan`, `make place`, `make report`,
