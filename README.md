@@ -32,7 +32,7 @@ SRAM's typical-only view, so they are estimates. Nothing is signed off yet.
 | Stall-free pass | at most 2,064 cycles | 2,055 cycles | bench, `test=workload` |
 | Full symbol (S = 22, 40 cancellation passes) | within 163,840 cycles | 127,707 cycles | bench, `test=budget` |
 | Cells | about 36,000 (estimate); 72,000 planned | 35,536 ABC-mapped, 76,648 in the flow's mapping | `runs/trial_synthesis.rst` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 99.5% lines, 98.9% branches | `signoff --only coverage` |
 
 
@@ -80,11 +80,13 @@ review table:
 - In cancellation passes a new user is entered at the first offset within one sample
   of it that crosses THRESH, often one sample early, because only hits at an entry's
   own offset measure it again.
-- Two mutants survive the bench: `dec_quiet` stuck at 0, whose only effect needs a
-  lost decision, and `slot_valid[1]` stuck at 0 in the turnaround wait, which after the
-  restructuring ends the turnaround one wait early while the first cancellation pass
-  then holds on the same condition. Neither has a port-level test, and neither has
-  been proved equivalent.
+- Three control mutants survive the bench (the bar of 14 of 20 is met):
+  `dec_quiet` stuck at 0, whose only effect needs a lost decision; `slot_valid[1]`
+  stuck at 0 in the turnaround wait, which after the restructuring ends the turnaround
+  one wait early while the first cancellation pass then holds on the same condition;
+  and the table clear no longer gating offset writes, which by reasoning cannot
+  coincide with a write, because a clear comes only at a load pass's start, after the
+  drain has ended. None has a port-level test, and none has been proved equivalent.
 
 ## Tools
 
