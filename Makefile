@@ -111,9 +111,16 @@ ci-flow: $(BUILD)/3_2_stitch.odb
 	$(MAKE) check-floorplan check-floorplan-fault
 	signoff run signoff/ulrx.toml --early $(BUILD)/3_2_stitch.odb --out build/flow/early
 
+# SCAN SHIFT
+# The second run leaves one flop out of chain 3 in a copy and must fail with exit 1.
+check-scan: $(BUILD)/3_2_stitch.odb
+	python3 tests/scan_shift/scan_shift.py $(BUILD)/3_2_stitch.odb --chains $(BUILD)/scan_chains.txt --out build/scan_sim/clean
+	python3 tests/scan_shift/scan_shift.py $(BUILD)/3_2_stitch.odb --chains $(BUILD)/scan_chains.txt --out build/scan_sim/broken --break-chain 3; test $$? -eq 1
+	@echo "scan shift passes on the netlist and fails on the broken copy"
+
 # CONTINUOUS INTEGRATION
 # The test command that the README gives. Each step fails the target on its own.
-ci: ci-model ci-function ci-trace ci-formal ci-four-state ci-flow
+ci: ci-model ci-function ci-trace ci-formal ci-four-state ci-flow check-scan
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -143,5 +150,5 @@ cts route gds signoff:
 	@echo "make $@: not built yet" >&2
 	@false
 
-.PHONY: ci ci-model ci-function ci-trace ci-formal ci-four-state
+.PHONY: ci ci-model ci-function ci-trace ci-formal ci-four-state check-scan
 .PHONY: synth floorplan place report picture power-sources check-floorplan check-floorplan-fault early ci-flow cts route gds signoff

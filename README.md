@@ -59,10 +59,14 @@ Open:
   IR drop, DRC, LVS, gate-level simulation, equivalence, crossings after layout) has
   not been run, so there is no signoff/pending list yet and the block is not signed
   off.
-- The project's own scripts for scan shift simulation, clock skew and clock-pin slew
-  at every corner, and the SRAM pin slew at tt. The four-state reset simulation
-  (`tests/four_state/run.py`, Icarus) runs in CI and is seen to fail with one reset
-  removed.
+- The project's own scripts for clock skew and clock-pin slew at every corner and
+  the SRAM pin slew at tt. The four-state reset simulation (`tests/four_state/run.py`)
+  and the scan shift simulation through all eight chains of the placed netlist
+  (`make check-scan`, 7 x 1,122 flops on `clk` and 86 on `apb_pclk`) run in CI, and
+  each is seen to fail on a broken copy.
+- In scan shift the SRAM chip selects follow the chains, so a port 1 read can meet a
+  port 0 write on one row (seen once by the SRAM model in a 2,308-cycle shift). Holding
+  the chip selects off in `test_mode` is a design decision still to take.
 - Revision B: only its register patch exists (`eco/revb.patch`). The ECO stage and
   `signoff/ulrx_revb.toml` are not written.
 - The worst placed path is the peak unit's 24-way lane-result select, a 16-level
@@ -107,7 +111,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the sign-off command on the lock, design and bench groups
 (with mutants and coverage), the reference trace match, the stall proof, the
-four-state reset simulation, and the flow from synthesis
+four-state reset simulation, the scan shift simulation, and the flow from synthesis
 through global placement with the floorplan check and the early sign-off.
 
 Stages of the flow: `make synth`, `make floorplan`, `make place`, `make report`,
