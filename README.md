@@ -72,8 +72,8 @@ Open:
 - The worst placed path is the peak unit's 24-way lane-result select, a 16-level
   chain across the lane bank (`runs/placement.rst`).
 - The four spare flops have their clocks tied and show as unclocked in the timer.
-- CI's flow step takes about 40 minutes (timing-driven global placement), against the
-  20-minute aim.
+- `make ci` took 48 minutes from a clean clone on this machine, 34 of them in
+  timing-driven global placement, against the 20-minute aim.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
