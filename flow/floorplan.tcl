@@ -30,14 +30,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# CORE FROM UTILIZATION AND ASPECT
-# One tap cell (0.46 um wide) every 28 um of row takes 1.6% of the core outside the macros.
-set utilization 0.46
-set aspect 1.2
-set tap_share [expr {0.46 / 28.0}]
-set core_area [expr {($macro_area * (1 - $tap_share) + $cell_area) / ($utilization - $tap_share)}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {$core_area / $core_height}]
+# CORE AT RTL FREEZE
+# The outline is fixed at the freeze (doc/plan.rst, "Outline at RTL freeze"): 46%
+# of the core at an aspect of 1.2 for the placed area of the frozen RTL. The areas
+# above are reported only, so that a drift of the netlist shows in the log.
+set core_width 2786.22
+set core_height 2322.88
+set core_area [expr {$core_width * $core_height}]
 
 # CHANNELS
 # Least widths from pin access. A read channel holds the read registers of two
@@ -52,12 +51,9 @@ set dl_channel 140.0
 set east_least 400.0
 set least_height [expr {4 * $sram_height + 2 * $read_channel + $write_channel + 2 * $outer_channel}]
 set least_width [expr {$west_strip + 2 * $sram_width + $dl_channel + $east_least}]
-if {$core_height < $least_height} {
-  set core_height $least_height
-  set core_width [expr {$core_area / $core_height}]
-}
-if {$core_width < $least_width} {
-  set core_width $least_width
+if {$core_height < $least_height || $core_width < $least_width} {
+  utl::error FLW 1 [format "Core %.2f x %.2f um is under the least %.2f x %.2f um of the macro stack" \
+    $core_width $core_height $least_width $least_height]
 }
 
 # Height beyond the least stack goes to the channels in proportion to their need.
@@ -72,8 +68,10 @@ set site_width 0.46
 set row_height 2.72
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  utl::error FLW 2 "Core outline off the site grid"
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site unithd \
@@ -86,8 +84,9 @@ foreach {name value} [list west_strip $west_strip dl_channel $dl_channel read_ch
   odb::dbDoubleProperty_create $block ulrx_$name $value
 }
 
-utl::report [format "Core %.1f x %.1f um (aspect %.2f), macros %.3f mm2, cells %.3f mm2" \
-  $core_width $core_height [expr {$core_width / $core_height}] [expr {$macro_area / 1e6}] [expr {$cell_area / 1e6}]]
+utl::report [format "Core %.2f x %.2f um (aspect %.2f), macros %.3f mm2, cells %.3f mm2 (%.1f%% of the core)" \
+  $core_width $core_height [expr {$core_width / $core_height}] [expr {$macro_area / 1e6}] [expr {$cell_area / 1e6}] \
+  [expr {100.0 * ($macro_area + $cell_area) / $core_area}]]
 utl::report [format "Channels: outer %.1f, read %.1f, write %.1f, downlink %.1f, west strip %.1f um" \
   $outer_channel $read_channel $write_channel $dl_channel $west_strip]
 

@@ -475,7 +475,7 @@ module ulrx #(
   logic [ENTRIES-1:0] a_select;
   logic [20:0]        a_amp_i;
   logic [20:0]        a_amp_q;
-  logic [4:0]         b_entry;
+  logic [ENTRIES-1:0] b_select;
   logic [20:0]        b_amp_i;
   logic [20:0]        b_amp_q;
   logic               dec_valid;
@@ -520,7 +520,7 @@ module ulrx #(
     .table_offsets     (table_offsets),
     .table_mags        (table_mags),
     .a_select          (a_select),
-    .b_entry           (b_entry),
+    .b_select          (b_select),
     .a_amp_i           (a_amp_i),
     .dec_valid         (dec_valid),
     .dec_data          (dec_data),
@@ -557,7 +557,7 @@ module ulrx #(
     .a_select      (a_select),
     .a_amp_i       (a_amp_i),
     .a_amp_q       (a_amp_q),
-    .b_entry       (b_entry),
+    .b_select      (b_select),
     .b_amp_i       (b_amp_i),
     .b_amp_q       (b_amp_q),
     .rd_entry      (tbl_rd_entry),

@@ -21,7 +21,7 @@ module ulrx_peak_table #(
   input  logic [ENTRIES-1:0]   a_select,      // one-hot
   output logic [20:0]          a_amp_i,
   output logic [20:0]          a_amp_q,
-  input  logic [4:0]           b_entry,
+  input  logic [ENTRIES-1:0]   b_select,      // one-hot
   output logic [20:0]          b_amp_i,
   output logic [20:0]          b_amp_q,
   // REGISTER PORT
@@ -95,10 +95,8 @@ module ulrx_peak_table #(
     for (int entry = 0; entry < ENTRIES; entry++) begin
       a_amp_i = a_amp_i | (amp_i_q[entry] & {21{a_select[entry]}});
       a_amp_q = a_amp_q | (amp_q_q[entry] & {21{a_select[entry]}});
-      if (b_entry == 5'(entry)) begin
-        b_amp_i = amp_i_q[entry];
-        b_amp_q = amp_q_q[entry];
-      end
+      b_amp_i = b_amp_i | (amp_i_q[entry] & {21{b_select[entry]}});
+      b_amp_q = b_amp_q | (amp_q_q[entry] & {21{b_select[entry]}});
       if (rd_entry == 5'(entry)) begin
         rd_valid = valid[entry];
         rd_offset = offset_q[entry];

@@ -34,7 +34,7 @@ module ulrx_peak_unit #(
   input  logic [ENTRIES*9-1:0]  table_offsets,
   input  logic [ENTRIES*20-1:0] table_mags,
   output logic [ENTRIES-1:0]    a_select,        // one-hot
-  output logic [4:0]            b_entry,
+  output logic [ENTRIES-1:0]    b_select,        // one-hot
   input  logic [20:0]           a_amp_i,
   // DECISIONS
   input  logic                  dec_valid,
@@ -363,21 +363,24 @@ module ulrx_peak_unit #(
   assign queue_push = new_user_push;
   assign queue_push_entry = first_free_entry;
 
-  // Port A serves the pushes and the first regenerator
+  // Port A serves the pushes and the first regenerator, port B the second
   logic [ENTRIES-1:0] slot_select;   // one-hot copy of slot_entry[0]
+  logic [ENTRIES-1:0] slot_b_select; // one-hot copy of slot_entry[1]
 
   assign a_select = push_busy ? push_select : slot_select;
-  assign b_entry = slot_entry[1];
+  assign b_select = slot_b_select;
 
   // Offsets of the first two queued users
   logic [8:0]         head_offset [2];
   logic [ENTRIES-1:0] head_select;
+  logic [ENTRIES-1:0] next_select;
 
   always_comb begin
     head_offset[0] = '0;
     head_offset[1] = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       head_select[entry] = (queue[0] == 5'(entry));
+      next_select[entry] = (queue[1] == 5'(entry));
       if (queue[0] == 5'(entry)) begin
         head_offset[0] = table_offsets[9*entry +: 9];
       end
@@ -481,6 +484,7 @@ module ulrx_peak_unit #(
       slot_entry[0] <= '0;
       slot_entry[1] <= '0;
       slot_select <= ENTRIES'(1);
+      slot_b_select <= ENTRIES'(1);
       rebuild_valid <= '0;
       rebuild_offset[0] <= '0;
       rebuild_offset[1] <= '0;
@@ -497,6 +501,7 @@ module ulrx_peak_unit #(
         slot_entry[0] <= queue[0];
         slot_entry[1] <= queue[1];
         slot_select <= head_select;
+        slot_b_select <= next_select;
         slot_offset <= {head_offset[1], head_offset[0]};
       end else if (dec_take) begin
         slot_decision[expect_position[0]] <= dec_data[0];

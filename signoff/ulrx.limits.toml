@@ -65,3 +65,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"
 max = 2064
+
+# Outline at RTL freeze: 46% utilization (macros, cells and taps over the core)
+# at an aspect of 1.2, die 2,806.46 x 2,344.64 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6581000

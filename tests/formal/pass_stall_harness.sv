@@ -135,7 +135,7 @@ module ulrx_pass_stall_harness (
     .table_offsets     (table_offsets),
     .table_mags        (table_mags),
     .a_select          (),
-    .b_entry           (),
+    .b_select          (),
     .a_amp_i           (a_amp_i),
     .dec_valid         (dec_valid),
     .dec_data          (dec_data),

@@ -35,6 +35,9 @@ module select_harness (
   logic [ENTRIES-1:0] a_select;
   logic [20:0]        a_amp_i;
   logic [20:0]        a_amp_q;
+  logic [ENTRIES-1:0] b_select;
+  logic [20:0]        b_amp_i;
+  logic [20:0]        b_amp_q;
 
   ulrx_peak_table #(
     .ENTRIES (ENTRIES)
@@ -55,9 +58,9 @@ module select_harness (
     .a_select      (a_select),
     .a_amp_i       (a_amp_i),
     .a_amp_q       (a_amp_q),
-    .b_entry       (5'd0),
-    .b_amp_i       (),
-    .b_amp_q       (),
+    .b_select      (b_select),
+    .b_amp_i       (b_amp_i),
+    .b_amp_q       (b_amp_q),
     .rd_entry      (5'd0),
     .rd_valid      (),
     .rd_offset     (),
@@ -98,7 +101,7 @@ module select_harness (
     .table_offsets     (table_offsets),
     .table_mags        (table_mags),
     .a_select          (a_select),
-    .b_entry           (),
+    .b_select          (b_select),
     .a_amp_i           (a_amp_i),
     .dec_valid         (dec_valid),
     .dec_data          (dec_data),
@@ -156,6 +159,21 @@ module select_harness (
     end
   end
 
+  // Port B read the table through a binary decode of slot_entry[1]
+  logic [20:0] old_b_amp_i;
+  logic [20:0] old_b_amp_q;
+
+  always_comb begin
+    old_b_amp_i = '0;
+    old_b_amp_q = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (u.slot_entry[1] == 5'(entry)) begin
+        old_b_amp_i = u_table.amp_i_q[entry];
+        old_b_amp_q = u_table.amp_q_q[entry];
+      end
+    end
+  end
+
   // RESET FIRST
 
   logic started = 1'b0;
@@ -175,12 +193,14 @@ module select_harness (
   logic [LANES-1:0]   lane_decode;
   logic [ENTRIES-1:0] push_decode;
   logic [ENTRIES-1:0] slot_decode;
+  logic [ENTRIES-1:0] slot_b_decode;
 
   always_comb begin
     for (int index = 0; index < LANES; index++) begin
       lane_decode[index] = (u.lane == 5'(index));
       push_decode[index] = (u.push_entry == 5'(index));
       slot_decode[index] = (u.slot_entry[0] == 5'(index));
+      slot_b_decode[index] = (u.slot_entry[1] == 5'(index));
     end
   end
 
@@ -194,12 +214,15 @@ module select_harness (
       assert (u.lane_select == lane_decode);
       assert (u.push_select == push_decode);
       assert (u.slot_select == slot_decode);
+      assert (u.slot_b_select == slot_b_decode);
       // The replaced selects
       assert (u.fetch_i == old_fetch_i);
       assert (u.fetch_q == old_fetch_q);
       assert (a_select == old_a_select);
       assert (a_amp_i == old_a_amp_i);
       assert (a_amp_q == old_a_amp_q);
+      assert (b_amp_i == old_b_amp_i);
+      assert (b_amp_q == old_b_amp_q);
     end
   end
 

@@ -65,7 +65,7 @@ module ulrx_table_clear_harness (
   logic [ENTRIES*9-1:0]  table_offsets;
   logic [ENTRIES*20-1:0] table_mags;
   logic [ENTRIES-1:0]    a_select;
-  logic [4:0]            b_entry;
+  logic [ENTRIES-1:0]    b_select;
   logic [20:0]           a_amp_i;
 
   ulrx_pass_seq #(
@@ -154,7 +154,7 @@ module ulrx_table_clear_harness (
     .table_offsets     (table_offsets),
     .table_mags        (table_mags),
     .a_select          (a_select),
-    .b_entry           (b_entry),
+    .b_select          (b_select),
     .a_amp_i           (a_amp_i),
     .dec_valid         (dec_valid),
     .dec_data          (dec_data),
@@ -220,7 +220,7 @@ module ulrx_table_clear_harness (
     .a_select      (a_select),
     .a_amp_i       (a_amp_i),
     .a_amp_q       (),
-    .b_entry       (b_entry),
+    .b_select      (b_select),
     .b_amp_i       (),
     .b_amp_q       (),
     .rd_entry      (rd_entry),
@@ -254,7 +254,7 @@ module ulrx_table_clear_harness (
     .a_select      (a_select),
     .a_amp_i       (),
     .a_amp_q       (),
-    .b_entry       (b_entry),
+    .b_select      (b_select),
     .b_amp_i       (),
     .b_amp_q       (),
     .rd_entry      (rd_entry),
