@@ -99,11 +99,16 @@ $(BUILD)/5_1_grt.odb: $(call hashed,flow/global_route.tcl flow/corners.tcl $(COM
 $(BUILD)/5_2_route.odb: $(call hashed,flow/detail_route.tcl $(COMMON_TCL) $(BUILD)/5_1_grt.odb)
 	$(STAGE) 5_2_route $(OPENROAD) flow/detail_route.tcl
 
-$(BUILD)/5_3_fill.odb: $(call hashed,flow/fill.tcl $(COMMON_TCL) $(BUILD)/5_2_route.odb)
-	$(STAGE) 5_3_fill $(OPENROAD) flow/fill.tcl
+# The ECO repairs on extracted wires and reroutes only the nets that changed.
+$(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_route.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
+	$(STAGE) 5_3_extract env ULRX_ODB=$(BUILD)/5_2_route.odb ULRX_SPEF=$(BUILD)/5_3_eco_before.spef $(OPENROAD) flow/extract.tcl
+	$(STAGE) 5_3_eco $(OPENROAD) flow/eco_route.tcl
+
+$(BUILD)/5_4_fill.odb: $(call hashed,flow/fill.tcl $(COMMON_TCL) $(BUILD)/5_3_eco.odb)
+	$(STAGE) 5_4_fill $(OPENROAD) flow/fill.tcl
 
 # FINAL VIEWS
-$(BUILD)/6_final.odb: $(call hashed,flow/final.tcl $(COMMON_TCL) $(BUILD)/5_3_fill.odb)
+$(BUILD)/6_final.odb: $(call hashed,flow/final.tcl $(COMMON_TCL) $(BUILD)/5_4_fill.odb)
 	$(STAGE) 6_final $(OPENROAD) flow/final.tcl
 
 $(BUILD)/6_final.gds: $(call hashed,flow/gds.py $(BUILD)/6_final.odb $(SRAM_LEF))
@@ -186,6 +191,21 @@ revb: $(REVB)/1_synth.v $(REVB)/7_revb.gds
 signoff-revb: revb
 	signoff run signoff/ulrx_revb.toml -j $(NUM_CORES) --out build/signoff/ulrx_revb
 
+# HAND-OFF
+# GDS, LEF abstract, netlists, SPEF at each extraction corner, the SDC of each mode
+# and Liberty models at ss, tt and ff for both revisions. The views are written
+# from the layouts as they stand, which make gds and make revb build, so a missing
+# layout stops the target instead of starting a rebuild.
+HANDOFF = build/handoff
+
+handoff: handoff-a handoff-b
+
+handoff-a:
+	flow/handoff.sh $(BUILD)/6_final $(HANDOFF)/ulrx gds
+
+handoff-b:
+	flow/handoff.sh $(REVB)/7_revb $(HANDOFF)/ulrx_revb revb
+
 # CONTINUOUS INTEGRATION
 # The test command that the README gives. Each step fails the target on its own.
 ci: ci-model ci-function ci-trace ci-formal ci-four-state ci-flow check-scan
@@ -219,7 +239,7 @@ report: $(BUILD)/reports/place.txt $(BUILD)/reports/stall.txt
 picture: runs/ulrx_place.png
 cts: $(BUILD)/4_cts.odb
 
-route: $(BUILD)/5_3_fill.odb
+route: $(BUILD)/5_4_fill.odb
 gds: $(BUILD)/6_final.gds
 
 # SIGN-OFF
@@ -281,5 +301,5 @@ check-utilization: $(BUILD)/6_final.odb
 
 .PHONY: ci ci-model ci-function ci-trace ci-formal ci-four-state check-scan
 .PHONY: synth floorplan place report picture power-sources check-floorplan check-floorplan-fault early ci-flow cts route gds signoff
-.PHONY: revb signoff-revb check-scan-revb
+.PHONY: revb signoff-revb check-scan-revb handoff handoff-a handoff-b
 .PHONY: own-checks check-scan-final check-utilization check-clock-tree check-clock-tree-fault check-sram-slew check-sram-slew-fault

@@ -1,5 +1,5 @@
 source flow/libs.tcl
-read_db build/ulrx/5_2_route.odb
+read_db build/ulrx/5_3_eco.odb
 
 # FILL
 # Decap cells first, then plain fill in what is left.
@@ -7,4 +7,4 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 global_connect
 check_placement -verbose
 
-write_db build/ulrx/5_3_fill.odb
+write_db build/ulrx/5_4_fill.odb

@@ -1,5 +1,5 @@
 source flow/libs.tcl
-read_db build/ulrx/5_3_fill.odb
+read_db build/ulrx/5_4_fill.odb
 
 # VIEWS
 # The database and the DEF are written ahead of extraction, which drops the
@@ -8,8 +8,8 @@ write_db build/ulrx/6_final.odb
 write_def build/ulrx/6_final.def
 
 # EXTRACTION
-# OpenRCX with the platform's rules gives the hand-off SPEF. Sign-off extracts
-# again with its own rules at each corner.
+# OpenRCX with the platform's rules gives the SPEF of the own checks. The hand-off
+# extracts at each corner with the PDK's rules, and sign-off with its own.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef build/ulrx/6_final.spef

@@ -20,9 +20,12 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file build/ulrx/reports/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# The slew and capacitance margins cover the router's detours and the antenna
+# diodes that come later. Without them 3,327 pins ended over 0.75 ns at ss after
+# routing, most of them by under 0.3 ns.
 estimate_parasitics -global_routing
 report_corners
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
 repair_timing -hold -hold_margin 0.04
 

@@ -127,90 +127,92 @@ reason = "Mux-D scan is inserted and stitched by the flow after synthesis, and t
 [power]
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0
 sources.VDD = [
-  ["met5", 0.80, 38.08], ["met5", 2767.94, 38.08], ["met5", 0.80, 65.28], ["met5", 2767.94, 65.28],
-  ["met5", 0.80, 92.48], ["met5", 2767.94, 92.48], ["met5", 0.80, 119.68], ["met5", 2767.94, 119.68],
-  ["met5", 0.80, 146.88], ["met5", 2767.94, 146.88], ["met5", 0.80, 174.08], ["met5", 2767.94, 174.08],
-  ["met5", 0.80, 201.28], ["met5", 2767.94, 201.28], ["met5", 0.80, 228.48], ["met5", 2767.94, 228.48],
-  ["met5", 0.80, 255.68], ["met5", 2767.94, 255.68], ["met5", 0.80, 282.88], ["met5", 2767.94, 282.88],
-  ["met5", 0.80, 310.08], ["met5", 2767.94, 310.08], ["met5", 0.80, 337.28], ["met5", 2767.94, 337.28],
-  ["met5", 0.80, 364.48], ["met5", 2767.94, 364.48], ["met5", 0.80, 391.68], ["met5", 2767.94, 391.68],
-  ["met5", 0.80, 418.88], ["met5", 2767.94, 418.88], ["met5", 0.80, 446.08], ["met5", 2767.94, 446.08],
-  ["met5", 0.80, 473.28], ["met5", 2767.94, 473.28], ["met5", 0.80, 500.48], ["met5", 2767.94, 500.48],
-  ["met5", 0.80, 527.68], ["met5", 2767.94, 527.68], ["met5", 0.80, 554.88], ["met5", 2767.94, 554.88],
-  ["met5", 0.80, 582.08], ["met5", 2767.94, 582.08], ["met5", 0.80, 609.28], ["met5", 2767.94, 609.28],
-  ["met5", 0.80, 636.48], ["met5", 2767.94, 636.48], ["met5", 0.80, 663.68], ["met5", 2767.94, 663.68],
-  ["met5", 0.80, 690.88], ["met5", 2767.94, 690.88], ["met5", 0.80, 718.08], ["met5", 2767.94, 718.08],
-  ["met5", 0.80, 745.28], ["met5", 2767.94, 745.28], ["met5", 0.80, 772.48], ["met5", 2767.94, 772.48],
-  ["met5", 0.80, 799.68], ["met5", 2767.94, 799.68], ["met5", 0.80, 826.88], ["met5", 2767.94, 826.88],
-  ["met5", 0.80, 854.08], ["met5", 2767.94, 854.08], ["met5", 0.80, 881.28], ["met5", 2767.94, 881.28],
-  ["met5", 0.80, 908.48], ["met5", 2767.94, 908.48], ["met5", 0.80, 935.68], ["met5", 2767.94, 935.68],
-  ["met5", 0.80, 962.88], ["met5", 2767.94, 962.88], ["met5", 0.80, 990.08], ["met5", 2767.94, 990.08],
-  ["met5", 0.80, 1017.28], ["met5", 2767.94, 1017.28], ["met5", 0.80, 1044.48], ["met5", 2767.94, 1044.48],
-  ["met5", 0.80, 1071.68], ["met5", 2767.94, 1071.68], ["met5", 0.80, 1098.88], ["met5", 2767.94, 1098.88],
-  ["met5", 0.80, 1126.08], ["met5", 2767.94, 1126.08], ["met5", 0.80, 1153.28], ["met5", 2767.94, 1153.28],
-  ["met5", 0.80, 1180.48], ["met5", 2767.94, 1180.48], ["met5", 0.80, 1207.68], ["met5", 2767.94, 1207.68],
-  ["met5", 0.80, 1234.88], ["met5", 2767.94, 1234.88], ["met5", 0.80, 1262.08], ["met5", 2767.94, 1262.08],
-  ["met5", 0.80, 1289.28], ["met5", 2767.94, 1289.28], ["met5", 0.80, 1316.48], ["met5", 2767.94, 1316.48],
-  ["met5", 0.80, 1343.68], ["met5", 2767.94, 1343.68], ["met5", 0.80, 1370.88], ["met5", 2767.94, 1370.88],
-  ["met5", 0.80, 1398.08], ["met5", 2767.94, 1398.08], ["met5", 0.80, 1425.28], ["met5", 2767.94, 1425.28],
-  ["met5", 0.80, 1452.48], ["met5", 2767.94, 1452.48], ["met5", 0.80, 1479.68], ["met5", 2767.94, 1479.68],
-  ["met5", 0.80, 1506.88], ["met5", 2767.94, 1506.88], ["met5", 0.80, 1534.08], ["met5", 2767.94, 1534.08],
-  ["met5", 0.80, 1561.28], ["met5", 2767.94, 1561.28], ["met5", 0.80, 1588.48], ["met5", 2767.94, 1588.48],
-  ["met5", 0.80, 1615.68], ["met5", 2767.94, 1615.68], ["met5", 0.80, 1642.88], ["met5", 2767.94, 1642.88],
-  ["met5", 0.80, 1670.08], ["met5", 2767.94, 1670.08], ["met5", 0.80, 1697.28], ["met5", 2767.94, 1697.28],
-  ["met5", 0.80, 1724.48], ["met5", 2767.94, 1724.48], ["met5", 0.80, 1751.68], ["met5", 2767.94, 1751.68],
-  ["met5", 0.80, 1778.88], ["met5", 2767.94, 1778.88], ["met5", 0.80, 1806.08], ["met5", 2767.94, 1806.08],
-  ["met5", 0.80, 1833.28], ["met5", 2767.94, 1833.28], ["met5", 0.80, 1860.48], ["met5", 2767.94, 1860.48],
-  ["met5", 0.80, 1887.68], ["met5", 2767.94, 1887.68], ["met5", 0.80, 1914.88], ["met5", 2767.94, 1914.88],
-  ["met5", 0.80, 1942.08], ["met5", 2767.94, 1942.08], ["met5", 0.80, 1969.28], ["met5", 2767.94, 1969.28],
-  ["met5", 0.80, 1996.48], ["met5", 2767.94, 1996.48], ["met5", 0.80, 2023.68], ["met5", 2767.94, 2023.68],
-  ["met5", 0.80, 2050.88], ["met5", 2767.94, 2050.88], ["met5", 0.80, 2078.08], ["met5", 2767.94, 2078.08],
-  ["met5", 0.80, 2105.28], ["met5", 2767.94, 2105.28], ["met5", 0.80, 2132.48], ["met5", 2767.94, 2132.48],
-  ["met5", 0.80, 2159.68], ["met5", 2767.94, 2159.68], ["met5", 0.80, 2186.88], ["met5", 2767.94, 2186.88],
-  ["met5", 0.80, 2214.08], ["met5", 2767.94, 2214.08], ["met5", 0.80, 2241.28], ["met5", 2767.94, 2241.28],
-  ["met5", 0.80, 2268.48], ["met5", 2767.94, 2268.48], ["met5", 0.80, 2295.68], ["met5", 2767.94, 2295.68],
+  ["met5", 0.80, 38.08], ["met5", 2805.66, 38.08], ["met5", 0.80, 65.28], ["met5", 2805.66, 65.28],
+  ["met5", 0.80, 92.48], ["met5", 2805.66, 92.48], ["met5", 0.80, 119.68], ["met5", 2805.66, 119.68],
+  ["met5", 0.80, 146.88], ["met5", 2805.66, 146.88], ["met5", 0.80, 174.08], ["met5", 2805.66, 174.08],
+  ["met5", 0.80, 201.28], ["met5", 2805.66, 201.28], ["met5", 0.80, 228.48], ["met5", 2805.66, 228.48],
+  ["met5", 0.80, 255.68], ["met5", 2805.66, 255.68], ["met5", 0.80, 282.88], ["met5", 2805.66, 282.88],
+  ["met5", 0.80, 310.08], ["met5", 2805.66, 310.08], ["met5", 0.80, 337.28], ["met5", 2805.66, 337.28],
+  ["met5", 0.80, 364.48], ["met5", 2805.66, 364.48], ["met5", 0.80, 391.68], ["met5", 2805.66, 391.68],
+  ["met5", 0.80, 418.88], ["met5", 2805.66, 418.88], ["met5", 0.80, 446.08], ["met5", 2805.66, 446.08],
+  ["met5", 0.80, 473.28], ["met5", 2805.66, 473.28], ["met5", 0.80, 500.48], ["met5", 2805.66, 500.48],
+  ["met5", 0.80, 527.68], ["met5", 2805.66, 527.68], ["met5", 0.80, 554.88], ["met5", 2805.66, 554.88],
+  ["met5", 0.80, 582.08], ["met5", 2805.66, 582.08], ["met5", 0.80, 609.28], ["met5", 2805.66, 609.28],
+  ["met5", 0.80, 636.48], ["met5", 2805.66, 636.48], ["met5", 0.80, 663.68], ["met5", 2805.66, 663.68],
+  ["met5", 0.80, 690.88], ["met5", 2805.66, 690.88], ["met5", 0.80, 718.08], ["met5", 2805.66, 718.08],
+  ["met5", 0.80, 745.28], ["met5", 2805.66, 745.28], ["met5", 0.80, 772.48], ["met5", 2805.66, 772.48],
+  ["met5", 0.80, 799.68], ["met5", 2805.66, 799.68], ["met5", 0.80, 826.88], ["met5", 2805.66, 826.88],
+  ["met5", 0.80, 854.08], ["met5", 2805.66, 854.08], ["met5", 0.80, 881.28], ["met5", 2805.66, 881.28],
+  ["met5", 0.80, 908.48], ["met5", 2805.66, 908.48], ["met5", 0.80, 935.68], ["met5", 2805.66, 935.68],
+  ["met5", 0.80, 962.88], ["met5", 2805.66, 962.88], ["met5", 0.80, 990.08], ["met5", 2805.66, 990.08],
+  ["met5", 0.80, 1017.28], ["met5", 2805.66, 1017.28], ["met5", 0.80, 1044.48], ["met5", 2805.66, 1044.48],
+  ["met5", 0.80, 1071.68], ["met5", 2805.66, 1071.68], ["met5", 0.80, 1098.88], ["met5", 2805.66, 1098.88],
+  ["met5", 0.80, 1126.08], ["met5", 2805.66, 1126.08], ["met5", 0.80, 1153.28], ["met5", 2805.66, 1153.28],
+  ["met5", 0.80, 1180.48], ["met5", 2805.66, 1180.48], ["met5", 0.80, 1207.68], ["met5", 2805.66, 1207.68],
+  ["met5", 0.80, 1234.88], ["met5", 2805.66, 1234.88], ["met5", 0.80, 1262.08], ["met5", 2805.66, 1262.08],
+  ["met5", 0.80, 1289.28], ["met5", 2805.66, 1289.28], ["met5", 0.80, 1316.48], ["met5", 2805.66, 1316.48],
+  ["met5", 0.80, 1343.68], ["met5", 2805.66, 1343.68], ["met5", 0.80, 1370.88], ["met5", 2805.66, 1370.88],
+  ["met5", 0.80, 1398.08], ["met5", 2805.66, 1398.08], ["met5", 0.80, 1425.28], ["met5", 2805.66, 1425.28],
+  ["met5", 0.80, 1452.48], ["met5", 2805.66, 1452.48], ["met5", 0.80, 1479.68], ["met5", 2805.66, 1479.68],
+  ["met5", 0.80, 1506.88], ["met5", 2805.66, 1506.88], ["met5", 0.80, 1534.08], ["met5", 2805.66, 1534.08],
+  ["met5", 0.80, 1561.28], ["met5", 2805.66, 1561.28], ["met5", 0.80, 1588.48], ["met5", 2805.66, 1588.48],
+  ["met5", 0.80, 1615.68], ["met5", 2805.66, 1615.68], ["met5", 0.80, 1642.88], ["met5", 2805.66, 1642.88],
+  ["met5", 0.80, 1670.08], ["met5", 2805.66, 1670.08], ["met5", 0.80, 1697.28], ["met5", 2805.66, 1697.28],
+  ["met5", 0.80, 1724.48], ["met5", 2805.66, 1724.48], ["met5", 0.80, 1751.68], ["met5", 2805.66, 1751.68],
+  ["met5", 0.80, 1778.88], ["met5", 2805.66, 1778.88], ["met5", 0.80, 1806.08], ["met5", 2805.66, 1806.08],
+  ["met5", 0.80, 1833.28], ["met5", 2805.66, 1833.28], ["met5", 0.80, 1860.48], ["met5", 2805.66, 1860.48],
+  ["met5", 0.80, 1887.68], ["met5", 2805.66, 1887.68], ["met5", 0.80, 1914.88], ["met5", 2805.66, 1914.88],
+  ["met5", 0.80, 1942.08], ["met5", 2805.66, 1942.08], ["met5", 0.80, 1969.28], ["met5", 2805.66, 1969.28],
+  ["met5", 0.80, 1996.48], ["met5", 2805.66, 1996.48], ["met5", 0.80, 2023.68], ["met5", 2805.66, 2023.68],
+  ["met5", 0.80, 2050.88], ["met5", 2805.66, 2050.88], ["met5", 0.80, 2078.08], ["met5", 2805.66, 2078.08],
+  ["met5", 0.80, 2105.28], ["met5", 2805.66, 2105.28], ["met5", 0.80, 2132.48], ["met5", 2805.66, 2132.48],
+  ["met5", 0.80, 2159.68], ["met5", 2805.66, 2159.68], ["met5", 0.80, 2186.88], ["met5", 2805.66, 2186.88],
+  ["met5", 0.80, 2214.08], ["met5", 2805.66, 2214.08], ["met5", 0.80, 2241.28], ["met5", 2805.66, 2241.28],
+  ["met5", 0.80, 2268.48], ["met5", 2805.66, 2268.48], ["met5", 0.80, 2295.68], ["met5", 2805.66, 2295.68],
+  ["met5", 0.80, 2322.88], ["met5", 2805.66, 2322.88],
 ]
 sources.VSS = [
-  ["met5", 0.80, 24.48], ["met5", 2767.94, 24.48], ["met5", 0.80, 51.68], ["met5", 2767.94, 51.68],
-  ["met5", 0.80, 78.88], ["met5", 2767.94, 78.88], ["met5", 0.80, 106.08], ["met5", 2767.94, 106.08],
-  ["met5", 0.80, 133.28], ["met5", 2767.94, 133.28], ["met5", 0.80, 160.48], ["met5", 2767.94, 160.48],
-  ["met5", 0.80, 187.68], ["met5", 2767.94, 187.68], ["met5", 0.80, 214.88], ["met5", 2767.94, 214.88],
-  ["met5", 0.80, 242.08], ["met5", 2767.94, 242.08], ["met5", 0.80, 269.28], ["met5", 2767.94, 269.28],
-  ["met5", 0.80, 296.48], ["met5", 2767.94, 296.48], ["met5", 0.80, 323.68], ["met5", 2767.94, 323.68],
-  ["met5", 0.80, 350.88], ["met5", 2767.94, 350.88], ["met5", 0.80, 378.08], ["met5", 2767.94, 378.08],
-  ["met5", 0.80, 405.28], ["met5", 2767.94, 405.28], ["met5", 0.80, 432.48], ["met5", 2767.94, 432.48],
-  ["met5", 0.80, 459.68], ["met5", 2767.94, 459.68], ["met5", 0.80, 486.88], ["met5", 2767.94, 486.88],
-  ["met5", 0.80, 514.08], ["met5", 2767.94, 514.08], ["met5", 0.80, 541.28], ["met5", 2767.94, 541.28],
-  ["met5", 0.80, 568.48], ["met5", 2767.94, 568.48], ["met5", 0.80, 595.68], ["met5", 2767.94, 595.68],
-  ["met5", 0.80, 622.88], ["met5", 2767.94, 622.88], ["met5", 0.80, 650.08], ["met5", 2767.94, 650.08],
-  ["met5", 0.80, 677.28], ["met5", 2767.94, 677.28], ["met5", 0.80, 704.48], ["met5", 2767.94, 704.48],
-  ["met5", 0.80, 731.68], ["met5", 2767.94, 731.68], ["met5", 0.80, 758.88], ["met5", 2767.94, 758.88],
-  ["met5", 0.80, 786.08], ["met5", 2767.94, 786.08], ["met5", 0.80, 813.28], ["met5", 2767.94, 813.28],
-  ["met5", 0.80, 840.48], ["met5", 2767.94, 840.48], ["met5", 0.80, 867.68], ["met5", 2767.94, 867.68],
-  ["met5", 0.80, 894.88], ["met5", 2767.94, 894.88], ["met5", 0.80, 922.08], ["met5", 2767.94, 922.08],
-  ["met5", 0.80, 949.28], ["met5", 2767.94, 949.28], ["met5", 0.80, 976.48], ["met5", 2767.94, 976.48],
-  ["met5", 0.80, 1003.68], ["met5", 2767.94, 1003.68], ["met5", 0.80, 1030.88], ["met5", 2767.94, 1030.88],
-  ["met5", 0.80, 1058.08], ["met5", 2767.94, 1058.08], ["met5", 0.80, 1085.28], ["met5", 2767.94, 1085.28],
-  ["met5", 0.80, 1112.48], ["met5", 2767.94, 1112.48], ["met5", 0.80, 1139.68], ["met5", 2767.94, 1139.68],
-  ["met5", 0.80, 1166.88], ["met5", 2767.94, 1166.88], ["met5", 0.80, 1194.08], ["met5", 2767.94, 1194.08],
-  ["met5", 0.80, 1221.28], ["met5", 2767.94, 1221.28], ["met5", 0.80, 1248.48], ["met5", 2767.94, 1248.48],
-  ["met5", 0.80, 1275.68], ["met5", 2767.94, 1275.68], ["met5", 0.80, 1302.88], ["met5", 2767.94, 1302.88],
-  ["met5", 0.80, 1330.08], ["met5", 2767.94, 1330.08], ["met5", 0.80, 1357.28], ["met5", 2767.94, 1357.28],
-  ["met5", 0.80, 1384.48], ["met5", 2767.94, 1384.48], ["met5", 0.80, 1411.68], ["met5", 2767.94, 1411.68],
-  ["met5", 0.80, 1438.88], ["met5", 2767.94, 1438.88], ["met5", 0.80, 1466.08], ["met5", 2767.94, 1466.08],
-  ["met5", 0.80, 1493.28], ["met5", 2767.94, 1493.28], ["met5", 0.80, 1520.48], ["met5", 2767.94, 1520.48],
-  ["met5", 0.80, 1547.68], ["met5", 2767.94, 1547.68], ["met5", 0.80, 1574.88], ["met5", 2767.94, 1574.88],
-  ["met5", 0.80, 1602.08], ["met5", 2767.94, 1602.08], ["met5", 0.80, 1629.28], ["met5", 2767.94, 1629.28],
-  ["met5", 0.80, 1656.48], ["met5", 2767.94, 1656.48], ["met5", 0.80, 1683.68], ["met5", 2767.94, 1683.68],
-  ["met5", 0.80, 1710.88], ["met5", 2767.94, 1710.88], ["met5", 0.80, 1738.08], ["met5", 2767.94, 1738.08],
-  ["met5", 0.80, 1765.28], ["met5", 2767.94, 1765.28], ["met5", 0.80, 1792.48], ["met5", 2767.94, 1792.48],
-  ["met5", 0.80, 1819.68], ["met5", 2767.94, 1819.68], ["met5", 0.80, 1846.88], ["met5", 2767.94, 1846.88],
-  ["met5", 0.80, 1874.08], ["met5", 2767.94, 1874.08], ["met5", 0.80, 1901.28], ["met5", 2767.94, 1901.28],
-  ["met5", 0.80, 1928.48], ["met5", 2767.94, 1928.48], ["met5", 0.80, 1955.68], ["met5", 2767.94, 1955.68],
-  ["met5", 0.80, 1982.88], ["met5", 2767.94, 1982.88], ["met5", 0.80, 2010.08], ["met5", 2767.94, 2010.08],
-  ["met5", 0.80, 2037.28], ["met5", 2767.94, 2037.28], ["met5", 0.80, 2064.48], ["met5", 2767.94, 2064.48],
-  ["met5", 0.80, 2091.68], ["met5", 2767.94, 2091.68], ["met5", 0.80, 2118.88], ["met5", 2767.94, 2118.88],
-  ["met5", 0.80, 2146.08], ["met5", 2767.94, 2146.08], ["met5", 0.80, 2173.28], ["met5", 2767.94, 2173.28],
-  ["met5", 0.80, 2200.48], ["met5", 2767.94, 2200.48], ["met5", 0.80, 2227.68], ["met5", 2767.94, 2227.68],
-  ["met5", 0.80, 2254.88], ["met5", 2767.94, 2254.88], ["met5", 0.80, 2282.08], ["met5", 2767.94, 2282.08],
+  ["met5", 0.80, 24.48], ["met5", 2805.66, 24.48], ["met5", 0.80, 51.68], ["met5", 2805.66, 51.68],
+  ["met5", 0.80, 78.88], ["met5", 2805.66, 78.88], ["met5", 0.80, 106.08], ["met5", 2805.66, 106.08],
+  ["met5", 0.80, 133.28], ["met5", 2805.66, 133.28], ["met5", 0.80, 160.48], ["met5", 2805.66, 160.48],
+  ["met5", 0.80, 187.68], ["met5", 2805.66, 187.68], ["met5", 0.80, 214.88], ["met5", 2805.66, 214.88],
+  ["met5", 0.80, 242.08], ["met5", 2805.66, 242.08], ["met5", 0.80, 269.28], ["met5", 2805.66, 269.28],
+  ["met5", 0.80, 296.48], ["met5", 2805.66, 296.48], ["met5", 0.80, 323.68], ["met5", 2805.66, 323.68],
+  ["met5", 0.80, 350.88], ["met5", 2805.66, 350.88], ["met5", 0.80, 378.08], ["met5", 2805.66, 378.08],
+  ["met5", 0.80, 405.28], ["met5", 2805.66, 405.28], ["met5", 0.80, 432.48], ["met5", 2805.66, 432.48],
+  ["met5", 0.80, 459.68], ["met5", 2805.66, 459.68], ["met5", 0.80, 486.88], ["met5", 2805.66, 486.88],
+  ["met5", 0.80, 514.08], ["met5", 2805.66, 514.08], ["met5", 0.80, 541.28], ["met5", 2805.66, 541.28],
+  ["met5", 0.80, 568.48], ["met5", 2805.66, 568.48], ["met5", 0.80, 595.68], ["met5", 2805.66, 595.68],
+  ["met5", 0.80, 622.88], ["met5", 2805.66, 622.88], ["met5", 0.80, 650.08], ["met5", 2805.66, 650.08],
+  ["met5", 0.80, 677.28], ["met5", 2805.66, 677.28], ["met5", 0.80, 704.48], ["met5", 2805.66, 704.48],
+  ["met5", 0.80, 731.68], ["met5", 2805.66, 731.68], ["met5", 0.80, 758.88], ["met5", 2805.66, 758.88],
+  ["met5", 0.80, 786.08], ["met5", 2805.66, 786.08], ["met5", 0.80, 813.28], ["met5", 2805.66, 813.28],
+  ["met5", 0.80, 840.48], ["met5", 2805.66, 840.48], ["met5", 0.80, 867.68], ["met5", 2805.66, 867.68],
+  ["met5", 0.80, 894.88], ["met5", 2805.66, 894.88], ["met5", 0.80, 922.08], ["met5", 2805.66, 922.08],
+  ["met5", 0.80, 949.28], ["met5", 2805.66, 949.28], ["met5", 0.80, 976.48], ["met5", 2805.66, 976.48],
+  ["met5", 0.80, 1003.68], ["met5", 2805.66, 1003.68], ["met5", 0.80, 1030.88], ["met5", 2805.66, 1030.88],
+  ["met5", 0.80, 1058.08], ["met5", 2805.66, 1058.08], ["met5", 0.80, 1085.28], ["met5", 2805.66, 1085.28],
+  ["met5", 0.80, 1112.48], ["met5", 2805.66, 1112.48], ["met5", 0.80, 1139.68], ["met5", 2805.66, 1139.68],
+  ["met5", 0.80, 1166.88], ["met5", 2805.66, 1166.88], ["met5", 0.80, 1194.08], ["met5", 2805.66, 1194.08],
+  ["met5", 0.80, 1221.28], ["met5", 2805.66, 1221.28], ["met5", 0.80, 1248.48], ["met5", 2805.66, 1248.48],
+  ["met5", 0.80, 1275.68], ["met5", 2805.66, 1275.68], ["met5", 0.80, 1302.88], ["met5", 2805.66, 1302.88],
+  ["met5", 0.80, 1330.08], ["met5", 2805.66, 1330.08], ["met5", 0.80, 1357.28], ["met5", 2805.66, 1357.28],
+  ["met5", 0.80, 1384.48], ["met5", 2805.66, 1384.48], ["met5", 0.80, 1411.68], ["met5", 2805.66, 1411.68],
+  ["met5", 0.80, 1438.88], ["met5", 2805.66, 1438.88], ["met5", 0.80, 1466.08], ["met5", 2805.66, 1466.08],
+  ["met5", 0.80, 1493.28], ["met5", 2805.66, 1493.28], ["met5", 0.80, 1520.48], ["met5", 2805.66, 1520.48],
+  ["met5", 0.80, 1547.68], ["met5", 2805.66, 1547.68], ["met5", 0.80, 1574.88], ["met5", 2805.66, 1574.88],
+  ["met5", 0.80, 1602.08], ["met5", 2805.66, 1602.08], ["met5", 0.80, 1629.28], ["met5", 2805.66, 1629.28],
+  ["met5", 0.80, 1656.48], ["met5", 2805.66, 1656.48], ["met5", 0.80, 1683.68], ["met5", 2805.66, 1683.68],
+  ["met5", 0.80, 1710.88], ["met5", 2805.66, 1710.88], ["met5", 0.80, 1738.08], ["met5", 2805.66, 1738.08],
+  ["met5", 0.80, 1765.28], ["met5", 2805.66, 1765.28], ["met5", 0.80, 1792.48], ["met5", 2805.66, 1792.48],
+  ["met5", 0.80, 1819.68], ["met5", 2805.66, 1819.68], ["met5", 0.80, 1846.88], ["met5", 2805.66, 1846.88],
+  ["met5", 0.80, 1874.08], ["met5", 2805.66, 1874.08], ["met5", 0.80, 1901.28], ["met5", 2805.66, 1901.28],
+  ["met5", 0.80, 1928.48], ["met5", 2805.66, 1928.48], ["met5", 0.80, 1955.68], ["met5", 2805.66, 1955.68],
+  ["met5", 0.80, 1982.88], ["met5", 2805.66, 1982.88], ["met5", 0.80, 2010.08], ["met5", 2805.66, 2010.08],
+  ["met5", 0.80, 2037.28], ["met5", 2805.66, 2037.28], ["met5", 0.80, 2064.48], ["met5", 2805.66, 2064.48],
+  ["met5", 0.80, 2091.68], ["met5", 2805.66, 2091.68], ["met5", 0.80, 2118.88], ["met5", 2805.66, 2118.88],
+  ["met5", 0.80, 2146.08], ["met5", 2805.66, 2146.08], ["met5", 0.80, 2173.28], ["met5", 2805.66, 2173.28],
+  ["met5", 0.80, 2200.48], ["met5", 2805.66, 2200.48], ["met5", 0.80, 2227.68], ["met5", 2805.66, 2227.68],
+  ["met5", 0.80, 2254.88], ["met5", 2805.66, 2254.88], ["met5", 0.80, 2282.08], ["met5", 2805.66, 2282.08],
+  ["met5", 0.80, 2309.28], ["met5", 2805.66, 2309.28],
 ]

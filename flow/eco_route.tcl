@@ -1,0 +1,162 @@
+source flow/corners.tcl
+read_db build/ulrx/5_2_route.odb
+set ::clock_tree_built 1
+foreach file {constraints/ulrx_flow.sdc constraints/ulrx_common.sdc} {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+file mkdir build/ulrx/reports
+
+# EXTRACTED PARASITICS
+# The routed wires replace the global-route estimates, which missed the detours
+# and the antenna diodes that came after the last repair. The SPEF comes from a
+# session of its own (flow/extract.tcl): extraction here left non-orthogonal wires
+# on 89 nets, which stopped the detailed router.
+read_spef build/ulrx/5_3_eco_before.spef
+utl::report "Before the ECO"
+report_corners
+report_check_types -max_slew -max_capacitance -violators > build/ulrx/reports/eco_electrical_before.rpt
+
+# Pins and places of every net before the repairs, to find the nets to reroute.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# USEFUL SKEW AT THE STALL FLOP
+# The stall decision's input path (peak unit, decision FIFO and sequencer, about
+# 1.5 mm) binds at placement with 0.5 ns, and the tree clocks the flop about 0.5 ns
+# before the registers that launch it. Its output paths keep over 4 ns, so a delay
+# cell (about 0.42 ns at ss) on its clock pin moves that margin to the input.
+set stall_clock [get_pins {u_pass_seq/pass_stall$_DFF_PN0_/CLK}]
+if {[llength $stall_clock] != 1} {
+  utl::error FLW 70 "stall flop clock pin not found"
+}
+set stall_flop [$block findInst {u_pass_seq/pass_stall$_DFF_PN0_}]
+lassign [$stall_flop getLocation] x y
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_1 -load_pins $stall_clock -buffer_name stall_clock_delay \
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+# CLOCK LEAVES
+# A leaf whose sinks see more than 0.2 ns at ss (about the 150 ps limit at tt)
+# takes the next clock buffer up.
+set larger {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $edge max]])}]
+      }
+    }
+  }
+  if {$worst <= 0.2} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $larger $master]} {
+    utl::report [format "Clock net %s: %.3f ns at ss, driver %s has no larger size" [$net getName] $worst $master]
+    continue
+  }
+  utl::report [format "Clock net %s: %.3f ns at ss, %s to %s" [$net getName] $worst $master [dict get $larger $master]]
+  replace_cell [get_cells [$inst getName]] [dict get $larger $master]
+  incr upsized
+}
+utl::report "$upsized clock buffers upsized"
+
+# REPAIR ON EXTRACTED WIRES
+# Slew and capacitance first, with the margin that the router's changes ate, then
+# setup, then hold at both corners in both modes, since the flow SDC leaves the scan
+# enable free.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+
+# PLACEMENT
+# Cells placed before the ECO stay where they are. New and resized cells are
+# legalised around them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# INCREMENTAL ROUTE
+set_routing_layers -signal met1-met4 -clock met1-met4
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::report "$rerouted nets to reroute"
+global_route -end_incremental -congestion_report_file build/ulrx/reports/congestion_eco.rpt
+
+detailed_route \
+  -output_drc build/ulrx/reports/eco_route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -save_guide_updates \
+  -verbose 1
+
+for {set round 0} {$round < 2} {incr round} {
+  if {![check_antennas -report_file build/ulrx/reports/eco_antennas_$round.txt]} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+  detailed_route \
+    -output_drc build/ulrx/reports/eco_route_drc.rpt \
+    -verbose 1
+}
+check_antennas -report_file build/ulrx/reports/eco_antennas.txt
+
+write_db build/ulrx/5_3_eco.odb
+
+# AFTER THE ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+utl::report "After the ECO"
+report_corners
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators > build/ulrx/reports/eco_electrical_after.rpt

@@ -1,0 +1,76 @@
+Slew and capacitance after routing
+==================================
+
+The whole sign-off run on route24d (RTL ``283435a``) failed its electrical group in
+both modes:
+
+.. code-block:: text
+
+   slew/func/ss_100C_1v60  3358 pins over; worst u_win0/u_macro/wmask0[0] 6.702 ns (at most 0.75)
+   slew/func/tt_025C_1v80  154 pins over; worst u_win0/u_macro/wmask0[0] 4.826 ns (at most 0.75)
+   slew/func/ff_n40C_1v95  38 pins over; worst u_win0/u_macro/wmask0[0] 3.444 ns (at most 0.75)
+   capacitance/func/ss_100C_1v60  2 pins over; worst u_regs/_1446_/Y 131.9 fF (at most 115.4), u_regs/_1466_/Y 129.2 fF
+
+Breakdown
+---------
+
+We took the failing pins from sign-off's ``max_slew.rpt`` at ss and classed each by
+the cell that drives its net in route24d's ``5_2_route.odb``. The 144 SRAM address
+and write-enable pins that the report lists against the macro's own 0.04 ns are left
+out here, since sign-off judges them at 0.75 ns and the own SRAM check covers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver of the net
+     - Pins
+     - Nets
+     - Worst slew at ss (ns)
+   * - Tie cell (``conb_1``)
+     - 76
+     - 2
+     - 6.702
+   * - Repair buffers (``buf_2`` to ``buf_16``)
+     - 1,990
+     - 179
+     - 1.589
+   * - Logic gates
+     - 767
+     - 181
+     - 1.602
+   * - Register outputs
+     - 526
+     - 75
+     - 1.010
+
+2,027 of the 3,359 pins are antenna diodes on those nets. Apart from the tie nets,
+almost every pin is between 0.75 and 1.1 ns, so the nets were near the limit at the
+global route's repair and crossed it afterwards.
+
+Causes
+------
+
+* One tie cell drove the constant pins of all eight macros (the write masks and the
+  tied select bits), a net of 5.1 mm across both macro columns.
+* The last ``repair_design`` ran on global-route estimates, before antenna repair
+  added 2,027 diodes to these nets and before the detailed router's detours. Nothing
+  repaired slew on the routed wires.
+* The two capacitance misses are register-file decode outputs in ``u_regs`` with the
+  same history (within the limit on estimates, over it on extracted wires).
+
+Fixes
+-----
+
+* ``flow/repair.tcl``: every SRAM pin that a tie cell drives gets its own
+  ``conb_1`` 6 um from the pin (36 cells), and the shared tie cells go.
+* ``flow/global_route.tcl``: ``repair_design -slew_margin 20 -cap_margin 20``.
+* A new stage ``5_3_eco`` (``flow/eco_route.tcl``) on the routed database: OpenRCX
+  extraction, then ``repair_design`` with 10% margins, setup and hold repair, clock
+  leaf upsizing, legalisation of new and resized cells only, and an incremental
+  global and detailed route of the nets whose pins changed.
+
+Trial of the ECO stage on route24d's routed database (four threads): extracted
+before the ECO, slow setup WNS +0.123 ns and fast hold WNS -0.059 ns in the flow's
+SDC; ``repair_design`` found 640 slew violations and inserted 338 buffers and
+resized 519 cells; hold repair inserted 30 buffers; 45 clock buffers were upsized;
+2,322 nets went to the incremental route.

@@ -128,5 +128,7 @@ through global placement with the floorplan check and the early sign-off.
 Stages of the flow: `make synth`, `make floorplan`, `make place`, `make report`,
 `make picture`, `make cts`, `make route`, `make gds`. `make signoff` builds the
 block to GDS, runs `signoff run signoff/ulrx.toml` whole and then the project's own
-checks (`make own-checks`); it takes hours and runs outside CI. Build results go
-to `build/`, which is kept out of the repository.
+checks (`make own-checks`); it takes hours and runs outside CI. `make handoff`
+writes the hand-off views of both revisions from their layouts into
+`build/handoff/`, as the integration notes ([doc/integration.rst](doc/integration.rst))
+describe. Build results go to `build/`, which is kept out of the repository.
