@@ -188,6 +188,24 @@ check-scan-revb: $(REVB)/7_revb.odb
 
 revb: $(REVB)/1_synth.v $(REVB)/7_revb.gds
 
+ci-function-revb: $(REVB)/rtl/ulrx_regs.sv
+	signoff run signoff/ulrx_revb.toml --only lock,design,bench,mutants,coverage --out build/ci/revb_function
+
+# Revision B with STALL_THR at 0 must give revision A's reference trace. The second run
+# takes the field from CTRL bits 1:0 in a copy, so that ENABLE sets the threshold to 1, and
+# must end in a mismatch (exit 1).
+REVB_FAULT = build/revb_fault
+ci-trace-revb: $(REVB)/rtl/ulrx_regs.sv
+	python3 tests/trace_match.py --design designs/ulrx_revb.json
+	rm -rf $(REVB_FAULT)
+	mkdir -p $(REVB_FAULT)
+	cp -r $(REVB)/rtl $(REVB_FAULT)/rtl
+	sed -i 's/stall_thr_q <= bus_wdata\[5:4\];/stall_thr_q <= bus_wdata[1:0];/' $(REVB_FAULT)/rtl/ulrx_regs.sv
+	! cmp -s $(REVB)/rtl/ulrx_regs.sv $(REVB_FAULT)/rtl/ulrx_regs.sv
+	python3 tests/trace_match.py --design designs/ulrx_revb.json --rtl $(REVB_FAULT)/rtl --build build/bench/trace_revb_fault; \
+	  test $$? -eq 1
+	@echo "revision B matches the reference trace at STALL_THR 0, and the copy with the wrong field does not"
+
 signoff-revb: revb
 	signoff run signoff/ulrx_revb.toml -j $(NUM_CORES) --out build/signoff/ulrx_revb
 
@@ -301,5 +319,5 @@ check-utilization: $(BUILD)/6_final.odb
 
 .PHONY: ci ci-model ci-function ci-trace ci-formal ci-four-state check-scan
 .PHONY: synth floorplan place report picture power-sources check-floorplan check-floorplan-fault early ci-flow cts route gds signoff
-.PHONY: revb signoff-revb check-scan-revb handoff handoff-a handoff-b
+.PHONY: revb signoff-revb check-scan-revb ci-function-revb ci-trace-revb handoff handoff-a handoff-b
 .PHONY: own-checks check-scan-final check-utilization check-clock-tree check-clock-tree-fault check-sram-slew check-sram-slew-fault

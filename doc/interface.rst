@@ -276,8 +276,8 @@ domain is in reset or when that reset takes the request away.
      - 0 ENABLE, 5:4 STALL_THR
      - RW
      - 0
-     - ENABLE lets load passes start. STALL_THR is revision B's threshold, reserved
-       in revision A, where it reads 0 and ignores writes
+     - ENABLE lets load passes start. STALL_THR is the stall threshold of revision
+       B, and is reserved in revision A (see below)
    * - 0x004
      - SEARCH_PASSES
      - 5:0
@@ -352,6 +352,52 @@ Words 1 to 3 return the holding register whatever entry their address names, so
 software reads word 0 and then words 1 to 3 of one entry and never sees a torn entry.
 An entry that is free reads with VALID low and its other fields as last written.
 
+STALL_THR
+~~~~~~~~~
+
+CTRL bits 5:4 are the only register bits in which the two revisions differ. The
+sequencer takes the threshold at the start of each load pass, like the other settings,
+and the throttle stalls the running pass on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Revision A
+     - Revision B
+   * - CTRL bits 5:4
+     - Reserved, with no flops. They read 0 and ignore writes
+     - STALL_THR, read and write
+   * - Reset value
+     - 0
+     - 0, by ``rst_n``
+   * - Threshold
+     - 0
+     - STALL_THR as it was when the load pass started
+   * - Throttle
+     - The FIFO is empty and decisions are in flight
+     - The FIFO holds no more than the threshold and decisions are in flight
+
+With STALL_THR at 0 revision B behaves as revision A at every port, cycle for cycle.
+
+The stall itself is not seen at the ports, only the delay that it adds to everything
+that follows in the symbol. A testbench can predict it from the decisions that it
+sends:
+
+* A decision accepted at a rising edge of ``clk`` enters the FIFO, and leaves the
+  in-flight count, at the next edge.
+* A pass cycle stalls on the FIFO count and the in-flight count as they stand after
+  the edge that begins it.
+* In a cancellation pass the decisions of users that no later pass will seed wait at
+  the FIFO head, so the count only grows until the pass ends.
+* In a load or search pass no user is queued, and the decision at the head is dropped
+  one cycle after it enters. The FIFO then holds at most one decision, so a threshold
+  of 1 to 3 holds the pass until no decision is in flight, while a threshold of 0
+  lets it move one cycle for each decision that enters.
+* While a throttled load pass has the writer waiting, each cycle in which the pass
+  moves shows at ``fe_ready``. The writer completes window word ``v`` a fixed number
+  of cycles after the pass reads word ``v + 2``, and then takes one sample a cycle.
+
 Where requests meet
 -------------------
 
@@ -375,9 +421,9 @@ Where requests meet
    * - Decision FIFO full
      - ``fec_dec_ready`` is low. With the decoder keeping to its order the FIFO never
        fills, since at most 24 users wait for decisions
-   * - Decision FIFO empty with decisions in flight
-     - The running pass stalls (revision A). Revision B stalls while the FIFO holds
-       no more than STALL_THR decisions and decisions are in flight
+   * - Decision FIFO at or below the threshold with decisions in flight
+     - The running pass stalls, in revision A only while the FIFO is empty (see
+       STALL_THR)
    * - Soft-symbol FIFO full
      - The peak unit waits, and the pass stalls at its last cycle until the drain
        ends

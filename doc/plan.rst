@@ -301,7 +301,8 @@ cycle of a pass when any of these holds:
 
 * Throttle: the decision FIFO holds no more than the stall threshold and decisions
   are in flight. The threshold is 0 in revision A, so the pass stops only while the
-  FIFO is empty. This can fall in any cycle of any pass, the load pass included.
+  FIFO is empty. In revision B it is STALL_THR as taken at the load pass. This can
+  fall in any cycle of any pass, the load pass included.
 * Start wait: it is the first cycle of a cancellation pass, a seeded user's decision
   has not been taken, and decisions are in flight or wait in the FIFO. A decision
   that has been accepted but has not yet reached the FIFO head is no longer in flight,
@@ -461,14 +462,23 @@ Revision B
 ----------
 
 Revision B stalls a pass while the decision FIFO holds no more than STALL_THR
-entries (0 to 3, CTRL bits 5:4, reset 0), where revision A stalls only while it is
-empty. With the field at 0 both revisions behave alike. Because the throttle also
-requires decisions in flight, no pass waits for decisions that are not coming, and
-the last passes of a symbol cannot hang on the threshold. The field is reserved in
-revision A and reads as zero. The sequencer's two shadow flops and the compare
-already stand in revision A's netlist, since hierarchical synthesis does not carry
-the constant across the module boundary, so the ECO adds the two register flops,
-their write enable and the read-back: two spare flops and 17 spare gates.
+entries, where revision A stalls only while it is empty. The field is CTRL bits 5:4
+(0 to 3, reset 0 by ``rst_n``), and the sequencer takes it into its shadow copy at
+the start of each load pass. In revision A the bits are reserved, read as 0 and
+ignore writes. With the field at 0 both revisions behave alike, which the trace match
+of the sustained workload checks cycle for cycle.
+
+Because the throttle also requires decisions in flight, no pass waits for decisions
+that are not coming, and the last passes of a symbol cannot hang on the threshold.
+The threshold matters mainly in cancellation passes, where decisions for later users
+wait at the FIFO head. In load and search passes every decision is dropped the cycle
+after it enters, so the FIFO holds at most one and any threshold above 0 holds the
+pass until the last decision owed has arrived.
+
+The sequencer's two shadow flops and the compare already stand in revision A's
+netlist, since hierarchical synthesis does not carry the constant across the module
+boundary, so the ECO adds the two register flops, their write enable and the
+read-back: two spare flops and 17 spare gates.
 
 Revision A carries spare gates near the registers and the sequencer from its first
 placement. The ECO moves, adds or resizes at most 1% of instances, leaves the clock

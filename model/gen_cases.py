@@ -673,32 +673,44 @@ def turnaround():
     return run
 
 
-# Revision B: the stall threshold and the decisions waiting in the FIFO at the first
-# cancellation pass, one symbol each. The first pair is revision A's behaviour.
-THRESHOLD_CASES = [(0, 1), (0, 0), (1, 1), (1, 2), (2, 2), (2, 3), (3, 3), (3, 4), (3, 0)]
+# Revision B: one symbol per case. Each case gives the threshold that the symbol's load pass
+# takes, its cancellation passes (1, or 0 to leave all eight decisions in flight into the next
+# load pass), the decisions waiting in the FIFO when its cancellation pass starts, and the
+# bursts in which the decoder returns the rest: decisions in a burst, then idle cycles.
+THRESHOLD_CASES = [
+    (0, 1, 1, 5, 0), (0, 1, 0, 1, 0),
+    (1, 1, 0, 1, 40), (1, 1, 2, 1, 0),
+    (2, 1, 0, 1, 30), (2, 1, 1, 2, 50), (2, 1, 3, 2, 0),
+    (3, 1, 0, 2, 35), (3, 1, 3, 3, 25), (3, 1, 4, 1, 0),
+    (0, 0, 0, 3, 30), (0, 1, 3, 3, 0),
+    (2, 0, 0, 2, 40), (1, 1, 3, 3, 0),
+    (1, 0, 0, 1, 9), (3, 1, 4, 2, 0),
+    (2, 0, 0, 4, 20), (0, 1, 1, 3, 0),
+]
 
 
 def stall_threshold():
     run = Run("stall_threshold")
     thresh = 40000
-    # Eight users in two search passes and one cancellation pass that finds nobody, so that
-    # six decisions are still owed when the pass starts and the pass itself takes none.
+    # Eight users in two search passes. A cancellation pass rebuilds the first two and finds
+    # nobody, so that six decisions are still owed when it starts and it takes none of them.
     offsets = [at(0, 1), at(0, 4), at(0, 7), at(0, 10), at(1, 2), at(1, 5), at(1, 8), at(1, 11)]
     window = run.window(search_users(offsets, [1, -1, 1, 1, -1, 1, -1, 1]), seed=111)
     noise = noise_window(run, 112)
-    symbols = [Symbol(window, 2, 1, thresh) for _ in THRESHOLD_CASES]
+    symbols = [Symbol(window, 2, case[1], thresh) for case in THRESHOLD_CASES]
     symbols.append(Symbol(noise, 1, 0, THRESH_NONE))
     run.phases = [Phase(symbols)]
-    for pair_index, pair in enumerate(THRESHOLD_CASES):
-        run.params[2 * pair_index] = pair[0]
-        run.params[2 * pair_index + 1] = pair[1]
+    for index, (threshold, cancel, waiting, burst, gap) in enumerate(THRESHOLD_CASES):
+        expect(cancel == 1 or THRESHOLD_CASES[index + 1][1] == 1, "stall_threshold load pass case")
+        run.params[2 * index] = threshold | (cancel << 4) | (waiting << 8)
+        run.params[2 * index + 1] = burst | (gap << 8)
     run.params[63] = len(THRESHOLD_CASES)
     symbol_rows, _ = write(run)
-    for row in symbol_rows[:-1]:
+    for row, case in zip(symbol_rows, THRESHOLD_CASES):
         info = row[2]
         expect(pushes_of(info) == {"turnaround": 8}, "stall_threshold soft symbols %r" % pushes_of(info))
-        expect(len(info["rebuilt"]) == 2, "stall_threshold rebuilds %r" % info["rebuilt"])
-        expect(info["drops"] == 6, "stall_threshold drops %d" % info["drops"])
+        expect(len(info["rebuilt"]) == 2 * case[1], "stall_threshold rebuilds %r" % info["rebuilt"])
+        expect(info["drops"] == 8 - 2 * case[1], "stall_threshold drops %d" % info["drops"])
     return run
 
 

@@ -17,6 +17,7 @@ module ulrx_tb;
   localparam real PCLK_PHASE = 3.3;
   localparam real RST_MIN_NS = 100.0;
   localparam real PRESET_MIN_NS = 80.0;
+  localparam int WORDS_SEEN = 24;       // window words checked in a throttled load pass
 
   localparam logic [11:0] A_CTRL = 12'h000;
   localparam logic [11:0] A_SEARCH = 12'h004;
@@ -176,6 +177,18 @@ module ulrx_tb;
   int          stale_accept_cycle;
   int          dec_earliest;
 
+  // STALL MONITOR
+  bit          mon_on;
+  bit          mon_drops;        // the FIFO head is dropped in every cycle, as in a load pass
+  int          mon_threshold;
+  int          mon_count;
+  int          mon_flight;
+  bit          mon_entering;
+  int          mon_stalls;
+  int          mon_moves [$];    // cycles in which the pass is not stalled
+  bit          words_on;
+  int          words_written [$];  // cycles in which the writer took an odd sample
+
   // HELPERS
 
   function automatic int unsigned rand32();
@@ -290,6 +303,7 @@ module ulrx_tb;
     check_soft_protocol();
     front_end_edge();
     decoder_edge();
+    monitor_edge();
 
     #1;
     front_end_drive();
@@ -355,6 +369,7 @@ module ulrx_tb;
   task automatic front_end_edge();
     if (fe_valid && s_fe_ready) begin
       if (!s_rst_n) fail("sample taken while rst_n is low");
+      if (words_on && fe_sample[0]) words_written.push_back(cycle);
       fe_sample++;
       if (fe_sample == 4096) begin
         fe_sample = 0;
@@ -873,7 +888,7 @@ module ulrx_tb;
         "workload":     limit_us = 1500;
         "budget":       limit_us = 2300;
         "apb_reset":    limit_us = 900;
-        "stall_threshold": limit_us = 2000;
+        "stall_threshold": limit_us = 3000;
         default:        limit_us = 1200;
       endcase
     end
@@ -1808,31 +1823,151 @@ module ulrx_tb;
     end
   endtask
 
+  // STALL MONITOR
+
+  // The throttle term of the specification, evaluated in every cycle from the decisions seen at
+  // the port. A decision accepted at one edge enters the FIFO at the next, where it leaves the
+  // in-flight count. The stall flop takes the values after the edge, so the rule below gives
+  // the stall of the cycle that follows.
+  task automatic monitor_edge();
+    bit stall;
+    if (!mon_on) return;
+    if (mon_drops && mon_count > 0) mon_count--;
+    if (mon_entering) begin
+      mon_count++;
+      mon_flight--;
+    end
+    mon_entering = fec_dec_valid && s_dec_ready;
+    stall = (mon_count <= mon_threshold) && (mon_flight > 0);
+    if (stall) begin
+      mon_stalls++;
+    end else begin
+      mon_moves.push_back(cycle);
+    end
+    // In a cancellation pass the count only grows, so the first free cycle ends the stall.
+    if ((!mon_drops && !stall) || (mon_flight == 0 && !mon_entering)) mon_on = 0;
+  endtask
+
+  // Starts between two edges, with no decision accepted in the last two cycles.
+  task automatic monitor_start(input bit drops, input int threshold, input int count, input int flight,
+                               output bit stalled);
+    @(posedge clk);
+    #2;
+    mon_drops = drops;
+    mon_threshold = threshold;
+    mon_count = count;
+    mon_flight = flight;
+    mon_entering = 0;
+    mon_stalls = 0;
+    mon_moves.delete();
+    stalled = (count <= threshold) && (flight > 0);
+    mon_on = stalled;
+  endtask
+
+  task automatic monitor_wait(input int limit_cycles);
+    int start;
+    start = cycle;
+    while (mon_on) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail("the stall monitor did not see the throttle end");
+        mon_on = 0;
+      end
+    end
+  endtask
+
+  // Bursts of back-to-back decisions with idle cycles between them.
+  task automatic release_bursts(input int last, input int burst, input int gap);
+    while (dec_release < last) begin
+      dec_release = (dec_release + burst < last) ? dec_release + burst : last;
+      wait_dec_real(dec_release, 400);
+      repeat (gap) @(posedge clk);
+    end
+  endtask
+
+  // The writer completes window word v once the load pass has read word v + 2, so while the
+  // load pass is throttled each of its free cycles shows at fe_ready. Word v waits for free cycle
+  // v + 2, then a fixed delay, and the front end's one sample a cycle. After the last free cycle
+  // that the monitor saw, the pass runs without a stall. The delay is taken from the first word
+  // of the first such load pass.
+  function automatic int free_cycle(input int moves [$], input int index);
+    if (index < moves.size()) return moves[index];
+    return moves[moves.size() - 1] + index - (moves.size() - 1);
+  endfunction
+
+  task automatic check_load_words(input int moves [$], input int words [$], inout int delay,
+                                  input int symbol);
+    int expected;
+    if (moves.size() == 0 || words.size() < WORDS_SEEN) begin
+      fail($sformatf("load pass of symbol %0d: %0d free cycles seen, %0d window words written",
+                     symbol, moves.size(), words.size()));
+      return;
+    end
+    if (delay < 0) delay = words[0] - free_cycle(moves, 2);
+    $display("load pass of symbol %0d: %0d free cycles while throttled, window words %0d cycles after them",
+             symbol, moves.size(), delay);
+    expected = 0;
+    for (int word = 0; word < WORDS_SEEN; word++) begin
+      if (word == 0 || free_cycle(moves, word + 2) + delay > expected + 2) begin
+        expected = free_cycle(moves, word + 2) + delay;
+      end else begin
+        expected += 2;
+      end
+      if (words[word] != expected) begin
+        fail($sformatf("load pass of symbol %0d: window word %0d written at cycle %0d, the stall rule gives %0d",
+                       symbol, word, words[word], expected));
+        break;
+      end
+    end
+  endtask
+
   // REVISION B: STALL THRESHOLD
-  // Each symbol finds eight users and rebuilds the first two in its only cancellation pass.
-  // The decoder returns their decisions and the next few at once, and the rest back to back
-  // HOLD cycles after the last soft symbol. The pass stalls from its start while the FIFO
-  // holds no more than STALL_THR, so against a symbol that never stalls it is longer by
-  // first_stall when the FIFO holds exactly STALL_THR, by one cycle more for each decision
-  // fewer, and not at all when it holds more.
+  // Each symbol finds eight users and rebuilds the first two in its only cancellation pass, or
+  // has no cancellation pass and leaves all eight decisions in flight into the next load pass.
+  // The decoder returns the first two decisions and the waiting ones at once and the rest in
+  // bursts from RELEASE cycles after the last soft symbol, or, for a symbol without a
+  // cancellation pass, LOAD_RELEASE cycles after the next load pass starts. The monitor counts
+  // the stall cycles that the rule gives from the release on. A symbol is then longer than the
+  // first, which never stalls, by those cycles plus the stall before the release, which is the
+  // same for every symbol of its kind and is taken from the first one that stalls.
   task automatic run_stall_threshold();
-    localparam int HOLD = 1200;
+    localparam int RELEASE = 1200;
+    localparam int LOAD_RELEASE = 200;
     int cases;
     int symbol;
     int base;
-    int threshold [9];
-    int waiting [9];
-    int period [9];
-    int stalled;
+    int count;
+    int threshold [20];
+    int cancel [20];
+    int waiting [20];
+    int burst [20];
+    int gap [20];
+    int period [20];
+    bit cancel_stalled [20];
+    int cancel_after [20];
+    int load_after [20];
+    int moves [$];
+    int word_delay;
+    int before_cancel;
+    int before_load;
+    int plain_period;
+    int extra;
     int expected;
-    int first_stall;
+    bit stalled;
     cases = int'(param(63));
-    if (cases < 1 || cases > 9) fail($sformatf("stall_threshold vectors hold %0d cases", cases));
+    if (cases < 2 || cases > 20) fail($sformatf("stall_threshold vectors hold %0d cases", cases));
     if (!revision_b) fail("stall_threshold needs the revision B RTL and +revision=b");
     for (int index = 0; index < cases; index++) begin
-      threshold[index] = int'(param(2 * index));
-      waiting[index] = int'(param(2 * index + 1));
+      threshold[index] = int'(param(2 * index) & 32'hF);
+      cancel[index] = int'((param(2 * index) >> 4) & 32'hF);
+      waiting[index] = int'((param(2 * index) >> 8) & 32'hFF);
+      burst[index] = int'(param(2 * index + 1) & 32'hFF);
+      gap[index] = int'((param(2 * index + 1) >> 8) & 32'hFF);
+      cancel_stalled[index] = 0;
+      cancel_after[index] = 0;
+      load_after[index] = -1;
     end
+    word_delay = -1;
     soft_mode = 0;
     dec_manual = 1;
     dec_release = 0;
@@ -1853,31 +1988,88 @@ module ulrx_tb;
       end
       enable(1);
       expect_reg(A_CTRL, 32'h31, {26'h0, stall_thr_field, 4'h1}, "CTRL with the next STALL_THR");
+
+      // Load pass throttled by the previous symbol's eight decisions, with the FIFO empty.
+      if (symbol > 0 && cancel[symbol - 1] == 0) begin
+        wait_until(load_rise[symbol] + LOAD_RELEASE);
+        words_written.delete();
+        words_on = 1;
+        monitor_start(1, threshold[symbol], 0, 8, stalled);
+        if (!stalled) fail("the load pass monitor starts unstalled");
+        release_bursts(sym_field(symbol - 1, 5) + 8, burst[symbol - 1], gap[symbol - 1]);
+        monitor_wait(2000);
+        load_after[symbol] = mon_stalls;
+        moves = mon_moves;
+        repeat (WORDS_SEEN * 2 + 8) @(posedge clk);
+        words_on = 0;
+        check_load_words(moves, words_written, word_delay, symbol);
+      end
+
       base = sym_field(symbol, 5);
-      dec_release = base + 2 + waiting[symbol];
-      wait_soft(base + sym_field(symbol, 4), 20000);
-      repeat (HOLD) @(posedge clk);
-      dec_release = base + sym_field(symbol, 4);
-      wait_dec_real(dec_release, 2000);
+      count = sym_field(symbol, 4);
+      if (cancel[symbol] != 0) dec_release = base + 2 + waiting[symbol];
+      wait_soft(base + count, 20000);
+      if (cancel[symbol] != 0) begin
+        repeat (RELEASE) @(posedge clk);
+        monitor_start(0, threshold[symbol], waiting[symbol], count - 2 - waiting[symbol], stalled);
+        release_bursts(base + count, burst[symbol], gap[symbol]);
+        monitor_wait(2000);
+        cancel_stalled[symbol] = stalled;
+        cancel_after[symbol] = mon_stalls;
+        wait_dec_real(base + count, 2000);
+      end
     end
     wait_rises(cases + 1, 30000);
 
+    // Stall before the release, from the first symbol of each kind that stalls there
     for (symbol = 0; symbol < cases; symbol++) period[symbol] = load_rise[symbol + 1] - load_rise[symbol];
-    first_stall = period[1] - period[0];
-    $display("symbol without a stall %0d cycles, stalled with an empty FIFO %0d cycles longer",
-             period[0], first_stall);
-    if (first_stall < HOLD / 2 || first_stall > HOLD) begin
-      fail($sformatf("STALL_THR 0 with an empty FIFO stalls %0d cycles, expected %0d to %0d",
-                     first_stall, HOLD / 2, HOLD));
+    if (cancel_stalled[0] || cancel[0] == 0) fail("the first stall_threshold case must not stall");
+    before_cancel = -1;
+    before_load = -1;
+    plain_period = -1;
+    for (symbol = 1; symbol < cases; symbol++) begin
+      if (cancel_stalled[symbol] && load_after[symbol] < 0 && before_cancel < 0) begin
+        before_cancel = period[symbol] - period[0] - cancel_after[symbol];
+      end
+      if (load_after[symbol] >= 0 && !cancel_stalled[symbol] && before_load < 0) begin
+        before_load = period[symbol] - period[0] - load_after[symbol];
+      end
     end
+    $display("symbol without a stall %0d cycles; stall before the release %0d cycles in a cancellation pass, %0d in a load pass",
+             period[0], before_cancel, before_load);
+    if (before_cancel < RELEASE / 2 || before_cancel > RELEASE) begin
+      fail($sformatf("cancellation pass stalled %0d cycles before the release, expected %0d to %0d",
+                     before_cancel, RELEASE / 2, RELEASE));
+    end
+    if (before_load < LOAD_RELEASE || before_load > LOAD_RELEASE + 8) begin
+      fail($sformatf("load pass stalled %0d cycles before the release, expected %0d to %0d",
+                     before_load, LOAD_RELEASE, LOAD_RELEASE + 8));
+    end
+
+    // Symbols without a cancellation pass never stall, so they all take the same time
     for (symbol = 0; symbol < cases; symbol++) begin
-      stalled = period[symbol] - period[0];
-      expected = waiting[symbol] > threshold[symbol] ? 0 : first_stall + threshold[symbol] - waiting[symbol];
-      $display("STALL_THR %0d, %0d decisions waiting: %0d stall cycles, expected %0d", threshold[symbol],
-               waiting[symbol], stalled, expected);
-      if (stalled != expected) begin
-        fail($sformatf("STALL_THR %0d with %0d decisions in the FIFO stalls %0d cycles, expected %0d",
-                       threshold[symbol], waiting[symbol], stalled, expected));
+      if (cancel[symbol] == 0 && plain_period < 0) plain_period = period[symbol];
+      if (cancel[symbol] == 0 && period[symbol] != plain_period) begin
+        fail($sformatf("symbol %0d without a cancellation pass takes %0d cycles, the first %0d", symbol,
+                       period[symbol], plain_period));
+      end
+    end
+
+    for (symbol = 0; symbol < cases; symbol++) begin
+      if (cancel[symbol] == 0) continue;
+      extra = period[symbol] - period[0];
+      expected = 0;
+      if (cancel_stalled[symbol]) expected += before_cancel + cancel_after[symbol];
+      if (load_after[symbol] >= 0) expected += before_load + load_after[symbol];
+      if (load_after[symbol] >= 0) begin
+        $display("STALL_THR %0d, load pass owed 8 decisions in bursts of %0d with %0d idle cycles: %0d stall cycles there",
+                 threshold[symbol], burst[symbol - 1], gap[symbol - 1], before_load + load_after[symbol]);
+      end
+      $display("STALL_THR %0d, %0d decisions waiting, bursts of %0d with %0d idle cycles: %0d stall cycles, expected %0d",
+               threshold[symbol], waiting[symbol], burst[symbol], gap[symbol], extra, expected);
+      if (extra != expected) begin
+        fail($sformatf("STALL_THR %0d symbol %0d stalls %0d cycles, expected %0d", threshold[symbol], symbol,
+                       extra, expected));
       end
     end
     wait_decoder_empty(2000);

@@ -2,9 +2,12 @@
 
 python3 tests/trace_match.py            builds the bench, runs +test=workload +trace, compares
 python3 tests/trace_match.py --write    writes tests/cases/workload_trace.txt.gz instead
+python3 tests/trace_match.py --design designs/ulrx_revb.json    revision B, whose workload
+                                        leaves STALL_THR at 0, against the same reference
 
 The reference holds one line per clk cycle with the hex value of every top-level port, in
 the order of PORTS; line n is cycle n of the run, so the cycle number is not stored.
+Exit status 1 is a mismatch, 2 a run that could not be made or judged.
 """
 
 import argparse
@@ -16,8 +19,7 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 REFERENCE = os.path.join(ROOT, "tests", "cases", "workload_trace.txt.gz")
-BUILD = os.path.join(ROOT, "build", "bench", "trace")
-THREADS = 8
+THREADS = 4
 
 PORTS = [
     "rst_n", "fe_i", "fe_q", "fe_first", "fe_valid", "fe_ready",
@@ -29,38 +31,56 @@ PORTS = [
 ]
 
 
+def stop(message):
+    print(message)
+    sys.exit(2)
+
+
 def kit_models():
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     folder = os.path.join(pdk, "sky130A", "libs.ref", "sky130_fd_sc_hd", "verilog")
     models = [os.path.join(folder, "primitives.v"), os.path.join(folder, "sky130_fd_sc_hd.v")]
     for path in models:
         if not os.path.exists(path):
-            sys.exit("missing kit model %s" % path)
+            stop("missing kit model %s" % path)
     return models
 
 
-def build():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+# The RTL files of the design description, or their namesakes in another folder.
+def rtl_files(design, rtl):
+    files = [os.path.join(ROOT, path) for path in design["files"]]
+    if rtl:
+        files = [os.path.join(os.path.abspath(rtl), os.path.basename(path)) for path in files]
+    for path in files:
+        if not os.path.exists(path):
+            stop("missing RTL file %s" % path)
+    return files
+
+
+def build(design_path, rtl, folder):
+    with open(design_path) as handle:
         design = json.load(handle)
     bench = design["bench"]
-    sources = [os.path.join(ROOT, path) for path in design["files"] + bench["files"]]
-    includes = ["-I" + os.path.join(ROOT, path) for path in ["rtl", "tb"] + design.get("inc", [])]
-    os.makedirs(BUILD, exist_ok=True)
+    files = rtl_files(design, rtl)
+    sources = files + [os.path.join(ROOT, path) for path in bench["files"]]
+    includes = ["-I" + path for path in [os.path.dirname(files[0]), os.path.join(ROOT, "tb")]]
+    includes += ["-I" + os.path.join(ROOT, path) for path in design.get("inc", [])]
+    os.makedirs(folder, exist_ok=True)
     command = [
         "verilator", "--binary", "--timing", "-j", str(THREADS), "-Wno-fatal", "-Wno-lint",
         "-Wno-style", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
-        "-DUNIT_DELAY=", "--top-module", bench["top"], "--Mdir", os.path.join(BUILD, "obj"),
+        "-DUNIT_DELAY=", "--top-module", bench["top"], "--Mdir", os.path.join(folder, "obj"),
         "-o", "ulrx_tb",
     ] + includes + kit_models() + sources
-    log = os.path.join(BUILD, "build.log")
+    log = os.path.join(folder, "build.log")
     with open(log, "w") as handle:
         result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        sys.exit("bench build failed, see %s" % log)
-    return os.path.join(BUILD, "obj", "ulrx_tb")
+        stop("bench build failed, see %s" % log)
+    return os.path.join(folder, "obj", "ulrx_tb")
 
 
-def run(binary):
+def run(binary, folder):
     result = subprocess.run([binary, "+test=workload", "+trace", "+period_ns=12.5"], cwd=ROOT,
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     lines = []
@@ -69,14 +89,14 @@ def run(binary):
         if line.startswith("TRACE "):
             fields = line.split()
             if int(fields[1]) != len(lines) + 1:
-                sys.exit("trace lines out of order at cycle %s" % fields[1])
+                stop("trace lines out of order at cycle %s" % fields[1])
             lines.append(" ".join(fields[2:]))
         elif line.startswith("BENCH "):
             verdict = line.strip()
-    with open(os.path.join(BUILD, "workload.log"), "w") as handle:
+    with open(os.path.join(folder, "workload.log"), "w") as handle:
         handle.write(result.stdout)
     if not lines:
-        sys.exit("the workload printed no trace")
+        stop("the workload printed no trace")
     return lines, verdict
 
 
@@ -109,22 +129,31 @@ def main():
     parser.add_argument("--write", action="store_true", help="write the reference from this run")
     parser.add_argument("--reference", default=REFERENCE, help="reference trace to compare with")
     parser.add_argument("--binary", help="use a bench already built")
+    parser.add_argument("--design", default="design.json", help="design description with the RTL and bench")
+    parser.add_argument("--rtl", help="folder whose files replace the design's RTL files of the same names")
+    parser.add_argument("--build", help="build folder (default build/bench/trace, with the design's name)")
     args = parser.parse_args()
 
-    binary = args.binary or build()
-    trace, verdict = run(binary)
+    design_path = os.path.join(ROOT, args.design)
+    name = os.path.splitext(os.path.basename(design_path))[0]
+    folder = args.build or os.path.join(ROOT, "build", "bench", "trace" if name == "design" else "trace_" + name)
+    folder = os.path.abspath(folder)
+    if args.write and (name != "design" or args.rtl):
+        stop("the reference is written from revision A's own RTL only")
+    binary = args.binary or build(design_path, args.rtl, folder)
+    trace, verdict = run(binary, folder)
     print("workload: %d cycles traced, %s" % (len(trace), verdict or "no verdict"))
 
     if args.write:
         if verdict != "BENCH PASS":
-            sys.exit("the workload did not pass, so its trace is no reference")
+            stop("the workload did not pass, so its trace is no reference")
         with gzip.open(args.reference, "wt") as handle:
             handle.write("\n".join(trace) + "\n")
         print("wrote %s" % os.path.relpath(args.reference, ROOT))
         return 0
 
     if not os.path.exists(args.reference):
-        sys.exit("no reference trace %s; make one with --write" % args.reference)
+        stop("no reference trace %s; make one with --write" % args.reference)
     with gzip.open(args.reference, "rt") as handle:
         reference = handle.read().splitlines()
     index = first_difference(reference, trace)
