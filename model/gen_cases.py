@@ -554,6 +554,94 @@ def boundary_users(run):
     raise SystemExit("scenario check failed: no amplitude beside a rounding step")
 
 
+PORT_B_SEARCH = 3
+PORT_B_CANCEL = 13
+# Lane positions (pass after the search, position) of the users found by the cancellation passes
+PORT_B_FOUND = [(0, 1), (0, 5), (0, 9), (0, 13), (1, 1), (1, 5), (1, 9), (2, 2), (2, 9), (3, 2), (3, 9),
+                (4, 2)]
+PORT_B_TARGET = (4, 9)
+PORT_B_WITNESS = (11, 3)
+PORT_B_LEVELS = [(14, 3, 40000), (15, 3, 42000), (15, 4, 40000), (16, 2, 44000)]
+
+
+def low_bit_matters(amp):
+    # An even amplitude one below a rounding step of the scale, so that its low bit moves a_q.
+    return amp % 2 == 0 and ((amp | 1) * model.SCALE) >> 20 != (amp * model.SCALE) >> 20
+
+
+def port_b_run(x_i, x_q, thresh):
+    receiver = model.Receiver(lanes=LANES)
+    info = receiver.run_symbol(x_i, x_q, model.SymbolConfig(PORT_B_SEARCH, PORT_B_CANCEL, thresh))
+    return receiver, info
+
+
+def port_b_rebuild(info, target):
+    # The target's row and the row before it, which is the other user of its pass
+    rows = info["rebuilt"]
+    for index, row in enumerate(rows):
+        if row[2] == target.offset and index > 0:
+            return row, rows[index - 1]
+    return None, None
+
+
+def port_b_layout(info, target):
+    row, before = port_b_rebuild(info, target)
+    found = [soft for soft in info["soft"] if soft.pass_index != "turnaround"]
+    return (row is not None and row[1] == 10 and before[0] == row[0]
+            and row[0] == PORT_B_SEARCH + PORT_B_WITNESS[0] and len(found) == len(PORT_B_FOUND) + 2)
+
+
+def port_b_users(run):
+    # Port B takes the second user of each pair, so a user that the turnaround puts in an even
+    # entry never reaches it. Eleven users at the turnaround, and users found by the first five
+    # cancellation passes that refill the released entries with one left over in entry 11, leave
+    # an odd number queued ahead of the last one found, which takes entry 10. Its Q amplitude is
+    # tuned to an even value beside a rounding step, first by the user's own amplitude and then
+    # by single Q samples where its chip has the sign of the remaining step. A user in the lanes
+    # of the pass that rebuilds it is found by the last pass and stays in the table, so its Q
+    # amplitude shows the residual. At some lane counts the users not yet rebuilt push a found
+    # user or its neighbour across the threshold, so the first of a few placements, noise seeds
+    # and levels that gives this layout is taken.
+    turnaround = search_users([1 + 3 * index for index in range(11)],
+                              [1 if index % 3 else -1 for index in range(11)])
+    goals = [amp for amp in range(-1 << 16, 1 << 16) if low_bit_matters(amp)]
+    for shift, seed in [(shift, seed) for seed in range(86, 92) for shift in (0, -1)]:
+        for amp_i, amp_q, thresh in PORT_B_LEVELS:
+            found = [User(at(PORT_B_SEARCH + g, position + shift), amp_i, amp_q)
+                     for g, position in PORT_B_FOUND]
+            witness = User(at(PORT_B_SEARCH + PORT_B_WITNESS[0], PORT_B_WITNESS[1]), amp_i, amp_q)
+            target_offset = at(PORT_B_SEARCH + PORT_B_TARGET[0], PORT_B_TARGET[1] + shift)
+            best = None
+            for hundredths in range(100, 400):
+                target = User(target_offset, amp_i, hundredths / 100.0)
+                x_i, x_q = model.synth_window(turnaround + found + [target, witness], 2.0, seed)
+                correlation = model.correlate(x_i, x_q, target_offset)[1]
+                distance = min(abs(goal - correlation) for goal in goals)
+                if best is None or distance < best[0]:
+                    best = (distance, target, x_i.copy(), x_q.copy())
+            _, target, x_i, x_q = best
+            for _ in range(6):
+                receiver, info = port_b_run(x_i, x_q, thresh)
+                if not port_b_layout(info, target):
+                    break
+                stored = [fields[3] for fields in receiver.history[10] if fields[0] == target_offset]
+                if low_bit_matters(stored[-1]):
+                    run.windows.append((x_i, x_q))
+                    return len(run.windows) - 1, target, witness, thresh
+                step = min(goals, key=lambda goal: abs(goal - stored[-1])) - stored[-1]
+                sign = 1 if step > 0 else -1
+                quiet = np.flatnonzero((model.chip_wave(target_offset) == sign) & (np.abs(x_q) < 100))
+                x_q[quiet[:abs(step)]] += sign
+    raise SystemExit("scenario check failed: no window puts the target in entry 10 on port B")
+
+
+def low_bit_residual(target, amp, decision, witness):
+    # Change of the witness's Q correlation when the target's low Q bit reads as one.
+    rebuilt = [model.rebuild(target.offset, *model.regen_amplitude(amp[0], value, decision))[1]
+               for value in (amp[1], amp[1] | 1)]
+    return int(np.dot(rebuilt[0] - rebuilt[1], model.chip_wave(witness.offset)))
+
+
 def cases():
     run = Run("cases")
     thresh = 40000
@@ -576,16 +664,18 @@ def cases():
     w2 = run.window(second, seed=82)
     w_strong, strong_count, later = strong_users(run)
     w_boundary, boundary = boundary_users(run)
+    w_port_b, port_b, witness, port_b_thresh = port_b_users(run)
     noise = noise_window(run, 83)
     symbols = [
         Symbol(w1, search, cancel, thresh, flips=[at(1, 8)]),
         Symbol(w2, search, 1, thresh),
         Symbol(w_strong, 4, 0, 50000),
         Symbol(w_boundary, 1, 2, thresh),
+        Symbol(w_port_b, PORT_B_SEARCH, PORT_B_CANCEL, port_b_thresh),
         Symbol(noise, 1, 0, THRESH_NONE),
     ]
     run.phases = [Phase(symbols)]
-    run.tables = [(0, 0, "table_final"), (0, 1, "table_final")]
+    run.tables = [(0, 0, "table_final"), (0, 1, "table_final"), (0, 4, "table_final")]
     simulate(run)
     softs = symbols[0].info["soft"]
     # Soft symbol indices of the users whose decisions the bench delays: the second user of the
@@ -618,6 +708,18 @@ def cases():
            "cases boundary rebuilds %r" % boundary_info["rebuilt"])
     expect([soft.pass_index for soft in boundary_info["soft"]] == ["turnaround", "turnaround", 2],
            "cases boundary soft symbols %r" % pushes_of(boundary_info))
+    port_b_info = symbol_rows[4][2]
+    expect(port_b_layout(port_b_info, port_b),
+           "cases port B rebuild %r" % (port_b_rebuild(port_b_info, port_b),))
+    receiver, _ = port_b_run(*run.windows[w_port_b], port_b_thresh)
+    stored = [fields for fields in receiver.history[10] if fields[0] == port_b.offset][-1]
+    expect(low_bit_matters(stored[3]), "cases port B amplitude %d" % stored[3])
+    last = port_b_info["soft"][-1]
+    expect(last.offset == witness.offset and last.pass_index == PORT_B_SEARCH + PORT_B_CANCEL - 1
+           and port_b_info["table_final"][last.entry][0], "cases port B witness %r" % offsets_of(port_b_info))
+    decision = [soft.decision for soft in port_b_info["soft"] if soft.offset == port_b.offset][0]
+    change = low_bit_residual(port_b, stored[2:], decision, witness)
+    expect(change != 0, "cases port B witness unchanged by the low bit")
     return run
 
 

@@ -77,3 +77,48 @@ the peak unit's drain, and has 2.69 ns. Block WNS moved by 0.15 ns because the
 placer ran on a new netlist; the worst path is the peak unit's lane-result select,
 not the stall (see ``placement.rst``). These are placement figures with ideal clocks,
 and the second technique of the plan (encoded output sets) was not needed.
+
+One-hot port B select
+---------------------
+
+Sign-off on route24d (RTL ``283435a``) failed setup at ss by 0.333 ns at one
+endpoint, from ``u_peak_unit/b_entry[4]`` to ``u_regen1/amp_q[17]``: the table's
+port B still read through a binary 24-way select. Port B now reads through
+``slot_b_select``, a one-hot register loaded at seed from the queue's second entry,
+as port A does (commit ``2d01710``). ``tests/formal/peak_select.sby`` proves the
+AND-OR read equal to the binary one and fails on a copy that loads the register from
+the queue's first entry. ``tests/trace_match.py`` gives TRACE MATCH over 74,020
+cycles. Synthesis fell from 79,066 to 78,072 cells.
+
+The stall path, from ``make report`` on the placed database of each run (ideal
+clocks, placement parasitics, ss):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Into the stall decision (ns)
+     - Stall to its loads (ns)
+     - Block WNS func (ns)
+   * - place24c, RTL ``283435a`` before the SRAM test-mode deselect
+     - 1.621
+     - 4.691
+     - +0.812
+   * - place24e, RTL ``2d01710``, frozen outline
+     - 0.498
+     - 4.230
+     - +0.498
+
+The change does not touch the stall logic, and the stall decision's input path is
+now the worst path of the block at placement:
+
+.. code-block:: text
+
+   0.498     34     1530      34%  u_peak_unit/slot_taken[1]$_DFF_PN0_/Q -> u_pass_seq/pass_stall$_DFF_PN0_/D
+
+It runs from the peak unit's slot flags through the decision FIFO's next count to the
+flop (34 cells, 1.5 mm), and the new placement spread those units further apart.
+After the clock tree the flop is clocked about 0.5 ns before the registers that
+launch it (5.04 against 5.53 ns at ss on 4_cts), which left +0.074 ns. The ECO stage
+on the routed database puts a ``clkdlybuf4s15_1`` on the flop's clock pin, since its
+output paths keep over 4 ns.

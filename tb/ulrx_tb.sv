@@ -887,6 +887,7 @@ module ulrx_tb;
       case (test_name)
         "workload":     limit_us = 1500;
         "budget":       limit_us = 2300;
+        "cases":        limit_us = 1500;
         "apb_reset":    limit_us = 900;
         "stall_threshold": limit_us = 3000;
         default:        limit_us = 1200;
@@ -1689,7 +1690,7 @@ module ulrx_tb;
     late_index.push_back(int'(param(2)));
     late_delay.push_back(1200);
     program_symbol(0);
-    start_front_end(0, 5);
+    start_front_end(0, 6);
     enable_after_window(20000);
     wait_tag(1, 20000);
     final_table(0, sym_field(1, 5), "cases symbol 1 final table");
@@ -1712,9 +1713,16 @@ module ulrx_tb;
     wait_tag(4, 40000);
     program_symbol(4);
     wait_tag(5, 40000);
+
+    // A user found by a cancellation pass in entry 10, rebuilt through port B, and a later user
+    // whose Q amplitude in the final table carries the low bit of that rebuild.
+    final_table(2, sym_field(5, 5), "cases symbol 5 final table");
+    program_symbol(5);
+    enable(1);
+    wait_tag(6, 40000);
     wait_decoder_empty(20000);
     repeat (40) @(posedge clk);
-    check_drops(drops_of(0, 4) + dec_stale_sent, "cases final");
+    check_drops(drops_of(0, 5) + dec_stale_sent, "cases final");
   endtask
 
   // NO DEADLOCK WITH A DECODER THAT WAITS FOR THE WHOLE TABLE
