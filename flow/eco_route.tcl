@@ -134,6 +134,52 @@ foreach net [$block getNets] {
   incr rerouted
 }
 utl::report "$rerouted nets to reroute"
+
+# Nets of the cells beside a new or resized cell are rerouted too. Left with their
+# old wires, a neighbour's pin had no access point once the new cell stood beside it
+# (DRT-1231 on u_peak_table/mags[416] RESET_B), and the detailed router stopped.
+set in_row {}
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]]} continue
+  set box [$inst getBBox]
+  dict lappend in_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set locked_names {}
+foreach inst $locked {
+  dict set locked_names [$inst getName] 1
+}
+set margin [ord::microns_to_dbu 3.0]
+set row_height [ord::microns_to_dbu 2.72]
+set neighbours {}
+foreach inst [$block getInsts] {
+  if {[dict exists $locked_names [$inst getName]] || ![string match CORE* [[$inst getMaster] getType]]} continue
+  if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $in_row $y]} continue
+    foreach entry [dict get $in_row $y] {
+      lassign $entry left right other
+      if {$right >= $x0 && $left <= $x1} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set extra 0
+dict for {name other} $neighbours {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr extra
+    }
+  }
+}
+utl::report "[dict size $neighbours] cells beside new or resized cells, $extra more nets to reroute"
 global_route -end_incremental -congestion_report_file build/ulrx/reports/congestion_eco.rpt
 
 detailed_route \

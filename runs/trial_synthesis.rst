@@ -49,9 +49,9 @@ smaller cells for the same logic. The same RTL mapped by Yosys with ABC
      - 76,648 (measured)
      - 503,442 (measured)
 
-The 36,000-cell estimate of the requirements counts cells as ABC maps them, and the
-specification's planned size of 72,000 cells is the same design in the flow's
-mapping. Both point to 24 lanes, the largest count allowed, and the cell area at 24
+We read the requirements' estimate of about 36,000 cells as a count of cells as ABC
+maps them, which the estimate itself does not state, and the specification's planned
+size of 72,000 cells as the same design in the flow's mapping. Both point to 24 lanes, the largest count allowed, and the cell area at 24
 lanes (0.50 mm2 before taps) is the 0.5 mm2 that the floorplan was derived from.
 We set LANES = 24. A full search then takes 22 passes, so a symbol holds
 22 + 1 + 40 = 63 slots, 130,032 cycles, and leaves 20.6% of the symbol for stalls.

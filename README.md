@@ -33,7 +33,7 @@ the SRAM's typical-only view, so they are estimates. The whole sign-off run on t
 | Static IR drop | 3% per rail | 0.35% VDD, 0.36% VSS (static, 4 mW per macro added) | `signoff run` ir, route24d |
 | Stall-free pass | at most 2,064 cycles | 2,055 cycles | bench, `test=workload` |
 | Full symbol (S = 22, 40 cancellation passes) | within 163,840 cycles | 127,707 cycles | bench, `test=budget` |
-| Cells | about 36,000 (estimate); 72,000 planned | 79,066 in the flow's mapping at synthesis | `build/ulrx/synth_cells.txt`, runs/trial_synthesis.rst |
+| Cells | about 36,000 (estimate); 72,000 planned | 78,072 in the flow's mapping at synthesis (RTL `2d01710`); we read the 36,000 estimate as an ABC-mapped count (35,536 at 24 lanes), which is our reading, not the requirements' | `build/ulrx/synth_cells.txt`, runs/trial_synthesis.rst |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 99.5% lines, 98.9% branches | `signoff --only coverage` |
 
@@ -59,34 +59,26 @@ Closed:
 
 Open:
 
-- Not signed off. The whole `signoff run` on route24d (RTL `283435a`) fails
-  electrical (3,358 slew misses at ss, almost all on the tied write-mask net of the
-  macros, and two capacitance misses), slack (one setup endpoint at -0.333 ns on the
-  table's port B select into the second regenerator, one hold endpoint at -0.006 ns
-  at ff), clocks (four clock pins at up to 186 ps at tt), and routing and DRC
-  (2,136 met3 min-area markers and two met1 width markers, because `flow/final.tcl`
-  wrote the database after extraction, which drops the router's patches; the script
-  is fixed and not yet rerun). LVS, equivalence, gate simulation, crossings, timing
-  constraints, IR drop, power grid and antennas pass. Every miss is in
-  `signoff/pending`, and the verdict lines are in `runs/reports/signoff_route24d.txt`.
-- Own checks that fail on the final layout: SRAM clock pins up to +0.39 ns from the
-  register mean at ss (the plan allows about 100 ps), and SRAM address pin slew at
-  tt over the macro's 0.04 ns on 99 of 144 pins (worst 0.049 ns). The scan shift, four-state and utilization
-  checks pass.
-- Next fixes: one tie cell per macro for the write mask, a one-hot select on the
-  table's port B, SRAM clock pins on their own balanced branches, a second buffer
-  stage ahead of each SRAM address pin buffer, and an ECO round for the last hold
-  endpoint.
-- Utilization is 47.3% at placement; the outline for 46% is derived in the plan and
-  not yet adopted by the flow.
-- Revision B: the patch, the patched RTL and its synthesis, a bench run for
-  STALL_THR (`designs/ulrx_revb.json`), `signoff/ulrx_revb.toml` and the ECO script
-  (`flow/eco_revb.tcl`, `make revb`, `make signoff-revb`) exist. The functional and
-  logic groups of `ulrx_revb` pass on an ECO applied to the global-routed database;
-  the ECO has not yet run on the routed database, so revision B has no layout, GDS
-  or sign-off.
-- `make ci` took 48 minutes from a clean clone in the last measured landing, 34 of
-  them in timing-driven global placement, against the 20-minute aim.
+- Not signed off. Run route24e (RTL `2d01710`, frozen outline, commit `271ce6f`
+  for the bench) is being built: placement, clock tree, global and detailed route
+  are done, the ECO stage on the routed database and the whole sign-off run follow.
+  Its figures so far: 78,072 cells at synthesis; utilization 46.6% at placement
+  (core 2,786.22 x 2,322.88 um); setup WNS at ss +0.498 ns at placement (ideal
+  clocks), +0.074 ns after the tree, +0.076 ns after global-route repair;
+  global route overflow 0; detailed route 0 violations, two antenna nets left after
+  two repair rounds; extracted before the ECO, setup +0.307 ns at ss and hold
+  -0.086 ns at ff in the flow's SDC.
+- The last whole sign-off run (route24d, RTL `283435a`) failed electrical, slack,
+  clocks, routing and DRC; its misses stand in `signoff/pending` with their causes,
+  and `runs/electrical.rst`, `runs/stall_path.rst` and the flow changes of this
+  landing address each (tie cell per SRAM pin, one-hot port B, slew margins at
+  global route, the ECO stage, `flow/final.tcl` writing the database first).
+- The clock tree is still the stock builder followed by our patches
+  (`runs/clock_tree.rst`); it has not been redesigned from the floorplan, and the
+  SRAM clock pins sat +0.39 ns from the register mean at ss on route24d.
+- Revision B: bench, mutants, trace match at STALL_THR 0 and the ECO script are in
+  place; the ECO has not yet run on a routed revision A.
+- `make ci` took 48 minutes in the last measured landing.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
