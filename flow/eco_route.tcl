@@ -135,30 +135,28 @@ foreach net [$block getNets] {
 }
 utl::report "$rerouted nets to reroute"
 
-# Nets of the cells beside a new or resized cell are rerouted too. Left with their
-# old wires, a neighbour's pin had no access point once the new cell stood beside it
-# (DRT-1231 on u_peak_table/mags[416] RESET_B), and the detailed router stopped.
+# Nets of the cells beside a new or resized cell (within 2 um in its row, or above
+# or below it) are rerouted too. Left with their old wires, a neighbour's pin had no
+# access point once the new cell stood beside it (DRT-1231 on
+# u_peak_table/mags[416] RESET_B), and the detailed router stopped.
 set in_row {}
 foreach inst [$block getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]]} continue
   set box [$inst getBBox]
   dict lappend in_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
-set locked_names {}
-foreach inst $locked {
-  dict set locked_names [$inst getName] 1
-}
-set margin [ord::microns_to_dbu 3.0]
+set margin [ord::microns_to_dbu 2.0]
 set row_height [ord::microns_to_dbu 2.72]
 set neighbours {}
 foreach inst [$block getInsts] {
-  if {[dict exists $locked_names [$inst getName]] || ![string match CORE* [[$inst getMaster] getType]]} continue
-  if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
   foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
     if {![dict exists $in_row $y]} continue
+    set reach [expr {$y == [$box yMin] ? $margin : 0}]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
     foreach entry [dict get $in_row $y] {
       lassign $entry left right other
       if {$right >= $x0 && $left <= $x1} {
