@@ -70,7 +70,17 @@ $(BUILD)/2_6_scan.odb: $(call hashed,flow/scan_replace.tcl flow/scan_cells.tcl $
 	$(STAGE) 2_6_scan $(OPENROAD) flow/scan_replace.tcl
 
 # PLACEMENT
-$(BUILD)/3_1_global.odb: $(call hashed,flow/global_place.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/2_6_scan.odb)
+# ULRX_GPL_TIMING=0 drops the timing-driven reweighting of global placement, as CI
+# does. The setting is one of the stage's inputs, so a database placed one way is
+# never reused for the other.
+export ULRX_GPL_TIMING ?= 1
+GPL_STAMP = $(HASH)/gpl_timing.txt
+$(GPL_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(ULRX_GPL_TIMING) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/3_1_global.odb: $(GPL_STAMP) $(call hashed,flow/global_place.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/2_6_scan.odb)
 	$(STAGE) 3_1_global $(OPENROAD) flow/global_place.tcl
 
 $(BUILD)/3_2_stitch.odb: $(call hashed,flow/scan_stitch.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/3_1_global.odb)
@@ -144,16 +154,22 @@ check-floorplan-fault: $(BUILD)/3_2_stitch.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/ulrx.toml --early $(BUILD)/3_place.odb --out build/flow/early
 
-ci-flow: $(BUILD)/3_2_stitch.odb
-	$(MAKE) check-floorplan check-floorplan-fault
+ci-flow: check-floorplan check-floorplan-fault ci-early
+
+ci-early: $(BUILD)/3_2_stitch.odb
 	signoff run signoff/ulrx.toml --early $(BUILD)/3_2_stitch.odb --out build/flow/early
 
 # SCAN SHIFT
-# The second run leaves one flop out of chain 3 in a copy and must fail with exit 1.
-check-scan: $(BUILD)/3_2_stitch.odb
-	python3 tests/scan_shift/scan_shift.py $(BUILD)/3_2_stitch.odb --chains $(BUILD)/scan_chains.txt --out build/scan_sim/clean
-	python3 tests/scan_shift/scan_shift.py $(BUILD)/3_2_stitch.odb --chains $(BUILD)/scan_chains.txt --out build/scan_sim/broken --break-chain 3; test $$? -eq 1
+# The broken run leaves one flop out of chain 3 in a copy and must fail with exit 1.
+# The two runs write separate folders, so they can run as parallel jobs.
+check-scan: check-scan-clean check-scan-broken
 	@echo "scan shift passes on the netlist and fails on the broken copy"
+
+check-scan-clean: $(BUILD)/3_2_stitch.odb
+	python3 tests/scan_shift/scan_shift.py $(BUILD)/3_2_stitch.odb --chains $(BUILD)/scan_chains.txt --out build/scan_sim/clean
+
+check-scan-broken: $(BUILD)/3_2_stitch.odb
+	python3 tests/scan_shift/scan_shift.py $(BUILD)/3_2_stitch.odb --chains $(BUILD)/scan_chains.txt --out build/scan_sim/broken --break-chain 3; test $$? -eq 1
 
 # REVISION B
 # The ECO patches a copy of the RTL, synthesises it, and edits a copy of revision
@@ -225,8 +241,18 @@ handoff-b:
 	flow/handoff.sh $(REVB)/7_revb $(HANDOFF)/ulrx_revb revb
 
 # CONTINUOUS INTEGRATION
-# The test command that the README gives. Each step fails the target on its own.
-ci: ci-model ci-function ci-trace ci-formal ci-four-state ci-flow check-scan
+# The test command that the README gives. Global placement runs without its
+# timing-driven reweighting, which took 33 of CI's 48 minutes: the floorplan check,
+# the early sign-off and the scan shift judge no slack, and the flow's own placement
+# keeps the reweighting. The steps run as parallel jobs, because each writes only
+# its own folder under build/ and the flow steps share nothing but the stitched
+# database, which one make builds once. The flow comes first, since its chain from
+# synthesis to the early sign-off is the longest. With -k every step runs, and the
+# target fails if any failed.
+CI_JOBS ?= 4
+ci:
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target ULRX_GPL_TIMING=0 \
+	  ci-flow check-scan ci-function ci-trace ci-formal ci-model ci-four-state
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -239,9 +265,15 @@ ci-trace:
 
 # The table clear proof passes only when its proof task passes and its free-clear
 # task fails.
-ci-formal:
+ci-formal: ci-formal-pass-stall ci-formal-table-clear ci-formal-peak-select
+
+ci-formal-pass-stall:
 	sby -f -d build/formal/pass_stall tests/formal/pass_stall.sby
+
+ci-formal-table-clear:
 	sby -f --prefix build/formal/table_clear tests/formal/table_clear.sby
+
+ci-formal-peak-select:
 	sby -f -d build/formal/peak_select tests/formal/peak_select.sby
 
 # The second run removes a reset from a copy of the RTL and must report a failure.
@@ -317,7 +349,8 @@ check-sram-slew-fault: $(BUILD)/6_final.odb
 check-utilization: $(BUILD)/6_final.odb
 	openroad -python -no_splash -exit flow/utilization.py $(BUILD)/3_place.odb $(BUILD)/6_final.odb
 
-.PHONY: ci ci-model ci-function ci-trace ci-formal ci-four-state check-scan
-.PHONY: synth floorplan place report picture power-sources check-floorplan check-floorplan-fault early ci-flow cts route gds signoff
+.PHONY: ci ci-model ci-function ci-trace ci-formal ci-formal-pass-stall ci-formal-table-clear ci-formal-peak-select
+.PHONY: ci-four-state check-scan check-scan-clean check-scan-broken
+.PHONY: synth floorplan place report picture power-sources check-floorplan check-floorplan-fault early ci-flow ci-early cts route gds signoff
 .PHONY: revb signoff-revb check-scan-revb ci-function-revb ci-trace-revb handoff handoff-a handoff-b
 .PHONY: own-checks check-scan-final check-utilization check-clock-tree check-clock-tree-fault check-sram-slew check-sram-slew-fault

@@ -191,9 +191,15 @@ utl::report "Downlink stages: [llength $stage1] and [llength $stage2] registers"
 
 # GLOBAL PLACEMENT
 # One timing-driven reweighting, at 30% overflow, since each costs a full
-# repair_design (about 15 minutes at this size).
+# repair_design and a rebuffer of every net (about 33 minutes at this size).
+# CI places without it (ULRX_GPL_TIMING=0), because its checks at this stage judge
+# constraints, floorplan, taps and chains but not slack.
 set channel_names [lmap inst $channel_cells {$inst getName}]
-global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -density 0.60
+if {$::env(ULRX_GPL_TIMING)} {
+  global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -density 0.60
+} else {
+  global_placement -density 0.60
+}
 
 # Timing-driven placement adds buffers.
 global_connect

@@ -83,6 +83,24 @@ are named in each row.
      - 0 (met1 to met4, 24.1% usage)
      - router 0; sign-off: 2,136 met3 min-area, 1 met1 (patches dropped)
      - 48.9% final utilization
+   * - place-td
+     - ``2d01710``
+     - placement
+     - +0.498 / +4.970
+     - 0
+     - +0.312 (ideal clocks)
+     - not run
+     - not run
+     - 738,059 placed (taps included), 46.6%
+   * - place-wl
+     - ``2d01710`` (no timing-driven reweighting)
+     - placement
+     - +0.089 / +5.822
+     - 0
+     - +0.312 (ideal clocks)
+     - not run
+     - not run
+     - 722,925 placed (taps included), 46.3%
 
 Records:
 
@@ -92,6 +110,8 @@ Records:
 * ``peak_select.rst``: the one-hot selects of the peak unit, before and after.
 * ``clock_tree.rst``: the clock tree, from the stock builder to the committed steps.
 * ``routing.rst``: the global-route overflow along the SRAM read edges and its fix.
+* ``ci_time.rst``: the time of each CI step, and placement with and without the
+  timing-driven reweighting.
 * ``reports/signoff_route24d.txt``: the verdict lines of the whole sign-off run on
   route24d, and ``reports/own_checks_route24d.txt`` the project's own checks.
 * ``reports/``: short excerpts of the tools' reports that these records quote.

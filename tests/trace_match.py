@@ -66,8 +66,12 @@ def build(design_path, rtl, folder):
     includes = ["-I" + path for path in [os.path.dirname(files[0]), os.path.join(ROOT, "tb")]]
     includes += ["-I" + os.path.join(ROOT, path) for path in design.get("inc", [])]
     os.makedirs(folder, exist_ok=True)
+    # The C++ is compiled without optimization. Its main evaluation file (7 MB) takes
+    # four minutes at Verilator's -Os and 30 s at -O0, and the workload still runs in
+    # a few seconds.
     command = [
         "verilator", "--binary", "--timing", "-j", str(THREADS), "-Wno-fatal", "-Wno-lint",
+        "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
         "-Wno-style", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
         "-DUNIT_DELAY=", "--top-module", bench["top"], "--Mdir", os.path.join(folder, "obj"),
         "-o", "ulrx_tb",

@@ -56,6 +56,10 @@ Closed:
   on the final netlist, four-state reset simulation, clock skew, insertion delay and
   clock-pin slew at ss, tt and ff in both modes, SRAM pin slew at tt, and
   utilization. Each is seen to fail on a broken copy.
+- `make ci` in 8 minutes 46 seconds from a clean clone on four cores, down from 48 minutes.
+  Its steps run as parallel jobs, and its global placement leaves out the
+  timing-driven reweighting, which the flow keeps for 0.41 ns more setup slack at
+  placement (`runs/ci_time.rst`).
 
 Open:
 
@@ -78,7 +82,6 @@ Open:
   SRAM clock pins sat +0.39 ns from the register mean at ss on route24d.
 - Revision B: bench, mutants, trace match at STALL_THR 0 and the ECO script are in
   place; the ECO has not yet run on a routed revision A.
-- `make ci` took 48 minutes in the last measured landing.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
@@ -115,7 +118,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's tests, the sign-off command on the lock, design and bench groups
 (with mutants and coverage), the reference trace match, the stall proof, the
 four-state reset simulation, the scan shift simulation, and the flow from synthesis
-through global placement with the floorplan check and the early sign-off.
+through global placement with the floorplan check and the early sign-off. The steps
+run as four parallel jobs (`CI_JOBS`), and global placement skips its timing-driven
+reweighting (`ULRX_GPL_TIMING=0`), which only the slack after placement depends on.
 
 Stages of the flow: `make synth`, `make floorplan`, `make place`, `make report`,
 `make picture`, `make cts`, `make route`, `make gds`. `make signoff` builds the
