@@ -137,6 +137,10 @@ runs/ulrx_place.png: $(call hashed,flow/picture.tcl $(BUILD)/3_place.odb)
 	QT_QPA_PLATFORM=offscreen $(STAGE) picture $(OPENROAD) flow/picture.tcl
 	pngquant --force --ext .png 64 $@
 
+runs/ulrx_route.png: $(call hashed,flow/picture_route.tcl $(BUILD)/6_final.odb)
+	QT_QPA_PLATFORM=offscreen $(STAGE) picture_route $(OPENROAD) flow/picture_route.tcl
+	pngquant --force --ext .png 64 $@
+
 # The [power] feed points of signoff/ulrx.toml, after the outline changes.
 power-sources: $(BUILD)/2_4_grid.odb
 	@openroad -python -no_splash -exit flow/power_sources.py $(BUILD)/2_4_grid.odb 2> /dev/null
@@ -286,7 +290,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_6_scan.odb
 place: $(BUILD)/3_place.odb
 report: $(BUILD)/reports/place.txt $(BUILD)/reports/stall.txt
-picture: runs/ulrx_place.png
+picture: runs/ulrx_place.png runs/ulrx_route.png
 cts: $(BUILD)/4_cts.odb
 
 route: $(BUILD)/5_4_fill.odb

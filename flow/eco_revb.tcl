@@ -312,7 +312,8 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 report_corners
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# No tie cell is added, and the fill of revision A abuts its tie cells, so the
+# padding that the flow gives conb_1 would fail the placement check here.
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -356,11 +357,53 @@ if {$stop eq "global"} {
 }
 
 # DETAILED ROUTE
-detailed_route \
-  -output_drc build/revb/reports/route_drc.rpt \
-  -drc_report_iter_step 10 \
-  -save_guide_updates \
-  -verbose 1
+# On revision A's routed database the router finds no access point for a few pins
+# that the edits do not touch (DRT-1231 on u_peak_table/mags[416] RESET_B). The
+# wires of the cells within 3 um of such a pin are removed, and the router starts
+# again, up to eight times.
+proc clear_around {inst} {
+  global block
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu 3.0]
+  set row_height [ord::microns_to_dbu 2.72]
+  set cleared 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
+    if {[$other_box yMax] < [$box yMin] - $row_height || [$other_box yMin] > [$box yMax] + $row_height} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+for {set attempt 0} {$attempt < 8} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc build/revb/reports/route_drc.rpt \
+      -drc_report_iter_step 10 \
+      -save_guide_updates \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+    utl::error FLW 71 "detailed route failed: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 72 "detailed route failed at $inst_name/$pin_name, an instance not found"
+  }
+  utl::report "No access point at $inst_name/$pin_name: [clear_around $inst] more nets to reroute"
+}
+if {$failed} {
+  utl::error FLW 73 "detailed route failed after $attempt attempts"
+}
 
 # ANTENNAS AFTER ROUTING
 for {set round 0} {$round < 3} {incr round} {

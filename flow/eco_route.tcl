@@ -180,11 +180,54 @@ dict for {name other} $neighbours {
 utl::report "[dict size $neighbours] cells beside new or resized cells, $extra more nets to reroute"
 global_route -end_incremental -congestion_report_file build/ulrx/reports/congestion_eco.rpt
 
-detailed_route \
-  -output_drc build/ulrx/reports/eco_route_drc.rpt \
-  -drc_report_iter_step 10 \
-  -save_guide_updates \
-  -verbose 1
+# DETAILED ROUTE
+# A pin that still finds no access point stops the router at the start (DRT-1231).
+# The wires of the cells around that pin are then removed as well, and the router
+# starts again, up to eight times.
+proc clear_around {inst} {
+  global in_row row_height
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu 3.0]
+  set cleared 0
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $in_row $y]} continue
+    foreach entry [dict get $in_row $y] {
+      lassign $entry left right other
+      if {$right < [$box xMin] - $margin || $left > [$box xMax] + $margin} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  return $cleared
+}
+
+for {set attempt 0} {$attempt < 8} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc build/ulrx/reports/eco_route_drc.rpt \
+      -drc_report_iter_step 10 \
+      -save_guide_updates \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+    utl::error FLW 71 "detailed route failed: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 72 "detailed route failed at $inst_name/$pin_name, an instance not found"
+  }
+  utl::report "No access point at $inst_name/$pin_name: [clear_around $inst] more nets to reroute"
+}
+if {$failed} {
+  utl::error FLW 73 "detailed route failed after $attempt attempts"
+}
 
 for {set round 0} {$round < 2} {incr round} {
   if {![check_antennas -report_file build/ulrx/reports/eco_antennas_$round.txt]} break
