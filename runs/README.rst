@@ -101,6 +101,15 @@ are named in each row.
      - not run
      - not run
      - 722,925 placed (taps included), 46.3%
+   * - route24e
+     - ``2d01710`` (one-hot port B), frozen outline
+     - GDS without the ECO stage, and the whole sign-off run
+     - +0.077 / met (extracted, ss)
+     - 0
+     - -0.032 at tt, -0.020 at ff (21 endpoints)
+     - 0 (met1 to met4, 23.3% usage)
+     - router 0; sign-off DRC and routing pass; 2 antenna nets
+     - 750,108 final (47.8%), 46.6% placed
 
 Records:
 
@@ -110,8 +119,13 @@ Records:
 * ``peak_select.rst``: the one-hot selects of the peak unit, before and after.
 * ``clock_tree.rst``: the clock tree, from the stock builder to the committed steps.
 * ``routing.rst``: the global-route overflow along the SRAM read edges and its fix.
+* ``electrical.rst``: the slew and capacitance misses by driver, their fixes, and
+  the ECO stage on the routed database.
 * ``ci_time.rst``: the time of each CI step, and placement with and without the
   timing-driven reweighting.
-* ``reports/signoff_route24d.txt``: the verdict lines of the whole sign-off run on
-  route24d, and ``reports/own_checks_route24d.txt`` the project's own checks.
+* ``reports/signoff_route24d.txt`` and ``reports/signoff_route24e.txt``: the verdict
+  lines of the whole sign-off runs, ``reports/own_checks_route24d.txt`` and
+  ``reports/own_checks_route24e.txt`` the project's own checks (the fault runs are
+  named in each), and ``reports/worst_paths_route24e.txt`` the worst setup and hold
+  paths of each mode.
 * ``reports/``: short excerpts of the tools' reports that these records quote.

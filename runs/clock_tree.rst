@@ -138,3 +138,33 @@ Open
 * The worst slew in the tree is at buffer inputs on long H-tree wires (0.53 ns at
   tt). The SDC sets no clock-path limit, and sign-off judges clock-pin slew at tt.
 * The builder adds over 700 dummy loads, which we keep.
+
+Route24e
+--------
+
+Route24e (RTL ``2d01710``, frozen outline) used the same tree steps: 12 far
+registers moved, 881 delay cells in the leaves. ``flow/check_clock_tree.sh`` on its
+final layout without the ECO stage (``runs/reports/own_checks_route24e.txt``, late
+arrivals, the flow's SPEF at every corner):
+
+.. code-block:: text
+
+   mode  corner  clk mean  clk skew  sram skew sram offset worst slew unclocked  result
+   func  ss         5.170     0.779      0.444       0.458      0.985         0  fail (1 items)
+   func  tt         2.998     0.613      0.339       0.398      0.814         0  fail (1 items)
+   func  ff         2.089     0.496      0.281       0.335      0.749         0  fail (1 items)
+
+Sign-off read clock-pin slew of 205 ps at tt (21 of 8,040 pins over 150 ps) and a
+port-register skew of 0.568 ns at ss against 0.5 ns, with ``u_win1/read_data[0]``
+at 5.715 ns against a mean of 5.147 ns.
+
+Not done: the tree has not been redesigned from the floorplan (a sized trunk from
+the west pin, a tree over the east region, separate branches for the channel
+registers and the SRAM clock pins balanced by drivers and lengths). The attempts so
+far at the SRAM offset were a buffer per pin with leaf balancing at the 90th
+percentile, the nearest register leaf within 600 um, and the feeder chosen by
+arrival; each is described above, and none reached 100 ps at every corner. The
+ECO stage upsizes leaf drivers whose sinks see over 0.2 ns at ss, which it did for
+91 buffers, but it did not finish on route24e. Insertion delay, skew, delay-cell
+count and clock power of a redesigned tree have therefore no "after" figures yet;
+clock power on route24e is 38.7 mW of 166.8 mW at tt (sign-off's power group).

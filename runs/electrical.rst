@@ -69,8 +69,58 @@ Fixes
   leaf upsizing, legalisation of new and resized cells only, and an incremental
   global and detailed route of the nets whose pins changed.
 
-Trial of the ECO stage on route24d's routed database (four threads): extracted
-before the ECO, slow setup WNS +0.123 ns and fast hold WNS -0.059 ns in the flow's
-SDC; ``repair_design`` found 640 slew violations and inserted 338 buffers and
-resized 519 cells; hold repair inserted 30 buffers; 45 clock buffers were upsized;
-2,322 nets went to the incremental route.
+A trial of the ECO stage on route24d's routed database (four threads) ran to the
+incremental global route: extracted before the ECO, slow setup WNS +0.123 ns and
+fast hold WNS -0.059 ns in the flow's SDC; ``repair_design`` found 640 slew
+violations, inserted 338 buffers and resized 519 cells; hold repair inserted 30
+buffers; 45 clock buffers were upsized; 2,322 nets went to the incremental route.
+With the extraction in the same session the detailed router then stopped on
+non-orthogonal wires (DRT-1010) on 89 nets, so extraction now runs in a session of
+its own. The trial's detailed route was stopped after three iterations (11,933
+violations) to free the cores for route24e.
+
+Route24e
+--------
+
+Run route24e (RTL ``2d01710``, frozen outline) took the tie cells and the margins at
+global route. Its ECO stage did not finish (below), so fill, the final views and the
+GDS were made from the routed database and signed off as they stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route24d
+     - route24e, without the ECO stage
+   * - Slew pins over 0.75 ns, ss / tt / ff
+     - 3,358 / 154 / 38
+     - 1,004 / 20 / 0
+   * - Worst slew at ss (ns)
+     - 6.702 (tie net)
+     - 1.381 (ANTENNA_1189/DIODE)
+   * - Capacitance misses at ss
+     - 2
+     - 0
+
+Extracted in the flow before the ECO, route24e had setup +0.307 ns at ss and hold
+-0.086 ns at ff in the flow's SDC. In the ECO, ``repair_design`` found 134 slew
+violations and inserted 225 buffers in 193 nets, hold repair inserted 34 buffers,
+and 91 clock buffers were upsized; 847 nets changed.
+
+The ECO stage on route24e:
+
+* First run: the detailed router stopped at the start with DRT-1231 (no access point
+  on ``u_peak_table/mags[416]$_DFFE_PN0P_/RESET_B``).
+* Second run: the stage also removed the wires of the cells beside new cells, but it
+  took every cell that was not locked (taps and other fixed cells) as changed,
+  which sent 80,144 nets back to the router. We stopped it.
+* Third run: neighbours of new or resized cells only (2,525 cells, 3,248 more nets),
+  and a retry that clears the wires around a pin that finds no access point. It
+  passed the DRT-1231 stop on the same pin after clearing 29 nets, but the router
+  still had about 7,700 violations after ten iterations, against 18,271 after the
+  first, when this record was written. It was still running.
+
+Revision B's ECO, which changes a few dozen nets, stopped on the same pin, so the
+missing access point belongs to route24e's routed database, not to the ECO's new
+cells. The remaining slew misses are still open, with the hold misses and the clock
+slew that the same stage was to fix.

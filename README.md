@@ -7,7 +7,7 @@ lanes, sends soft symbols of the strongest users to the FEC decoder, and rebuild
 subtracts two users per pass with the decoder's decisions. It is one flat block in
 sky130hd at 80 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Placed ulrx](runs/ulrx_place.png)
+![Routed ulrx, run route24e](runs/ulrx_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are
@@ -15,27 +15,32 @@ in [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](ru
 
 ## Targets and results
 
-Figures come from RTL commit `283435a`: its placement (run place24d), clock tree and
-global route (run route24d) and the bench on the same RTL. Placement and tree figures
-use placement parasitics, global-route figures the router's estimate, and all rest on
-the SRAM's typical-only view, so they are estimates. The whole sign-off run on the routed layout (run route24d) is not signed off: its misses stand in `signoff/pending` and are listed below.
+Figures come from run route24e: RTL commit `2d01710` (frozen at `283435a` with the
+one-hot port B select), the frozen outline, and the flow of commit `a544a7e` through
+detailed routing, with fill, final views and GDS made from the routed database
+because the ECO stage on it did not finish. The whole `signoff run` on that layout
+(`runs/reports/signoff_route24e.txt`) is SIGNOFF FAIL: the design is not signed off.
+Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | -0.333 ns at one endpoint (extracted) | `signoff run`, route24d |
-| Setup, `scan`, 40 ns | slack >= 0 | met at every corner (extracted) | `signoff run`, route24d |
-| Hold at ss and ff | slack >= 0 | met at ss; -0.006 ns at one endpoint at ff | `signoff run`, route24d |
-| Uncertainty, port delays, drivers, loads | locked limits | in the SDC; early sign-off's sdc check passes | `make ci-flow` |
-| Utilization | 46% at RTL freeze | 47.3% placed (core 2,748.5 x 2,290.2 um); 46% needs a core of 2,786.2 x 2,322.9 um | place24d, doc/plan.rst |
-| Outline aspect | about 1.2 | 1.200 | place24d |
-| Signal layers | met1 to met4 | met1 to met4, global route overflow 0, detailed route 0 violations; LVS passes | route24d |
-| Clock skew, SRAM clock pins | within about 100 ps of the registers | +0.392 ns at ss, +0.321 at tt, +0.290 at ff after routing (+0.139 / +0.099 / +0.090 at the tree) | `flow/check_clock_tree.sh`, runs/clock_tree.rst |
-| Static IR drop | 3% per rail | 0.35% VDD, 0.36% VSS (static, 4 mW per macro added) | `signoff run` ir, route24d |
-| Stall-free pass | at most 2,064 cycles | 2,055 cycles | bench, `test=workload` |
-| Full symbol (S = 22, 40 cancellation passes) | within 163,840 cycles | 127,707 cycles | bench, `test=budget` |
-| Cells | about 36,000 (estimate); 72,000 planned | 78,072 in the flow's mapping at synthesis (RTL `2d01710`); we read the 36,000 estimate as an ABC-mapped count (35,536 at 24 lanes), which is our reading, not the requirements' | `build/ulrx/synth_cells.txt`, runs/trial_synthesis.rst |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | 99.5% lines, 98.9% branches | `signoff --only coverage` |
+| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | +0.077 ns (into `pass_stall`), met at every corner | `signoff run`, route24e |
+| Setup, `scan`, 40 ns | slack >= 0 | met at every corner | `signoff run`, route24e |
+| Hold at ss, tt and ff | slack >= 0 | met at ss; -0.032 ns at tt (7 endpoints), -0.020 ns at ff (14 endpoints) | `signoff run`, route24e |
+| Slew and capacitance | Liberty and SDC limits | 1,004 pins over 0.75 ns at ss, 20 at tt, none at ff; capacitance met | `signoff run`, route24e |
+| Clock-pin slew at tt | 150 ps | 205 ps, 21 of 8,040 pins over | `signoff run`, route24e |
+| Uncertainty, port delays, drivers, loads | locked limits | sdc, constrained and exceptions groups pass | `signoff run`, route24e |
+| Utilization | 46% at RTL freeze | 46.6% placed, 47.8% final (core 2,786.22 x 2,322.88 um) | route24e, `flow/utilization.py` |
+| Outline | die area at most 6,581,000 um2, aspect about 1.2 | 6,580,138 um2 (2,806.46 x 2,344.64 um), aspect 1.20 | `signoff run` goals, route24e |
+| Signal layers | met1 to met4 | met1 to met4; global route overflow 0, detailed route 0 violations; routing, DRC and LVS groups pass; 2 antenna nets open | `signoff run`, route24e |
+| Clock skew, SRAM clock pins | within about 100 ps of the registers | +0.458 ns at ss, +0.398 at tt, +0.335 at ff | `flow/check_clock_tree.sh`, route24e |
+| Static IR drop | 3% per rail | 0.37% VDD, 0.36% VSS | `signoff run` ir, route24e |
+| Power | none set | 166.8 mW at tt on the workload | `signoff run` power, route24e |
+| Stall-free pass | at most 2,064 cycles | 2,055 cycles | bench `test=workload`, `signoff run`, route24e |
+| Full symbol (S = 22, 40 cancellation passes) | within 163,840 cycles | 127,707 cycles | bench `test=budget`, route24e |
+| Cells | about 36,000 (estimate); 72,000 planned | 78,072 in the flow's mapping at synthesis; we read the 36,000 estimate as an ABC-mapped count (35,536 at 24 lanes), which is our reading, not the requirements' | `build/ulrx/synth_cells.txt`, runs/trial_synthesis.rst |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff run` mutants, route24e |
+| Coverage | 90% lines and branches | 99.5% lines, 98.9% branches | `signoff run` coverage, route24e |
 
 ## Status
 
@@ -43,45 +48,53 @@ Closed:
 
 - Specification, interface notes and the review table with a test or run for each
   finding.
-- Full-size RTL with 24 lanes, reference model, self-checking bench (ten runs),
-  mutants and coverage above their bars, in CI.
-- Two restructurings for closure, each trace-exact over the 74,020-cycle workload
-  with a proof in SBY: `pass_stall` from a flop (`runs/stall_path.rst`) and the
-  one-hot lane and port A selects of the peak unit (`runs/peak_select.rst`).
-- Constraints by mode, and the flow from synthesis through placement, clock tree,
+- Full-size RTL with 24 lanes, reference model, self-checking bench, mutants and
+  coverage above their bars, in CI. RTL frozen at `283435a`; the one later change,
+  the one-hot port B select (`2d01710`), came from a sign-off setup miss
+  (`runs/stall_path.rst`).
+- Three restructurings for closure, each trace-exact over the 74,020-cycle workload
+  with a proof in SBY: `pass_stall` from a flop, the one-hot lane and port A selects
+  (`runs/peak_select.rst`) and the one-hot port B select.
+- The frozen outline (core 2,786.22 x 2,322.88 um), with the channels, macro rows,
+  pins, grid and `[power]` feed points derived from it; 46.1% at the floorplan check.
+- Constraints by mode, and the flow from synthesis to GDS: placement, clock tree,
   repair at ss and ff, global and detailed routing with antenna repair, fill,
-  extraction and GDS (`make gds`). The floorplan check and the early sign-off run in
-  CI.
+  extraction and GDS (`make gds`). On route24e setup is met at every corner, and the
+  routing, DRC, LVS, equivalence, gate simulation, crossings, IR, power and SDC
+  groups of sign-off pass.
 - The project's own checks in `make signoff`: scan shift through all eight chains
-  on the final netlist, four-state reset simulation, clock skew, insertion delay and
-  clock-pin slew at ss, tt and ff in both modes, SRAM pin slew at tt, and
-  utilization. Each is seen to fail on a broken copy.
+  on the final netlist, four-state reset simulation, floorplan and utilization pass
+  on route24e (`runs/reports/own_checks_route24e.txt`). Each is seen to fail on a
+  broken copy.
+- Revision B's bench (STALL_THR 0 to 3 against a decoder in bursts, checked cycle by
+  cycle), mutants (30 of 30) and its trace match with revision A at STALL_THR 0.
+- `make handoff` for the views of both revisions, and the integration notes
+  (`doc/integration.rst`, figures of route24d).
 - `make ci` in 8 minutes 46 seconds from a clean clone on four cores, down from 48 minutes.
   Its steps run as parallel jobs, and its global placement leaves out the
   timing-driven reweighting, which the flow keeps for 0.41 ns more setup slack at
   placement (`runs/ci_time.rst`).
 
-Open:
+Open (each in `signoff/pending` with its figure and cause):
 
-- Not signed off. Run route24e (RTL `2d01710`, frozen outline, commit `271ce6f`
-  for the bench) is being built: placement, clock tree, global and detailed route
-  are done, the ECO stage on the routed database and the whole sign-off run follow.
-  Its figures so far: 78,072 cells at synthesis; utilization 46.6% at placement
-  (core 2,786.22 x 2,322.88 um); setup WNS at ss +0.498 ns at placement (ideal
-  clocks), +0.074 ns after the tree, +0.076 ns after global-route repair;
-  global route overflow 0; detailed route 0 violations, two antenna nets left after
-  two repair rounds; extracted before the ECO, setup +0.307 ns at ss and hold
-  -0.086 ns at ff in the flow's SDC.
-- The last whole sign-off run (route24d, RTL `283435a`) failed electrical, slack,
-  clocks, routing and DRC; its misses stand in `signoff/pending` with their causes,
-  and `runs/electrical.rst`, `runs/stall_path.rst` and the flow changes of this
-  landing address each (tie cell per SRAM pin, one-hot port B, slew margins at
-  global route, the ECO stage, `flow/final.tcl` writing the database first).
-- The clock tree is still the stock builder followed by our patches
-  (`runs/clock_tree.rst`); it has not been redesigned from the floorplan, and the
-  SRAM clock pins sat +0.39 ns from the register mean at ss on route24d.
-- Revision B: bench, mutants, trace match at STALL_THR 0 and the ECO script are in
-  place; the ECO has not yet run on a routed revision A.
+- Not signed off. `signoff run` on route24e fails electrical (1,004 slew pins at
+  ss, most on long nets with antenna diodes), slack (hold -0.032 ns at tt and
+  -0.020 ns at ff, 21 endpoints), clocks (clock-pin slew 205 ps at tt, port-register
+  skew 0.568 ns at ss against 0.5 ns) and antenna (two nets).
+- The ECO stage (`flow/eco_route.tcl`) meant to fix the first three on the routed
+  database did not finish on route24e. Its first run stopped on a pin without
+  access point (DRT-1231), its second took every tap as a changed cell and was
+  stopped, and the third, with the retry on DRT-1231, had about 7,700 router
+  violations left after ten iterations when this landing was made
+  (`runs/electrical.rst`).
+- The clock tree is the stock builder with our patches, not yet redesigned from
+  the floorplan: register skew 0.779 ns and SRAM clock pins +0.458 ns from the
+  register mean at ss (`runs/clock_tree.rst`).
+- SRAM address slew at tt: 2 of 144 pins over the macro's 0.04 ns (99 on route24d).
+- Revision B has no routed layout yet: its ECO on route24e's database was running
+  when this landing was made. `make signoff` has not been run as one target from a
+  clean checkout, and release 1.0 has not been made.
+- `doc/integration.rst` still gives route24d's figures.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
