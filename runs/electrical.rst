@@ -117,8 +117,13 @@ The ECO stage on route24e:
 * Third run: neighbours of new or resized cells only (2,525 cells, 3,248 more nets),
   and a retry that clears the wires around a pin that finds no access point. It
   passed the DRT-1231 stop on the same pin after clearing 29 nets, but the router
-  still had about 7,700 violations after ten iterations, against 18,271 after the
-  first, when this record was written. It was still running.
+  did not converge: 18,271 violations after the first iteration, 7,716 after the
+  tenth and 7,632 after the seventeenth, when we stopped it. The tenth iteration's
+  report holds 6,368 shorts and 1,316 spacing markers, mostly on met1 and met2,
+  5,774 of them in the east logic region (x = 1,800 to 2,600 um) and 1,233 along
+  the window column's east edge (x = 800 to 1,000 um). We have not found why they
+  stay; the next step is to look at those markers against the ECO's new cells and
+  the nets it cleared.
 
 Revision B's ECO, which changes a few dozen nets, stopped on the same pin, so the
 missing access point belongs to route24e's routed database, not to the ECO's new

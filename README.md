@@ -84,8 +84,8 @@ Open (each in `signoff/pending` with its figure and cause):
 - The ECO stage (`flow/eco_route.tcl`) meant to fix the first three on the routed
   database did not finish on route24e. Its first run stopped on a pin without
   access point (DRT-1231), its second took every tap as a changed cell and was
-  stopped, and the third, with the retry on DRT-1231, had about 7,700 router
-  violations left after ten iterations when this landing was made
+  stopped, and the third, with the retry on DRT-1231, did not converge (7,632
+  router violations after seventeen iterations) and was stopped
   (`runs/electrical.rst`).
 - The clock tree is the stock builder with our patches, not yet redesigned from
   the floorplan: register skew 0.779 ns and SRAM clock pins +0.458 ns from the
