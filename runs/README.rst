@@ -121,6 +121,7 @@ Records:
 * ``routing.rst``: the global-route overflow along the SRAM read edges and its fix.
 * ``electrical.rst``: the slew and capacitance misses by driver, their fixes, and
   the ECO stage on the routed database.
+* ``revb.rst``: revision B's ECO on route24e and where it stopped.
 * ``ci_time.rst``: the time of each CI step, and placement with and without the
   timing-driven reweighting.
 * ``reports/signoff_route24d.txt`` and ``reports/signoff_route24e.txt``: the verdict

@@ -70,7 +70,8 @@ Closed:
   cycle), mutants (30 of 30) and its trace match with revision A at STALL_THR 0.
 - `make handoff` for the views of both revisions, and the integration notes
   (`doc/integration.rst`, figures of route24d).
-- `make ci` in 8 minutes 46 seconds from a clean clone on four cores, down from 48 minutes.
+- `make ci` in 8 minutes 46 seconds from a clean clone on four cores, down from 48
+  minutes; 5 minutes 6 seconds in a clean clone of commit `82a1157` on this machine.
   Its steps run as parallel jobs, and its global placement leaves out the
   timing-driven reweighting, which the flow keeps for 0.41 ns more setup slack at
   placement (`runs/ci_time.rst`).
@@ -91,9 +92,10 @@ Open (each in `signoff/pending` with its figure and cause):
   the floorplan: register skew 0.779 ns and SRAM clock pins +0.458 ns from the
   register mean at ss (`runs/clock_tree.rst`).
 - SRAM address slew at tt: 2 of 144 pins over the macro's 0.04 ns (99 on route24d).
-- Revision B has no routed layout yet: its ECO on route24e's database was running
-  when this landing was made. `make signoff` has not been run as one target from a
-  clean checkout, and release 1.0 has not been made.
+- Revision B has no routed layout: its ECO on route24e's database ended with 529
+  router violations and four antenna diodes that found no free site beside
+  revision A's fill (`runs/revb.rst`). `make signoff` has not been run as one
+  target from a clean checkout, and release 1.0 has not been made.
 - `doc/integration.rst` still gives route24d's figures.
 
 Known limits of the design and its tests, also listed in the specification or the
