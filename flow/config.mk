@@ -28,10 +28,13 @@ export SYNTH_ARGS = -noabc
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # CORNERS
-# The SRAM has a typical view only, so both corners read it, and the SDC derates it.
-export CORNERS = slow fast
+# The SRAM has a typical view only, so every corner reads it, and the SDC derates it.
+# Repair sees tt as well, where route24e's tree left 7 hold misses that ss and ff
+# did not show.
+export CORNERS = slow typical fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 
 # ROUTING
 # Signals stay on met1 to met4; met5 carries the supply straps only.

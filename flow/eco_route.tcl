@@ -39,6 +39,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The global router's layers and adjustments are set before its incremental start,
+# as at the global route stage, or the new nets are routed on its defaults.
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_global_routing_layer_adjustment met1-met4 0.2
 global_route -start_incremental
 
 # USEFUL SKEW AT THE STALL FLOP
@@ -54,43 +58,6 @@ set stall_flop [$block findInst {u_pass_seq/pass_stall$_DFF_PN0_}]
 lassign [$stall_flop getLocation] x y
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_1 -load_pins $stall_clock -buffer_name stall_clock_delay \
   -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-
-# CLOCK LEAVES
-# A leaf whose sinks see more than 0.2 ns at ss (about the 150 ps limit at tt)
-# takes the next clock buffer up.
-set larger {
-  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
-  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-}
-set upsized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    foreach vertex [$pin vertices] {
-      foreach edge {rise fall} {
-        set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $edge max]])}]
-      }
-    }
-  }
-  if {$worst <= 0.2} continue
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $larger $master]} {
-    utl::report [format "Clock net %s: %.3f ns at ss, driver %s has no larger size" [$net getName] $worst $master]
-    continue
-  }
-  utl::report [format "Clock net %s: %.3f ns at ss, %s to %s" [$net getName] $worst $master [dict get $larger $master]]
-  replace_cell [get_cells [$inst getName]] [dict get $larger $master]
-  incr upsized
-}
-utl::report "$upsized clock buffers upsized"
 
 # REPAIR ON EXTRACTED WIRES
 # Slew and capacitance first, with the margin that the router's changes ate, then
@@ -121,7 +88,6 @@ check_placement -verbose
 global_connect
 
 # INCREMENTAL ROUTE
-set_routing_layers -signal met1-met4 -clock met1-met4
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -135,49 +101,14 @@ foreach net [$block getNets] {
 }
 utl::report "$rerouted nets to reroute"
 
-# Nets of the cells beside a new or resized cell (within 2 um in its row, or above
-# or below it) are rerouted too. Left with their old wires, a neighbour's pin had no
-# access point once the new cell stood beside it (DRT-1231 on
-# u_peak_table/mags[416] RESET_B), and the detailed router stopped.
+# Cells by row, for clearing the wires around a pin that finds no access point.
 set in_row {}
 foreach inst [$block getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]]} continue
   set box [$inst getBBox]
   dict lappend in_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
-set margin [ord::microns_to_dbu 2.0]
 set row_height [ord::microns_to_dbu 2.72]
-set neighbours {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $in_row $y]} continue
-    set reach [expr {$y == [$box yMin] ? $margin : 0}]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    foreach entry [dict get $in_row $y] {
-      lassign $entry left right other
-      if {$right >= $x0 && $left <= $x1} {
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-}
-set extra 0
-dict for {name other} $neighbours {
-  foreach iterm [$other getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr extra
-    }
-  }
-}
-utl::report "[dict size $neighbours] cells beside new or resized cells, $extra more nets to reroute"
 global_route -end_incremental -congestion_report_file build/ulrx/reports/congestion_eco.rpt
 
 # DETAILED ROUTE

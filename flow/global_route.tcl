@@ -19,15 +19,56 @@ file mkdir build/ulrx/reports
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file build/ulrx/reports/congestion.rpt -verbose
 
+# CLOCK LEAVES
+# A clock net whose sinks see more than 0.2 ns at ss on global routes (about 0.14 ns
+# at tt, against sign-off's 150 ps) takes the next clock buffer up. Route24e, whose
+# tree had no such step, left 21 clock pins over 150 ps at tt.
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set larger {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $edge max]])}]
+      }
+    }
+  }
+  if {$worst <= 0.2} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $larger $master]} {
+    utl::report [format "Clock net %s: %.3f ns, driver %s has no larger size" [$net getName] $worst $master]
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] [dict get $larger $master]
+  incr upsized
+}
+utl::report "$upsized clock buffers upsized"
+
 # REPAIR ON GLOBAL ROUTES
-# The slew and capacitance margins cover the router's detours and the antenna
-# diodes that come later. Without them 3,327 pins ended over 0.75 ns at ss after
-# routing, most of them by under 0.3 ns.
+# The slew and capacitance margins cover the router's detours. With 20% margins,
+# route24e still ended with 1,004 pins over 0.75 ns at ss, most between 0.75 and
+# 1.1 ns, on nets that later took antenna diodes; hence 40%, and a second pass
+# after the diodes below. The hold margin covers what routing took from hold in
+# route24e (0.05 ns at ff, from +0.029 to -0.020 ns), at ss, tt and ff.
 estimate_parasitics -global_routing
 report_corners
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 30
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
-repair_timing -hold -hold_margin 0.04
+repair_timing -hold -hold_margin 0.1
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
@@ -39,6 +80,15 @@ global_connect
 # The SRAM's run-time LEF gives its inputs a gate area, so nets into the macros
 # are repaired too. The margin leaves room for the detailed router's detours.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_connect
+
+# REPAIR WITH THE DIODES
+# The diodes load the nets that the repair above saw without them.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 40 -cap_margin 30
+detailed_placement
+global_route -end_incremental -congestion_report_file build/ulrx/reports/congestion_diodes.rpt
 global_connect
 check_placement -verbose
 check_antennas -report_file build/ulrx/reports/grt_antennas.txt

@@ -66,10 +66,12 @@ estimate_parasitics -placement
 
 # SRAM PIN BUFFERS
 # Each switching input pin of a macro gets a buffer 6 um from it, outside the
-# keep-out. The address pins carry 0.04 ns in the SRAM's Liberty: a buf_8 there
-# met it at tt only where its own input edge was fast, so each address buffer gets
-# a buf_4 ahead of it, 14 um from the pin. The data, select and write-enable pins
-# take a buf_4, since the window's data nets run past four macros.
+# keep-out. The address pins carry 0.04 ns in the SRAM's Liberty. The buffer's
+# output edge follows its load, and with about 17 fF of pin and wire a buf_8 gave
+# 0.0416 ns at tt (route24e), where a buf_12's table gives about 0.036 ns. Each
+# address buffer gets a buf_4 ahead of it, 14 um from the pin, so that its own
+# input edge is short too. The data, select and write-enable pins take a buf_4,
+# since the window's data nets run past four macros.
 set buffered 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -79,7 +81,7 @@ foreach inst [$block getInsts] {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
     set address [regexp {^(addr0|addr1|wmask0)\[} $pin_name]
-    set cell [expr {$address ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
+    set cell [expr {$address ? "sky130_fd_sc_hd__buf_12" : "sky130_fd_sc_hd__buf_4"}]
     set pin [get_pins [$inst getName]/$pin_name]
     insert_buffer -buffer_cell $cell -load_pins $pin -location [beside_pin $iterm 6.0] \
       -buffer_name sram_pin_buffer_$buffered
