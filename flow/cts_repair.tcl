@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 report_corners
 
-# SETUP, THEN HOLD AT BOTH CORNERS
+# SETUP, THEN HOLD AT EVERY CORNER
 # The margins stand for the step from placement estimates to extracted wires.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05

@@ -98,9 +98,14 @@ proc spare {cell index} {
   return $inst
 }
 
-# Fill stays in place, since the patch adds no cell. The gap that the removed tie
-# cell leaves is filled after routing.
+# FILL AND ROUTER
+# Fill comes out first, so that the antenna diodes and any repair buffer find free
+# sites, and goes back after routing. The global router takes the flow's layers
+# and adjustments before its incremental start.
+remove_fillers
 if {$stop ne "placement"} {
+  set_routing_layers -signal met1-met4 -clock met1-met4
+  set_global_routing_layer_adjustment met1-met4 0.2
   global_route -start_incremental
 }
 
@@ -328,7 +333,6 @@ if {$stop eq "placement"} {
 # GLOBAL ROUTE
 # Wires of every net whose pins changed are removed, so that the incremental
 # global route gives those nets new guides and leaves the others alone.
-set_routing_layers -signal met1-met4 -clock met1-met4
 file mkdir build/revb/reports
 set rerouted 0
 foreach name [lsort -unique $touched] {

@@ -19,45 +19,6 @@ file mkdir build/ulrx/reports
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file build/ulrx/reports/congestion.rpt -verbose
 
-# CLOCK LEAVES
-# A clock net whose sinks see more than 0.2 ns at ss on global routes (about 0.14 ns
-# at tt, against sign-off's 150 ps) takes the next clock buffer up. Route24e, whose
-# tree had no such step, left 21 clock pins over 150 ps at tt.
-estimate_parasitics -global_routing
-set block [ord::get_db_block]
-set larger {
-  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
-  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-}
-set upsized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    foreach vertex [$pin vertices] {
-      foreach edge {rise fall} {
-        set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $edge max]])}]
-      }
-    }
-  }
-  if {$worst <= 0.2} continue
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $larger $master]} {
-    utl::report [format "Clock net %s: %.3f ns, driver %s has no larger size" [$net getName] $worst $master]
-    continue
-  }
-  replace_cell [get_cells [$inst getName]] [dict get $larger $master]
-  incr upsized
-}
-utl::report "$upsized clock buffers upsized"
-
 # REPAIR ON GLOBAL ROUTES
 # The slew and capacitance margins cover the router's detours. With 20% margins,
 # route24e still ended with 1,004 pins over 0.75 ns at ss, most between 0.75 and
