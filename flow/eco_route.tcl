@@ -20,6 +20,24 @@ utl::report "Before the ECO"
 report_corners
 report_check_types -max_slew -max_capacitance -violators > build/ulrx/reports/eco_electrical_before.rpt
 
+# WHETHER TO REPAIR
+# The detailed router, started again on its own routed database without a change,
+# found 299 violations in the first 30% of its first pass and no access point on a
+# pin it had routed (DRT-1231, route24e). An incremental route is therefore taken
+# only when the extracted database misses a limit: slew or capacitance, or setup
+# or hold at any corner. The repairs then keep their margins.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+utl::report [format "Misses before the ECO: %d slew, %d capacitance, setup WNS %.3f ns, hold WNS %.3f ns" \
+  $slew_misses $cap_misses [expr {$setup_wns * 1e9}] [expr {$hold_wns * 1e9}]]
+if {$slew_misses == 0 && $cap_misses == 0 && $setup_wns >= 0 && $hold_wns >= 0} {
+  write_db build/ulrx/5_3_eco.odb
+  utl::report "No repair needed: the routed database is kept as it is"
+  exit
+}
+
 # Pins and places of every net before the repairs, to find the nets to reroute.
 proc net_signature {net} {
   set pins {}
@@ -47,17 +65,23 @@ global_route -start_incremental
 
 # USEFUL SKEW AT THE STALL FLOP
 # The stall decision's input path (peak unit, decision FIFO and sequencer, about
-# 1.5 mm) binds at placement with 0.5 ns, and the tree clocks the flop about 0.5 ns
-# before the registers that launch it. Its output paths keep over 4 ns, so a delay
-# cell (about 0.42 ns at ss) on its clock pin moves that margin to the input.
+# 1.5 mm) binds, and the tree clocks the flop about 0.5 ns before the registers
+# that launch it. Its output paths keep over 4 ns, so where its input has under
+# 0.05 ns at ss a delay cell (about 0.42 ns at ss) on its clock pin moves that
+# margin to the input.
 set stall_clock [get_pins {u_pass_seq/pass_stall$_DFF_PN0_/CLK}]
-if {[llength $stall_clock] != 1} {
-  utl::error FLW 70 "stall flop clock pin not found"
+set stall_input [get_pins {u_pass_seq/pass_stall$_DFF_PN0_/D}]
+if {[llength $stall_clock] != 1 || [llength $stall_input] != 1} {
+  utl::error FLW 70 "stall flop pins not found"
 }
-set stall_flop [$block findInst {u_pass_seq/pass_stall$_DFF_PN0_}]
-lassign [$stall_flop getLocation] x y
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_1 -load_pins $stall_clock -buffer_name stall_clock_delay \
-  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+set stall_slack [get_property $stall_input slack_max]
+utl::report "Stall flop input: setup slack $stall_slack ns"
+if {$stall_slack < 0.05} {
+  set stall_flop [$block findInst {u_pass_seq/pass_stall$_DFF_PN0_}]
+  lassign [$stall_flop getLocation] x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_1 -load_pins $stall_clock -buffer_name stall_clock_delay \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 
 # REPAIR ON EXTRACTED WIRES
 # Slew and capacitance first, with the margin that the router's changes ate, then
@@ -66,6 +90,21 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_1 -load_pins $stall_cl
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
+
+# A database that needs no repair is written as it stands, without a new route.
+set edits 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr edits
+  }
+}
+utl::report "$edits cells added or resized"
+if {$edits == 0} {
+  write_db build/ulrx/5_3_eco.odb
+  utl::report "No repair needed: the routed database is kept as it is"
+  exit
+}
 
 # PLACEMENT
 # Cells placed before the ECO stay where they are. New and resized cells are
@@ -114,7 +153,10 @@ global_route -end_incremental -congestion_report_file build/ulrx/reports/congest
 # DETAILED ROUTE
 # A pin that still finds no access point stops the router at the start (DRT-1231).
 # The wires of the cells around that pin are then removed as well, and the router
-# starts again, up to eight times.
+# starts again, up to eight times. On route24e the incremental route did not
+# converge (7,632 violations after 17 iterations with 4,100 nets cleared, 10,933
+# after three with 920), so the router stops after 30 iterations, and what it
+# leaves is reported by sign-off's routing group.
 proc clear_around {inst} {
   global in_row row_height
   set box [$inst getBBox]
@@ -142,6 +184,7 @@ for {set attempt 0} {$attempt < 8} {incr attempt} {
     detailed_route \
       -output_drc build/ulrx/reports/eco_route_drc.rpt \
       -drc_report_iter_step 10 \
+      -droute_end_iter 30 \
       -save_guide_updates \
       -verbose 1
   } message]

@@ -129,3 +129,28 @@ Revision B's ECO, which changes a few dozen nets, stopped on the same pin, so th
 missing access point belongs to route24e's routed database, not to the ECO's new
 cells. The remaining slew misses are still open, with the hold misses and the clock
 slew that the same stage was to fix.
+
+The router on its own routed database
+-------------------------------------
+
+Two trials on route24e's ``5_2_route.odb`` (three or four threads, flow commit
+``6507759``), to find why the incremental route does not converge:
+
+* The ECO stage with the clock leaf upsizing and the neighbour clearing taken out
+  and the global router's layers set before its incremental start. The repairs,
+  now at ss, tt and ff, inserted 225 buffers, resized 86 cells and inserted 145
+  hold buffers; 920 nets went to the router. After the DRT-1231 retry the router
+  still left 19,828, 11,621 and 10,933 violations after its first three
+  iterations, and we stopped it.
+* ``detailed_route`` on the routed database read back with no change at all. Pin
+  access took 9 minutes, the first pass had 299 violations at 30% of the die, and
+  the router then stopped with DRT-1231 on ``u_peak_table/mags[416]$_DFFE_PN0P_``
+  ``RESET_B``, a pin that it had routed in the same database.
+
+So the router does not take its own finished layout back as clean: the incremental
+route starts from violations that no change of ours made, and revision B's ECO (39
+nets) ended on 529 of them. The ECO stage now runs only when the extracted database
+misses a limit (slew, capacitance, setup or hold at any corner) and otherwise keeps
+the routed database as it is; its router stops after 30 iterations. The misses are
+met before detailed routing instead, by the global route stage's margins (slew 40%,
+a second repair after the antenna diodes, hold 0.1 ns at ss, tt and ff).
