@@ -44,12 +44,19 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 global_connect
 
 # REPAIR WITH THE DIODES
-# The diodes load the nets that the repair above saw without them.
+# The diodes load the nets that the repair above saw without them. This pass
+# buffered one long select net of the peak table with a chain of twelve clkbuf_2
+# and took ss setup to -1.601 ns (run route24f's first global route), so setup and
+# hold are repaired again after it, and the nets that it rerouted get diodes.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 40 -cap_margin 30
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file build/ulrx/reports/congestion_diodes.rpt
+global_connect
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
 global_connect
 check_placement -verbose
 check_antennas -report_file build/ulrx/reports/grt_antennas.txt
