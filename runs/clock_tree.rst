@@ -3,8 +3,13 @@ Clock tree
 
 ``flow/cts.tcl`` builds the tree in one session: the tree builder, then our own
 steps for far registers, root buffers, leaf balancing and the SRAM clock pins, then
-legalisation. ``flow/cts_repair.tcl`` repairs setup at ss and hold at ss and ff
-afterwards. We tried the tree on the placement of RTL ``c653d3a`` (run place24b,
+legalisation. ``flow/cts_floorplan.tcl`` is a tree from the floorplan (section
+"Tree from the floorplan" below): a trunk and feeds of its own, the builder on each
+branch, and branches balanced by feed length and driver size. Make does not run it,
+since it left 191 clock pins over 150 ps at tt against 11; it is kept so that its
+trial can be repeated.
+``flow/cts_repair.tcl`` repairs setup and hold at ss, tt and ff afterwards. We
+tried the earlier tree on the placement of RTL ``c653d3a`` (run place24b,
 with the SRAM pin buffers of ``flow/repair.tcl`` as committed) before the final
 placement was ready. All figures here use placement parasitics. Arrivals are the
 rising edge at register clock pins, midway between early and late, unless a line
@@ -168,3 +173,143 @@ ECO stage upsizes leaf drivers whose sinks see over 0.2 ns at ss, which it did f
 91 buffers, but it did not finish on route24e. Insertion delay, skew, delay-cell
 count and clock power of a redesigned tree have therefore no "after" figures yet;
 clock power on route24e is 38.7 mW of 166.8 mW at tt (sign-off's power group).
+
+Tree from the floorplan
+-----------------------
+
+``flow/cts_floorplan.tcl`` (same inputs and output as ``flow/cts.tcl``) follows the floorplan of the plan ("Floorplan", "Clock tree"):
+
+* A trunk of eight ``clkbuf_16``, one every 320 um, runs from a buffer beside the
+  ``clk`` pin east along the write channel (the middle channel, its height found
+  from the SRAM rows) to the root of the east region, at the middle of its sinks
+  (x 2,245 um).
+* Four branches, each with a ``clkbuf_16`` root of its own: the east registers,
+  the 26 clock gates of the lanes and regenerators, the channels (read registers,
+  downlink stages) and the west strip. Groups are found by position against the
+  macro columns. The builder gets only the branch roots' nets and the 26 gated
+  nets (``-clk_nets``), with ``-dont_use_dummy_load``.
+* The gates, the channels and the west strip take their clock from a feed, a chain
+  of ``clkbuf_16`` that leaves the trunk at a tap and runs back west to the branch
+  root. The tap is moved in three rounds until the branch meets the east mean, so
+  that the sinks near the pin get their clock over as much wire as the far ones.
+* Registers that the builder hung on upper nets move to the nearest leaf of their
+  branch (22 of them).
+* Cells below the branch roots whose latest register is still more than 50 ps
+  ahead of the 90th percentile of all registers take the next smaller size, from
+  the top down (``clkbuf_16`` to 8 to 4, ``sdlclkp_4`` to 2 to 1), in four rounds.
+  The feeds are then balanced once more to the mean of every register.
+* The SRAM clock pins join the register leaf within 200 um whose arrival, with
+  0.5 ns per mm for the wire to the pin, is closest to the register mean. Two pins
+  with no register within 200 um (``u_win0/u_macro/clk0``, ``u_res1/u_macro/clk0``)
+  get a ``clkbuf_8`` beside the macro, fed from the input net of the nearest leaf.
+* ``apb_pclk`` keeps a buffer beside its pin and a small builder tree.
+
+The feeds came out at the taps below (run place24e tree trial 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Tap on the trunk (um)
+     - Feed stages
+   * - Clock gates
+     - 2,242.7
+     - 1
+   * - Channels
+     - 1,511.2
+     - 4
+   * - West strip
+     - 1,604.9
+     - 7
+
+Trials
+~~~~~~
+
+Both trials start from the placement of run route24e (RTL ``2d01710``,
+``3_place.odb``). Place24e tree trial 1 is the earlier script as committed, and
+place24e tree trial 2 the new one. Each ran ``flow/cts.tcl``, then
+``flow/cts_repair.tcl``, then ``flow/check_clock_tree.sh`` on ``4_cts.odb`` with
+placement parasitics. The check gives late arrivals with the SDC's derates, in ns,
+and is the same in both modes:
+
+.. code-block:: text
+
+   trial 1 (earlier script)
+   mode  corner  clk mean  clk skew  sram skew sram offset worst slew unclocked  result
+   func  ss         5.586     0.390      0.295       0.235      0.809         0  fail (1 items)
+   func  tt         3.203     0.267      0.198       0.169      0.551         0  fail (1 items)
+   func  ff         2.201     0.200      0.148       0.127      0.441         0  fail (1 items)
+
+   trial 2 (tree from the floorplan)
+   mode  corner  clk mean  clk skew  sram skew sram offset worst slew unclocked  result
+   func  ss         5.675     0.427      0.274       0.227      0.762         0  fail (1 items)
+   func  tt         3.267     0.252      0.141       0.130      0.494         0  fail (1 items)
+   func  ff         2.249     0.190      0.097       0.097      0.380         0  pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial 1
+     - Trial 2
+   * - Register skew ss / tt / ff (ns)
+     - 0.390 / 0.267 / 0.200
+     - 0.427 / 0.252 / 0.190
+   * - SRAM pin offset ss / tt / ff (ns)
+     - +0.235 / +0.169 / +0.127
+     - +0.227 / +0.130 / +0.097
+   * - Worst tree slew ss / tt (ns)
+     - 0.809 / 0.551
+     - 0.762 / 0.494
+   * - Tree edges over 150 ps at tt (register and SRAM clock pins)
+     - 702 (11)
+     - 1,298 (191)
+   * - Port registers, largest distance from their mean at ss (ns)
+     - +0.187
+     - +0.168
+   * - Clock buffers (``clkbuf_4`` / 8 / 16)
+     - 4 / 97 / 1,189
+     - 53 / 280 / 838
+   * - Delay cells, dummy loads
+     - 881, 697
+     - 0, 0
+   * - Setup WNS at ss, hold WNS at ff after repair (ns)
+     - +0.074, +0.049
+     - +0.191, +0.054
+   * - Hold buffers
+     - 224
+     - 156
+   * - Run time of ``flow/cts.tcl``
+     - 1 min 46 s
+     - 2 min 24 s
+
+The edge counts come from ``flow/check_clock_tree.tcl`` at tt with a trial SDC
+that adds a clock-path limit of 150 ps. The port-register figure counts registers
+reached from a data port through logic alone, midway between early and late
+arrival, and was measured by a trial script that is not part of the flow.
+
+What the new tree did:
+
+* It needs no delay cell and no dummy load, and 1,171 clock buffers against
+  1,290 buffers, 881 delay cells and 697 dummy loads before.
+* Skew at tt and ff and the SRAM offset at every corner are a little better, and
+  ff now passes the own check. Skew at ss is 37 ps worse.
+* Setup at ss improved by 117 ps, and hold repair needed 68 fewer buffers.
+
+What failed or is open:
+
+* The SRAM offset is still over 100 ps at ss and tt. The pins sit at the macro
+  edges, where the leaves of the channels arrive late, and a leaf 150 um away adds
+  its wire.
+* Clock slew. The smaller drivers and the builder's upper nets leave 191 register
+  and SRAM clock pins over 150 ps at tt, against 11 before, among them the 26
+  clock gates' inputs at 0.454 ns. A trial that gave every resized cell its size
+  back where its net's edge passed 0.25 ns at ss (restoring 120 cells) still had
+  368 such pins and a skew of 0.606 ns at ss, so we dropped it.
+* Register skew at ss (0.427 ns late, 0.407 ns midway) is over the 0.3 ns we aim
+  for at placement. The branch means meet within 45 ps of each other. What remains is
+  inside the builder's branches (0.30 ns in the east region, 0.36 ns behind the
+  clock gates, 0.32 ns in the channels at ss, midway).
+* The trunk and feeds are met3 wires in the placement estimate and have no
+  non-default rule. Nothing here has been routed, so the figures after routing are
+  not known.
