@@ -58,6 +58,19 @@ global_route -end_incremental -congestion_report_file build/ulrx/reports/congest
 global_connect
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
 global_connect
+
+# LAST TIMING REPAIR
+# The diodes of the last round, clock nets among them, left ff hold at -0.029 ns
+# and ss setup at +0.009 ns (route24f's second global route), so setup and hold are
+# repaired once more after every diode is in.
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_corners
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file build/ulrx/reports/congestion_last.rpt
+global_connect
 check_placement -verbose
 check_antennas -report_file build/ulrx/reports/grt_antennas.txt
 
