@@ -385,6 +385,25 @@ proc clear_around {inst} {
   return $cleared
 }
 
+# NON-DEFAULT RULES
+# The tree builder gives the clock's root nets a non-default rule of double
+# spacing. Started again on its own routed database, the detailed router holds
+# that rule against the wires that its first route laid beside those nets, and
+# reports them as spacing violations that it cannot repair. On the flow scripts'
+# small gcd block in sky130hd, a detailed route of the unchanged routed database
+# found 7 violations, each beside clk or clknet_0_clk, and none once the rule was
+# taken off those two nets. The root nets keep their wires; the rule is taken off
+# before the incremental route, so that a new wire may pass a root net at the
+# default spacing, which the design rules allow.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::report "Non-default rule taken off $ndr_nets nets"
+
 for {set attempt 0} {$attempt < 8} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {

@@ -153,10 +153,11 @@ global_route -end_incremental -congestion_report_file build/ulrx/reports/congest
 # DETAILED ROUTE
 # A pin that still finds no access point stops the router at the start (DRT-1231).
 # The wires of the cells around that pin are then removed as well, and the router
-# starts again, up to eight times. On route24e the incremental route did not
-# converge (7,632 violations after 17 iterations with 4,100 nets cleared, 10,933
-# after three with 920), so the router stops after 30 iterations, and what it
-# leaves is reported by sign-off's routing group.
+# starts again, up to eight times. On route24e, with the root nets' non-default
+# rule still on, the incremental route did not converge (7,632 violations after 17
+# iterations with 4,100 nets cleared, 10,933 after three with 920); the rule is now
+# taken off first (below), and the router runs its usual passes. What it leaves is
+# reported by sign-off's routing group.
 proc clear_around {inst} {
   global in_row row_height
   set box [$inst getBBox]
@@ -178,13 +179,31 @@ proc clear_around {inst} {
   return $cleared
 }
 
+# NON-DEFAULT RULES
+# The tree builder gives the clock's root nets a non-default rule of double
+# spacing. Started again on its own routed database, the detailed router holds
+# that rule against the wires that its first route laid beside those nets, and
+# reports them as spacing violations that it cannot repair. On the flow scripts'
+# small gcd block in sky130hd, a detailed route of the unchanged routed database
+# found 7 violations, each beside clk or clknet_0_clk, and none once the rule was
+# taken off those two nets. The root nets keep their wires; the rule is taken off
+# before the incremental route, so that a new wire may pass a root net at the
+# default spacing, which the design rules allow.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::report "Non-default rule taken off $ndr_nets nets"
+
 for {set attempt 0} {$attempt < 8} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
       -output_drc build/ulrx/reports/eco_route_drc.rpt \
       -drc_report_iter_step 10 \
-      -droute_end_iter 30 \
       -save_guide_updates \
       -verbose 1
   } message]

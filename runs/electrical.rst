@@ -149,7 +149,21 @@ Two trials on route24e's ``5_2_route.odb`` (three or four threads, flow commit
 
 So the router does not take its own finished layout back as clean: the incremental
 route starts from violations that no change of ours made, and revision B's ECO (39
-nets) ended on 529 of them. The ECO stage now runs only when the extracted database
+nets) ended on 529 of them.
+
+The cause, found on a small block: the flow scripts' gcd design in sky130hd, routed
+by the stock flow (OpenROAD 26Q2, four threads), then read back and given
+``detailed_route`` with no change. Its first pass found 7 violations, every one a
+metal spacing beside ``clk`` or ``clknet_0_clk``, the two nets that carry the tree
+builder's non-default rule (``CTS_NDR_0``, double spacing). With that rule taken off
+the two nets (``setNonDefaultRule NULL``) before the same command, the first pass
+found none. The router holds the rule against neighbours that its own first route
+laid beside those nets; our tree has the rule on its root nets too
+(``-apply_ndr root_only``), and those span the die. The ECO stage and revision B's
+ECO now take the rule off before their detailed route, and the ECO stage's router
+runs its usual passes again instead of stopping after 30. The root nets keep their
+wires; a new wire may pass them at the default spacing, which the design rules allow.
+This was not yet tried on ulrx's own routed database when it was written. The ECO stage now runs only when the extracted database
 misses a limit (slew, capacitance, setup or hold at any corner) and otherwise keeps
 the routed database as it is; its router stops after 30 iterations. The misses are
 met before detailed routing instead, by the global route stage's margins (slew 40%,
