@@ -205,6 +205,12 @@ $(REVB)/7_revb.gds: $(call hashed,flow/gds_revb.py) $(REVB)/7_revb.odb $(SRAM_LE
 
 check-scan-revb: $(REVB)/7_revb.odb
 	python3 tests/scan_shift/scan_shift.py $(REVB)/7_revb.odb --chains $(REVB)/scan_chains.txt --out build/scan_sim/revb
+	chain=$$(awk 'NR == FNR { length_a[$$2] = $$4; next } $$4 != length_a[$$2] { print $$2 }' \
+	  $(BUILD)/scan_chains.txt $(REVB)/scan_chains.txt); \
+	test -n "$$chain" || { echo "no chain of revision B holds the STALL_THR flops" >&2; exit 1; }; \
+	python3 tests/scan_shift/scan_shift.py $(REVB)/7_revb.odb --chains $(REVB)/scan_chains.txt \
+	  --out build/scan_sim/revb_broken --break-chain $$chain; test $$? -eq 1
+	@echo "scan shift passes on revision B's netlist and fails on a copy of the chain that holds the STALL_THR flops"
 
 revb: $(REVB)/1_synth.v $(REVB)/7_revb.gds
 
@@ -227,7 +233,12 @@ ci-trace-revb: $(REVB)/rtl/ulrx_regs.sv
 	@echo "revision B matches the reference trace at STALL_THR 0, and the copy with the wrong field does not"
 
 signoff-revb: revb
-	signoff run signoff/ulrx_revb.toml -j $(NUM_CORES) --out build/signoff/ulrx_revb
+	signoff run signoff/ulrx_revb.toml -j $(NUM_CORES) --out build/signoff/ulrx_revb $(SIGNOFF_ARGS)
+
+# Revision B's own check: the scan shift through every chain, the STALL_THR flops
+# included, passes on its netlist and fails on a copy of the chain that holds them
+# with one flop left out.
+own-checks-revb: check-scan-revb
 
 # HAND-OFF
 # GDS, LEF abstract, netlists, SPEF at each extraction corner, the SDC of each mode
@@ -297,16 +308,25 @@ route: $(BUILD)/5_4_fill.odb
 gds: $(BUILD)/6_final.gds
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own checks on the final layout. Every
-# step runs, and the target fails if any of them failed.
+# Both revisions: revision A's whole sign-off run and the project's own checks on
+# its final layout, then revision B's ECO on that layout, its whole sign-off run and
+# its own checks. Every step runs, and the target fails if any of them failed.
+# signoff-a alone stops after revision A.
 SIGNOFF_OUT = build/signoff/ulrx
 SIGNOFF_ARGS ?=
 FINAL_VIEWS = $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 signoff: $(FINAL_VIEWS)
 	@failed=""; \
+	$(MAKE) signoff-a || failed="$$failed signoff-a"; \
+	$(MAKE) signoff-revb SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed="$$failed signoff-revb"; \
+	$(MAKE) own-checks-revb || failed="$$failed own-checks-revb"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
+
+signoff-a: $(FINAL_VIEWS)
+	@failed=""; \
 	signoff run signoff/ulrx.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-a: failed:$$failed" >&2; exit 1; fi
 
 own-checks: $(FINAL_VIEWS)
 	@failed=""; \
@@ -356,5 +376,5 @@ check-utilization: $(BUILD)/6_final.odb
 .PHONY: ci ci-model ci-function ci-trace ci-formal ci-formal-pass-stall ci-formal-table-clear ci-formal-peak-select
 .PHONY: ci-four-state check-scan check-scan-clean check-scan-broken
 .PHONY: synth floorplan place report picture power-sources check-floorplan check-floorplan-fault early ci-flow ci-early cts route gds signoff
-.PHONY: revb signoff-revb check-scan-revb ci-function-revb ci-trace-revb handoff handoff-a handoff-b
+.PHONY: signoff-a own-checks-revb revb signoff-revb check-scan-revb ci-function-revb ci-trace-revb handoff handoff-a handoff-b
 .PHONY: own-checks check-scan-final check-utilization check-clock-tree check-clock-tree-fault check-sram-slew check-sram-slew-fault
