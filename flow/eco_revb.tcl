@@ -20,6 +20,19 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Revision A's extracted wires, read before the edits change any net. An earlier
+# database of revision A has none, and ULRX_ECO_SPEF=none times it on placement
+# estimates.
+set spef build/ulrx/6_final.spef
+if {[info exists ::env(ULRX_ECO_SPEF)]} {
+  set spef $::env(ULRX_ECO_SPEF)
+}
+if {$spef eq "none"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
+
 set block [ord::get_db_block]
 set start_insts [llength [$block getInsts]]
 
@@ -304,11 +317,50 @@ while {[gets $record_in line] >= 0} {
 close $record_in
 close $record_out
 
+# HOLD ON THE NEW PATHS
+# Revision A's extracted wires time the nets that the edits left alone, and the new
+# nets have none yet, which errs towards hold misses. An input of a STALL_THR flop,
+# or a pin that one drives, with under 0.1 ns of hold slack at any corner (the
+# flow's hold margin) gets a delay cell ahead of it, up to three in a row. The rest
+# of revision A keeps its own hold repair.
+set added {}
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+set hold_pins [get_pins {u_regs/cfg_stall_thr*/D u_regs/cfg_stall_thr*/SCD}]
+foreach flop $thresholds {
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend hold_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+foreach pin [lsort -unique $hold_pins] {
+  set name [get_full_name $pin]
+  for {set count 0} {$count < 3} {incr count} {
+    set slack [get_property $pin slack_min]
+    utl::report "hold slack at $name: $slack ns"
+    if {$slack eq "INF" || $slack >= 0.1} break
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set index [llength $added]
+    set buffer [odb::dbInst_create $block $delay_master eco_revb_hold$index]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set delayed [new_net eco_revb_hold_net$index]
+    wire $buffer A $net
+    wire $buffer X $delayed
+    wire $inst [[$iterm getMTerm] getName] $delayed
+    lappend added $buffer
+  }
+}
+utl::report "[llength $added] delay cells for hold on the new paths"
+
 # PLACEMENT
-# Only cells that the edits or the repairs below add may move. The spares are
+# Only cells that the edits or the repairs above add may move. The spares are
 # already legal where they stand.
 set locked {}
 foreach inst [$block getInsts] {
+  if {$inst in $added} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
