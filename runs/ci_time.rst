@@ -149,6 +149,13 @@ After
    * - ``make ci`` from a clean clone, four cores
      - 8 min 46 s
      - exit 0, every step passed
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``7aa18a3``, 15 cores
+     - 5 min 59 s
+     - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``088ceef``, 15 cores,
+       beside a flow run at eight threads
+     - 6 min 22 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven
