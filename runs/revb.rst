@@ -18,8 +18,15 @@ The run of the ECO on route24e:
   ``ANTENNA_9495`` to ``ANTENNA_9499``), because revision A's fill leaves no free
   site beside them, and the run stopped there.
 
+A second run on the same database took the fill out first (``remove_fillers``), so
+the antenna diodes found sites, and set the global router's layers before its
+incremental start. Detailed routing again ended at 529 violations, spread over the
+die (mostly met1 spacing and met3 shorts between nets, 68 of them against VDD or
+VSS), and the antenna round that followed started from 832 and did not finish.
+
 So revision B has no routed layout, no GDS and no sign-off run. The disturbance goal
 in ``signoff/ulrx_revb.toml`` is now 1% of route24e's 102,490 cells (taps, fill and
-decap left out), 1,024 cells. Next steps: remove fill around the cells that the ECO
-and the antenna repair place, and find why the incremental router leaves hundreds of
-violations on a database that routed clean.
+decap left out), 1,024 cells. The cause of the router's violations was later found on a small block: the router
+holds the clock roots' non-default rule against its own first route once the
+database is read back (``electrical.rst``, "The router on its own routed database").
+The ECO now takes that rule off before its detailed route.
