@@ -313,3 +313,249 @@ What failed or is open:
 * The trunk and feeds are met3 wires in the placement estimate and have no
   non-default rule. Nothing here has been routed, so the figures after routing are
   not known.
+
+Tree after routing, third attempt
+---------------------------------
+
+The tree of ``flow/cts.tcl`` meets its figures on placement estimates, but route24e
+ended with twice the register skew and 21 clock pins over 150 ps at tt. We followed
+the same tree through run route24g (flow commit ``5e74bee``, the placement and tree scripts of
+route24e) stage by stage, found where it degrades, and tried two changes at the
+global route on route24g's ``4_cts.odb``.
+
+Measurement
+~~~~~~~~~~~
+
+A trial script, not part of the flow, times ``func`` at ss, tt and ff in one session
+(``flow/corners.tcl``), with the SDC's derates. Skew and mean are late arrivals at
+the clk register clock pins, as ``flow/check_clock_tree.sh`` gives them. The port
+registers are the 610 that sign-off picks (reached from a data input, or reaching an
+output with a delay), and their offsets are midway between early and late, against
+the mean of all registers. Clock-pin slew is the larger edge at tt on the 8,040
+register clock pins that sign-off reads.
+
+``read_guides`` gives no parasitics in this OpenROAD (``GRT-0008 The read_guides
+command does not allow parasitics estimation from the guides file``), so every
+figure "at global route" comes from a global route made in the measuring session,
+with the settings of ``flow/global_route.tcl``, on the database named.
+
+Where it degrades
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (route24g)
+     - Register skew ss / tt / ff (ns)
+     - Mean at ss (ns)
+     - Pins over 150 ps at tt (worst)
+     - Worst port register at ss (ns)
+     - ``u_win1/read_data[0]`` at ss (ns)
+     - Setup WNS ss, hold WNS tt / ff (ns)
+   * - ``4_cts.odb``, placement estimate
+     - 0.390 / 0.267 / 0.200
+     - 5.586
+     - 8 (194 ps)
+     - +0.188
+     - +0.173
+     - +0.074, +0.121 / +0.049
+   * - ``4_cts.odb``, first global route, no repair
+     - 0.656 / 0.523 / 0.433
+     - 5.358
+     - 19 (201 ps)
+     - +0.420
+     - +0.199
+     - -0.405, -0.032 / -0.070
+   * - ``5_1_grt.odb``, after the repairs
+     - 0.732 / 0.463 / 0.359
+     - 5.367
+     - 18 (207 ps)
+     - +0.493
+     - +0.305
+     - +0.083, +0.169 / +0.063
+   * - ``5_2_route.odb``, extracted SPEF
+     - 1.209 / 0.764 / 0.569
+     - 5.196
+     - 24 (203 ps)
+     - +0.822 (17 of 610 over 0.5)
+     - +0.322
+     - +0.113, -0.084 / -0.118
+
+``flow/check_clock_tree.sh`` on the extracted layout agrees with the last row
+(``func`` lines; ``scan`` gives the same):
+
+.. code-block:: text
+
+   mode  corner  clk mean  clk skew  sram skew sram offset worst slew unclocked  result
+   func  ss         5.196     1.209      0.551       0.535      0.924         0  fail (1 items)
+   func  tt         3.014     0.763      0.432       0.465      0.818         0  fail (1 items)
+   func  ff         2.100     0.566      0.368       0.394      0.771         0  fail (1 items)
+
+Most of the loss is there at the first global route, before any repair. The router
+puts the tree on met1 and met2, while the tree step estimates every clock wire on
+met3 (``set_wire_rc -clock -layer met3``). Met1 and met2 have 5.7 times the
+resistance of met3 and 63 to 80% of its capacitance. Routed length of the clk tree
+nets by layer, from the guides of the first route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree level
+     - met1 (mm)
+     - met2 (mm)
+     - met3 (mm)
+     - met4 (mm)
+     - On met1 and met2
+   * - Root and trunk (``clk_root``, delay buffers, levels 0 and 1)
+     - 4.2
+     - 1.8
+     - 0.5
+     - 0.3
+     - 88%
+   * - Middle (builder levels 1 to 6, upper nets of the gated trees)
+     - 39.2
+     - 31.9
+     - 15.6
+     - 7.9
+     - 75%
+   * - Leaf (leaf buffers, delay cells, gated leaves)
+     - 66.5
+     - 39.5
+     - 8.4
+     - 0.7
+     - 92%
+
+Route24g's detailed route keeps the same split, with 78%, 70% and 90% of the three levels
+on met1 and met2 (7.1, 96.4 and 121.2 mm in all).
+
+Two effects follow, both on the ss arrivals:
+
+* Long nets slow down. The root net (``clk_root`` to the first delay buffer, under
+  the non-default rule) runs 1,380 um on met1, and its wire delay goes from 0.042 to
+  0.160 ns. ``clknet_6_15_0_clk_regs`` runs 2,222 um (1,166 um met1, 1,056 um met2),
+  and its wire delay goes from 0.051 to 0.365 ns. Its registers, the APB bridge's
+  ``rdata_q``, become the latest in the block.
+* Buffers speed up. With less capacitance on their outputs the ``clkbuf_16`` stages
+  lose 5 to 10% of their delay, while the 881 delay cells that balance the leaves
+  keep theirs. The mean falls by 0.23 ns, but the change runs from -0.36 to
+  +0.09 ns from one register to another, so the balance that the tree step made on
+  the met3 estimate no longer holds.
+
+.. code-block:: text
+
+   per stage kind (ss, ns): count, cell delay, worst wire delay on its net
+   root         1  cell 0.558->0.440  wire 0.042->0.160
+   level6      64  cell 0.421->0.384  wire 0.010->0.034 (max 0.089->0.365)
+   delay      881  cell 0.369->0.372  wire 0.000->0.000
+   latest: u_apb_bridge/rdata_q[21]  5.709 -> 5.800 ns
+      level6   clkbuf_6_15_0_clk_regs   wire 0.051->0.365 cell 0.619->0.447
+      delay    clkdelay_82319496        wire 0.000->0.000 cell 0.430->0.518
+
+The repairs of the global route stage do not touch the tree: no clock buffer or
+delay cell changes size, and 43 antenna diodes land on clock nets. Between the first
+route and ``5_1_grt.odb`` the skew at ss moves by the route of one net
+(``clknet_6_32_0_clk_regs``, wire delay 0.138 to 0.345 ns). Detailed routing and
+extraction then add to the same level-6 nets (``clknet_6_15_0_clk_regs`` 0.431 ns).
+
+The clock-pin slew is a separate fault. The pins over 150 ps sit on the leaves of
+the lane trees of ``g_lane[8]``, ``[17]``, ``[18]``, ``[19]`` and a few others,
+where the builder hung four registers on up to 890 um of wire
+(``clknet_4_0__leaf_g_lane[8].u_lane/gated_clk``, 194 ps at tt already on the
+placement estimate). Routing adds 10 to 15 ps to them.
+
+Trials
+~~~~~~
+
+Both trials start from route24g's ``4_cts.odb``.
+
+* Trial 1 routes the clock's upper nets on met3 and met4
+  (``set_routing_layers -clock met3-met4`` in ``flow/global_route.tcl``, and the same
+  in the detailed route and ECO scripts). The router keeps the leaf nets on the
+  signal layers.
+* Trial 2 adds a step after the first global route of trial 1. The delay cell that
+  drives each leaf buffer takes the cell closest to what its leaf lacks or has over
+  the register mean at ss on the global routes (or goes), in up to three rounds:
+
+  .. code-block:: text
+
+     clock leaves round 0: 871 leaves, registers 5.068 to 5.565 ns, mean 5.266
+     clock leaves round 0: 321 delay cells swapped, 7 removed
+     clock leaves round 1: 52 delay cells swapped, 5 removed
+     clock leaves round 2: 35 delay cells swapped, 0 removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of route24g's ``4_cts.odb``
+     - Register skew ss / tt / ff (ns)
+     - Mean at ss (ns)
+     - Pins over 150 ps at tt (worst)
+     - Worst port register at ss (ns)
+     - ``u_win1/read_data[0]`` at ss (ns)
+     - SRAM offset ss (ns)
+     - Setup WNS ss, hold WNS ff, before repair (ns)
+   * - Flow as committed
+     - 0.656 / 0.523 / 0.433
+     - 5.358
+     - 19 (201 ps)
+     - +0.420
+     - +0.199
+     - +0.441
+     - -0.405, -0.070
+   * - Trial 1
+     - 0.523 / 0.376 / 0.296
+     - 5.529
+     - 20 (208 ps)
+     - +0.299
+     - +0.238
+     - +0.314
+     - -0.347, +0.012
+   * - Trial 2, routes of its own session
+     - 0.480 / 0.358 / 0.286
+     - 5.544
+     - 20 (208 ps)
+     - not measured
+     - +0.224
+     - +0.289
+     - -0.507, +0.008
+   * - Trial 2, its database routed again
+     - 0.365 / 0.236 / 0.184
+     - 5.537
+     - 18 (206 ps)
+     - -0.153
+     - +0.090
+     - +0.181
+     - -0.526, -0.006
+
+With trial 1 the upper tree is on met3 and met4 (root and trunk 0%, middle 10% on
+met1 and met2), the root's wire delay stays at 0.044 ns, and the mean is within
+0.06 ns of the placement estimate. Trial 2 brings the skew back to the placement
+figures or below at every corner, but only on a route where the few long level-6
+nets stay on met3 and met4. ``clknet_6_32_0_clk_regs`` (2.4 mm, beside the macros'
+read edges) still took 738 um of met1 and 214 um of met2 in trial 1, and its wire
+delay was 0.35 ns on two routes and 0.09 ns on the third; this one net makes the
+difference between the two trial 2 rows.
+
+What failed or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Neither trial went through the whole global route stage. Trial 1's run was
+  stopped after 81 minutes inside the first ``repair_design``, while route24g's detailed
+  route shared the machine (route24g's whole stage took 38 minutes). Setup and hold after
+  the repairs, overflow after the incremental routes, the antenna count and the run
+  time of the stage with these changes are therefore not known, nor is whether the
+  clock layers slow the repair's incremental routing.
+* Trial 2 takes setup at ss from -0.347 to -0.507 ns before repair, since it moves
+  capture and launch edges by up to 0.3 ns; the repair that follows has not been
+  run on it.
+* The port-register figure of trial 2's own session was not measured, because that
+  session read the flow's SDC rather than the ``func`` mode's.
+* Clock-pin slew is not fixed by either change: 18 to 20 pins stay over 150 ps at tt,
+  on the lane trees' long leaves.
+* Nothing was detail-routed or extracted with the changes.
+
+Neither change is in the flow yet, so route24g's sign-off comes from the committed
+tree and routing scripts. Trial 1 is the change for the next full run, judged after
+its global route stage. This is the third attempt at the tree's targets. Each
+attempt has fallen short, so the tree stays on the pending list with route24g's
+figures.
