@@ -111,6 +111,17 @@ are named in each row.
      - router 0; sign-off DRC and routing pass; 2 antenna nets
      - 750,108 final (47.8%), 46.6% placed
 
+   * - route24g
+     - ``2d01710``, flow ``5e74bee``
+     - GDS without the ECO stage (stopped, ``electrical.rst``), and the whole sign-off
+       run
+     - -0.218 (26 endpoints) / met (extracted, ss)
+     - -3.336 at ss
+     - +0.021 (met at every corner)
+     - 0 (met1 to met4, 23.3% usage)
+     - router 0; sign-off DRC, LVS and routing pass; 2 antenna nets
+     - 781,220 final
+
 Records:
 
 * ``trial_synthesis.rst``: cell counts at 16 and 24 lanes and the choice of LANES.
@@ -121,12 +132,14 @@ Records:
 * ``routing.rst``: the global-route overflow along the SRAM read edges and its fix.
 * ``electrical.rst``: the slew and capacitance misses by driver, their fixes, and
   the ECO stage on the routed database.
-* ``revb.rst``: revision B's ECO on route24e and where it stopped.
+* ``revb.rst``: revision B's ECO on route24e and route24g.
 * ``ci_time.rst``: the time of each CI step, and placement with and without the
   timing-driven reweighting.
-* ``reports/signoff_route24d.txt`` and ``reports/signoff_route24e.txt``: the verdict
-  lines of the whole sign-off runs, ``reports/own_checks_route24d.txt`` and
-  ``reports/own_checks_route24e.txt`` the project's own checks (the fault runs are
-  named in each), and ``reports/worst_paths_route24e.txt`` the worst setup and hold
-  paths of each mode.
+* ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt`` and
+  ``reports/signoff_route24g.txt``: the verdict lines of the whole sign-off runs.
+  ``reports/own_checks_route24d.txt``, ``reports/own_checks_route24e.txt`` and
+  ``reports/own_checks_route24g.txt``: the project's own checks (the fault runs are
+  named in each). ``reports/worst_paths_route24e.txt`` and
+  ``reports/worst_paths_route24g.txt`` (made by ``flow/worst_paths.py``): the worst
+  setup and hold paths of each mode.
 * ``reports/``: short excerpts of the tools' reports that these records quote.

@@ -168,3 +168,77 @@ misses a limit (slew, capacitance, setup or hold at any corner) and otherwise ke
 the routed database as it is; its router stops after 30 iterations. The misses are
 met before detailed routing instead, by the global route stage's margins (slew 40%,
 a second repair after the antenna diodes, hold 0.1 ns at ss, tt and ff).
+
+Route24g
+--------
+
+Route24g is a clean build of flow commit ``5e74bee`` (RTL ``2d01710``) through
+detailed routing, with the ECO scripts of ``45c0f5d``. Its routed database, read back
+with the clock roots' non-default rule taken off, gave the router no violation in a
+whole first pass (six threads, ``detailed_route -droute_end_iter 1``), where route24e's
+had given 299 in the first 30% of that pass with the rule on. So the rule was
+the cause on ``ulrx`` too.
+
+The ECO stage then ran on the extracted database:
+
+.. code-block:: text
+
+   slow: setup WNS 0.113 ns, hold WNS 0.167 ns
+   typical: setup WNS 3.282 ns, hold WNS -0.084 ns
+   fast: setup WNS 4.262 ns, hold WNS -0.118 ns
+   Misses before the ECO: 604 slew, 0 capacitance, setup WNS 0.113 ns, hold WNS -0.118 ns
+   [INFO RSZ-0039] Resized 33 instances.
+   [INFO RSZ-0038] Inserted 64 buffers in 72 nets.
+   [INFO RSZ-0032] Inserted 48 hold buffers.
+   257 nets to reroute
+   Non-default rule taken off 224 nets
+
+The router found no pin without access point this time, but it did not converge:
+9,987 violations after the first iteration, 4,442 after the fifth and 3,300 after
+the tenth, about five minutes an iteration at eight threads. The tenth iteration's
+report holds 2,502 shorts, 792 spacing and 6 cut markers, every one between two
+nets, 1,865 on met1 and 1,213 on met2, and all 3,300 lie within x = 800 to 1,000 um
+and y = 0 to 100 um. That is the south end of the channel between the macro
+columns, where the ``dl_out`` pins, the downlink pipe's second stage and the
+repair's buffer chains of long peak-table nets (``net20972``, ``net3920``) meet. We
+stopped the stage there, so route24g's final layout is its routed database without
+the ECO stage, and the misses below stand. The next step is to keep the ECO's new
+cells and rerouted nets out of that corner, or to move the chains that crowd it.
+
+Sign-off of route24g without the ECO stage (``runs/reports/signoff_route24g.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route24e
+     - Route24g
+   * - Slew misses at ss / tt
+     - 1,004 / 20
+     - 620 / 127 (35 nets at ss)
+   * - Worst slew at ss
+     - 1.381 ns
+     - 1.487 ns (``ANTENNA_5540/DIODE`` on ``net20972``)
+   * - Setup WNS at ss
+     - +0.077 ns
+     - -0.218 ns, 26 endpoints
+   * - Hold WNS
+     - -0.032 ns at tt, -0.020 ns at ff
+     - met, +0.021 ns
+   * - Antenna nets
+     - 2
+     - 2
+
+The 620 slew pins sit on 35 nets. On 25 of them the driver is a
+``clkdlybuf4s15_1`` with one load and 23 antenna diodes (for example ``fanout20992``
+driving ``net20972``). The names show repair buffers that a later repair resized to
+that delay cell (we have not traced which repair), and the antenna rounds that followed hung diodes on its long wire, after the last slew
+repair. Six more have a ``buf_16`` driver (``net17883``, 44 diodes on 46 pins).
+The fix for the next run is a slew repair after the last antenna round, with the
+delay cells kept out of the slew repair's choices.
+
+The setup miss runs from ``u_peak_unit/first_free[6]`` to
+``u_peak_table/amp_i_q[274]``, through a chain of ten ``clkbuf_2`` and delay cells
+(``wire20968`` to ``wire20975``, ``load_slew20967`` to ``load_slew20974``,
+``fanout20966``) that the repair strung on one long select net. Global routing
+estimated this endpoint at +0.080 ns at ss. Extracted, it arrives 0.30 ns later.
