@@ -27,12 +27,12 @@ except = [
 ]
 reason = "The two spare flops of the regs group become the STALL_THR register under its synthesised names, and the tie cell that held the field at 0 is removed with its last load."
 
-# At most 1% of revision A's 102,490 cells on route24e (taps, fill and decap left out) may be
+# At most 1% of revision A's 104,694 cells on route24g (taps, fill and decap left out) may be
 # added, removed, moved or resized.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_moved + cells_resized"
-max = 1024
+max = 1046
 
 # MODES
 [[mode]]
