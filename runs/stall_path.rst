@@ -122,3 +122,34 @@ After the clock tree the flop is clocked about 0.5 ns before the registers that
 launch it (5.04 against 5.53 ns at ss on 4_cts), which left +0.074 ns. The ECO stage
 on the routed database puts a ``clkdlybuf4s15_1`` on the flop's clock pin, since its
 output paths keep over 4 ns.
+
+Route24g and revision B
+-----------------------
+
+``flow/report_stall.tcl`` on the routed databases, with the propagated tree and the
+ss SPEF of each sign-off run (``func``, ss_100C_1v60):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Into the stall decision (ns)
+     - Stall to its loads (ns)
+     - Block WNS func at ss (ns)
+   * - Route24g, revision A, without the ECO stage
+     - 0.158
+     - 3.581
+     - -0.218
+   * - Revision B, ECO on route24g's final layout
+     - 0.158
+     - 3.582
+     - see ``revb.rst``
+
+The worst path into the decision runs from ``u_peak_unit/slot_valid[1]`` through the
+sequencer's OR of the stall terms to ``u_pass_seq/pass_stall``, in both revisions.
+Revision A already compares the decision FIFO's count with a STALL_THR register in
+the sequencer, which takes its value from the register block at each load pass and
+was fed by a tie cell through a buffer. The ECO drives that buffer from the new
+STALL_THR flops instead, so the compare logic and the stall path keep their cells and
+wires, and the slack into the decision does not change. Revision B has no placement
+of its own: its cells are revision A's spares, placed with route24g's placement.
