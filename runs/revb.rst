@@ -1,5 +1,8 @@
-Revision B on route24e
-======================
+Revision B
+==========
+
+Route24e
+--------
 
 Revision B was taken as an ECO (``flow/eco_revb.tcl``) on a copy of route24e's
 final database without the ECO stage, since revision A is not signed off. Two
@@ -30,3 +33,37 @@ decap left out), 1,024 cells. The cause of the router's violations was later fou
 holds the clock roots' non-default rule against its own first route once the
 database is read back (``electrical.rst``, "The router on its own routed database").
 The ECO now takes that rule off before its detailed route.
+
+Route24g, first run
+-------------------
+
+The ECO ran on a copy of route24g's final layout (without revision A's ECO stage),
+with the router's non-default rule taken off and the hold step for the new paths
+(``make revb``, ``flow/eco_revb.tcl`` of ``e33f5af``, four threads, 54 minutes):
+
+* 19 spare cells used and the tie cell removed. The hold step found every new-path
+  pin at +0.26 ns or more on route24g's SPEF and added no delay cell.
+* 39 nets rerouted. Detailed routing converged in four iterations (538, 42, 34, 0
+  violations), and three antenna rounds each routed clean (1,595 to 0, 221 to 0, 41
+  to 0), leaving one net over its ratio.
+* 104,745 cells without taps and fill, against 104,694 on route24g.
+* The scan shift passes through all eight chains, chain 5 with 1,138 flops and both
+  STALL_THR flops, and fails on a copy of chain 5 with one flop left out
+  (``make check-scan-revb``).
+
+``signoff run signoff/ulrx_revb.toml`` on it failed antenna (``u_win0/net20104`` on
+met3, 4,793 against 4,199), electrical, slack and clocks. Slack and clocks are
+revision A's misses, unchanged. Electrical adds 742 slew pins at ss, against 620 in
+revision A, and 6 capacitance pins: the regs group's spares stand near the register
+block's centroid, about 1.9 mm east of the APB decode at the west edge, so the
+address bits that feed the CTRL decode hang 2 mm of new wire on their flops
+(489 fF and a 7.06 ns edge at ``spare_regs_nor2_2_4/B`` on ``bus_addr[11]`` at ss).
+Frozen, equivalence, RTL, LVS, DRC and routing pass.
+
+Route24g, second run
+--------------------
+
+The ECO now puts a chain of ``buf_8`` on each new connection whose pins stand over
+400 um from their driver, one beside the driver and one every 500 um. On route24g
+that gave 29 repeaters on six address bits (each about 2 mm long).
+

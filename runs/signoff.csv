@@ -1,16 +1,32 @@
 name,figure,value
 ulrx,bench_pass_cycles,2055
 ulrx,bench_symbol_cycles,127707
-ulrx,cell_area_um2,750108
+ulrx,cell_area_um2,781218
 ulrx,core_area_um2,6.47205e+06
 ulrx,die_area_um2,6.58014e+06
-ulrx,excepted_endpoints,5350
+ulrx,excepted_endpoints,5354
 ulrx,exceptions,16
-ulrx,hold_slack_ns,-0.032024
+ulrx,hold_slack_ns,0.021192
 ulrx,max_delays_ns,57.5
 ulrx,period_ns,12.5
-ulrx,power_mw,166.814
-ulrx,setup_slack_ns,0.077332
+ulrx,power_mw,168.362
+ulrx,setup_slack_ns,-0.218314
 ulrx,synth_cells,78072
-ulrx,timed_endpoints,38088
-ulrx,wire_length_um,4.95329e+06
+ulrx,timed_endpoints,38090
+ulrx,wire_length_um,4.9952e+06
+ulrx_revb,bench_pass_cycles,2055
+ulrx_revb,bench_symbol_cycles,127707
+ulrx_revb,cell_area_um2,781344
+ulrx_revb,core_area_um2,6.47205e+06
+ulrx_revb,die_area_um2,6.58014e+06
+ulrx_revb,eco_cells_changed,5
+ulrx_revb,excepted_endpoints,5366
+ulrx_revb,exceptions,16
+ulrx_revb,hold_slack_ns,0.022375
+ulrx_revb,max_delays_ns,57.5
+ulrx_revb,period_ns,12.5
+ulrx_revb,power_mw,168.386
+ulrx_revb,setup_slack_ns,-0.218304
+ulrx_revb,synth_cells,78111
+ulrx_revb,timed_endpoints,38102
+ulrx_revb,wire_length_um,5.01009e+06
