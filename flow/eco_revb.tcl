@@ -82,9 +82,8 @@ proc regs_view {net} {
 
 # Every net whose pins change, for the incremental routing below.
 set touched {}
-set connections {}
 proc wire {inst pin net} {
-  global touched connections
+  global touched
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -93,7 +92,6 @@ proc wire {inst pin net} {
   }
   $iterm connect $net
   lappend touched [$net getName]
-  lappend connections $iterm
 }
 
 proc new_net {name} {
@@ -319,75 +317,6 @@ while {[gets $record_in line] >= 0} {
 close $record_in
 close $record_out
 
-# REPEATERS ON LONG NEW CONNECTIONS
-# The regs group's spares stand near the register block's centroid, about 1.9 mm
-# east of the APB decode at the west edge, so a new load on a bus net, or a spare
-# that drives a read-back net, hangs a long wire on a small driver (489 fF and a
-# 7 ns edge at ss on bus_addr[11] in the first run on route24g). Each such branch
-# gets its own chain of buf_8, one beside the driver and one every 500 um towards
-# the far pins, which then hang on the chain's end.
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-set repeaters {}
-proc distance {iterm x y} {
-  lassign [[$iterm getInst] getLocation] pin_x pin_y
-  return [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-}
-proc repeat_branch {net far_pins} {
-  global block buffer_master repeaters touched
-  set driver [driver_of $net]
-  lassign [[$driver getInst] getLocation] x0 y0
-  set x1 0
-  set y1 0
-  foreach iterm $far_pins {
-    lassign [[$iterm getInst] getLocation] x y
-    set x1 [expr {$x1 + $x / [llength $far_pins]}]
-    set y1 [expr {$y1 + $y / [llength $far_pins]}]
-  }
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {1 + int($length / [ord::microns_to_dbu 500])}]
-  set source $net
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set fraction [expr {double($stage) / $stages}]
-    set index [llength $repeaters]
-    set buffer [odb::dbInst_create $block $buffer_master eco_revb_repeater$index]
-    $buffer setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
-    $buffer setPlacementStatus PLACED
-    lappend repeaters $buffer
-    set next [new_net eco_revb_repeater_net$index]
-    wire $buffer A $source
-    wire $buffer X $next
-    set source $next
-  }
-  foreach iterm $far_pins {
-    wire [$iterm getInst] [[$iterm getMTerm] getName] $source
-  }
-  utl::report "[$net getName]: [llength $far_pins] pins [format %.0f [ord::dbu_to_microns $length]] um away behind $stages repeaters"
-}
-set far_limit [ord::microns_to_dbu 400]
-foreach iterm [lsort -unique $connections] {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match eco_revb_repeater* [[$iterm getInst] getName]]} continue
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} continue
-  lassign [[$driver getInst] getLocation] x y
-  if {[$iterm isInputSignal]} {
-    if {[distance $iterm $x $y] > $far_limit} {
-      repeat_branch $net [list $iterm]
-    }
-  } elseif {$iterm eq $driver} {
-    set far_pins {}
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [distance $load $x $y] > $far_limit} {
-        lappend far_pins $load
-      }
-    }
-    if {[llength $far_pins] > 0} {
-      repeat_branch $net $far_pins
-    }
-  }
-}
-utl::report "[llength $repeaters] repeaters on long new connections"
-
 # HOLD ON THE NEW PATHS
 # Revision A's extracted wires time the nets that the edits left alone, and the new
 # nets have none yet, which errs towards hold misses. An input of a STALL_THR flop,
@@ -431,7 +360,7 @@ utl::report "[llength $added] delay cells for hold on the new paths"
 # already legal where they stand.
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst in $added || $inst in $repeaters} continue
+  if {$inst in $added} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

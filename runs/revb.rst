@@ -63,7 +63,14 @@ Frozen, equivalence, RTL, LVS, DRC and routing pass.
 Route24g, second run
 --------------------
 
-The ECO now puts a chain of ``buf_8`` on each new connection whose pins stand over
-400 um from their driver, one beside the driver and one every 500 um. On route24g
-that gave 29 repeaters on six address bits (each about 2 mm long).
-
+A trial of the ECO put a chain of ``buf_8`` on each new connection whose pins stand
+over 400 um from their driver, one beside the driver and one every 500 um on the
+straight line towards the far pins. On route24g that made 29 repeaters on six
+address bits, each about 2 mm long, but the detailed placement that follows failed
+on all 29 (DPL-0034). The straight lines from the APB decode to the spares cross
+both macro columns, so most repeaters stood on a macro, more than the placer's
+reach from a free site. Why the ones beside the drivers in the west strip failed too
+was not found. The trial is not in the committed script, so ``make revb`` builds the
+first run's layout, and revision B's address wires stay open. The next attempt is a
+chain routed along the macro channels, or spares of the regs group placed beside
+the APB decode at revision A's placement.

@@ -51,7 +51,7 @@ so SRAM paths are estimates.
 | Mutants | 26 of 30, 14 of 20 control | 100% of mutants, 100% of control mutants | `signoff run` mutants, route24g |
 | Coverage | 90% lines and branches | 99.5% lines, 98.9% branches | `signoff run` coverage, route24g |
 | Revision B disturbance | at most 1% of revision A's cells (1,046 of 104,694) | 5 cells (2 added, 3 removed, none moved or resized), first ECO run | `signoff run` goals, `ulrx_revb` on route24g |
-| Revision B sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF FAIL on the first ECO run: revision A's setup, slew and clock misses, one antenna net, and 742 slew pins at ss from 2 mm address wires on the spares (fixed in the second run, see `runs/revb.rst`); equivalence, RTL, frozen, DRC, LVS and routing pass | `signoff run`, `ulrx_revb` on route24g, `runs/reports/signoff_revb_route24g_run1.txt` |
+| Revision B sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF FAIL on the first ECO run: revision A's setup, slew and clock misses, one antenna net, and 742 slew pins at ss from 2 mm address wires to the spares (a trial with repeaters failed in placement, see `runs/revb.rst`); equivalence, RTL, frozen, DRC, LVS and routing pass | `signoff run`, `ulrx_revb` on route24g, `runs/reports/signoff_revb_route24g_run1.txt` |
 
 ## Status
 
