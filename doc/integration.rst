@@ -8,9 +8,10 @@ bus from north to south through a two-stage pipe. Revisions A and B share the
 outline, the pins, the pin order, the supply pins and the clock tree, and differ in
 one register field and the stall rule that it sets (last section).
 
-The figures below come from run route24d (RTL ``283435a``), which is not signed off.
-Its misses are listed in the sign-off pending list, and the run table in ``runs/``
-gives the run's state. Every figure that rests on the SRAM's typical-only view is an
+The figures below come from run route24g (RTL ``2d01710``, flow ``5e74bee``) and, for
+revision B, from its ECO on route24g's final layout. Neither is signed off. Their
+misses are listed in the sign-off pending list, and the run table in ``runs/`` gives
+each run's state. Every figure that rests on the SRAM's typical-only view is an
 estimate (see the section on the SRAM view). Ports and registers are specified in
 the interface notes, which this note does not repeat.
 
@@ -58,11 +59,9 @@ The reasons for each exception stand in the constraint sources under
 Outline and pins
 ----------------
 
-The die of route24d is 2,768.74 by 2,312.00 um, with the core inset by 10.12 um on
-the west and east and 10.88 um on the south and north. The outline derived for 46%
-utilization at RTL freeze is larger (2,806.46 by 2,344.64 um, in the specification's
-floorplan section), so these coordinates will move with the next layout. The pin
-order does not change with the outline.
+The die is 2,806.46 by 2,344.64 um, the outline derived for 46% utilization at RTL
+freeze (the specification's floorplan section), with the core inset by 10.12 um on
+the west and east and 10.88 um on the south and north.
 
 ``flow/pin_order.cfg`` holds the pin order, and ``flow/pins.tcl`` places the pins
 from it. The signal pins on the west and east edges are 1.0 by 0.3 um on met3, 20
@@ -76,18 +75,18 @@ in the channel between the two macro columns, and ``dl_in[k]`` lies directly abo
 
    * - Edge
      - Order
-     - Span on route24d (um)
+     - Span on route24g (um)
    * - west, south to north
      - ``scan_out[7:0]``, ``scan_in[7:0]``, ``scan_en``, ``test_mode``,
        ``fe_ready``, ``fe_q[7:0]``, ``fe_i[7:0]``, ``fe_first``, ``fe_valid``,
        ``rst_n``, ``clk``, ``apb_presetn``, ``apb_pclk``, ``apb_psel``,
        ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``,
        ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``
-     - y 639.54 to 2,285.14, ``clk`` at y 1,156.34
+     - y 655.86 to 2,301.46, ``clk`` at y 1,172.66
    * - east, south to north
      - ``fec_flush``, ``fec_dec_ready``, ``fec_dec_valid``, ``fec_dec_data[0:9]``,
        ``fec_soft_ready``, ``fec_soft_valid``, ``fec_soft_data[0:29]``
-     - y 857.14 to 1,455.54
+     - y 873.46 to 1,471.86
    * - north, west to east
      - ``dl_in[0:127]``
      - x 884.35 to 1,001.19
@@ -128,48 +127,40 @@ with the insertion delay below, so that the block's registers are balanced with 
 chip's. The Liberty models give the same delay as their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, measured without the port's driver.
 
-.. list-table:: Insertion delay on route24d (ns)
+.. list-table:: Insertion delay on route24g (ns)
    :header-rows: 1
 
    * - Corner
      - RC
      - ``clk`` mean
-     - ``clk`` registers
-     - ``clk`` skew
-     - ``clk`` SRAM pins
+     - ``clk`` register skew
+     - ``clk`` SRAM pins from the register mean
      - ``apb_pclk`` mean
-     - ``apb_pclk`` registers
    * - ss_100C_1v60
      - max
-     - 5.272
-     - 5.183 to 6.031
-     - 0.847
-     - 5.655 to 5.955
-     - 1.360
-     - 1.389 to 1.447
+     - 5.181
+     - 1.209
+     - up to +0.535
+     - 1.242
    * - tt_025C_1v80
      - nom
-     - 2.948
-     - 2.900 to 3.396
-     - 0.496
-     - 3.155 to 3.399
-     - 0.769
-     - 0.784 to 0.821
+     - 2.893
+     - 0.763
+     - up to +0.465
+     - 0.705
    * - ff_n40C_1v95
      - min
-     - 1.954
-     - 1.927 to 2.229
-     - 0.302
-     - 2.075 to 2.234
-     - 0.520
-     - 0.529 to 0.556
+     - 1.917
+     - 0.566
+     - up to +0.394
+     - 0.476
 
-The mean is the sign-off run's figure, midway between the early and the late
-arrival over the registers, and it is the arrival that the port budgets count from.
-The register and SRAM ranges and the skew are late arrivals with the 5% derate,
-measured by ``flow/check_clock_tree.tcl`` with the hand-off SPEF of each corner. The
-SRAM clock pins of route24d stand up to 0.42 ns after the register mean at ss,
-against the specification's 100 ps, which is one of the run's open items.
+The means are the sign-off run's figures, midway between the early and the late
+arrival over the registers, with the SPEF of each corner, and they are the arrivals
+that the port budgets count from. The skew and the SRAM offsets are late arrivals
+with the 5% derate, measured by ``flow/check_clock_tree.sh`` with the flow's
+nominal SPEF at every corner. Both miss the specification (0.4 ns of skew at ss,
+100 ps for the SRAM pins), which is one of the run's open items.
 
 Port timing
 -----------
@@ -215,7 +206,7 @@ interfaces come from the insertion delay and are met when the chip balances the
 block as above. The table gives the worst bit of each interface in the ``func``
 models, with clock to output at 10 fF.
 
-.. list-table:: Port arcs of the route24d models (ns)
+.. list-table:: Port arcs of the route24g models (ns)
    :header-rows: 1
 
    * - Interface
@@ -226,47 +217,47 @@ models, with clock to output at 10 fF.
      - Hold ff
      - Clock to output ff
    * - ``fe_``
-     - -0.158
-     - 3.692
-     - 8.644 to 8.721
-     - -0.179
-     - 1.425
-     - 3.067 to 3.124
+     - 0.309
+     - 3.662
+     - 8.293 to 8.421
+     - 0.028
+     - 1.419
+     - 2.972 to 3.048
    * - ``fec_``
-     - -0.889
-     - 4.208
-     - 6.340 to 7.243
-     - -0.602
-     - 1.620
-     - 2.299 to 2.560
+     - -1.282
+     - 4.075
+     - 6.290 to 7.419
+     - -0.673
+     - 1.539
+     - 2.278 to 2.640
    * - ``dl_``
-     - -3.288
-     - 4.174
-     - 6.247 to 7.176
-     - -1.361
-     - 1.591
-     - 2.292 to 2.544
+     - -2.196
+     - 4.231
+     - 6.051 to 7.087
+     - -1.015
+     - 1.598
+     - 2.205 to 2.518
    * - ``apb_``
-     - 1.563
-     - 0.737
-     - 2.268 to 3.150
-     - 0.441
-     - 0.342
-     - 0.811 to 1.084
+     - 1.621
+     - 0.606
+     - 2.176 to 3.255
+     - 0.458
+     - 0.286
+     - 0.778 to 1.102
    * - ``scan_`` on ``clk``
-     - -2.881
-     - 4.148
-     - 6.617 to 7.316
-     - -1.134
-     - 1.559
-     - 2.428 to 2.643
+     - -2.666
+     - 3.532
+     - 6.577 to 7.895
+     - -1.090
+     - 1.347
+     - 2.410 to 2.845
    * - ``scan_`` on ``apb_pclk``
-     - -0.135
-     - 0.512
-     - 3.489 to 3.554
-     - -0.142
-     - 0.244
-     - 1.218 to 1.261
+     - -0.288
+     - 0.575
+     - 2.800 to 3.002
+     - -0.171
+     - 0.246
+     - 1.018 to 1.044
 
 Resets
 ------
@@ -314,7 +305,7 @@ and ``scan_en`` opens every clock gate. In functional use both pins must be held
 low. The constraints time shift only, so capture at the functional clock is not a
 signed-off mode.
 
-.. list-table:: Scan chains on route24d
+.. list-table:: Scan chains on route24g
    :header-rows: 1
 
    * - Chains
@@ -322,10 +313,10 @@ signed-off mode.
      - Flops each
    * - 0 to 5
      - ``clk``
-     - 1,133
+     - 1,136
    * - 6
      - ``clk``
-     - 1,128
+     - 1,134
    * - 7
      - ``apb_pclk``
      - 86
@@ -335,7 +326,7 @@ the last flop of its chain in every mode, although the RTL ties it low. The 256
 flops of the downlink pipe are in the clk chains, so ``dl_out`` carries chain data
 during shift. The chain lengths of a layout are recorded in ``scan_chains.txt`` of
 its build folder, and the scan shift simulation passes through all eight chains of
-route24d's final netlist.
+route24g's final netlist.
 
 Power
 -----
@@ -348,36 +339,36 @@ straps that cross them. The abstract blocks every layer, so the chip routes
 nothing over the block.
 
 The supply pins are the met5 strap ends on the west and east edges, 1.6 by 1.6 um.
-Each net has 84 pins on each of the two edges, one at every strap, at the same y on
-both edges (route24d, from ``flow/grid.tcl``).
+Each net has 85 pins on each of the two edges, one at every strap, at the same y on
+both edges (route24g, from ``flow/grid.tcl``).
 
-.. list-table:: Supply pins on route24d
+.. list-table:: Supply pins on route24g
    :header-rows: 1
 
    * - Net
      - Pins
      - Centres (um)
    * - VDD
-     - 168 on met5
-     - x 0.80 and 2,767.94, y 38.08 + 27.2 k for k from 0 to 83
+     - 170 on met5
+     - x 0.80 and 2,805.66, y 38.08 + 27.2 k for k from 0 to 84
    * - VSS
-     - 168 on met5
-     - x 0.80 and 2,767.94, y 24.48 + 27.2 k for k from 0 to 83
+     - 170 on met5
+     - x 0.80 and 2,805.66, y 24.48 + 27.2 k for k from 0 to 84
 
 The chip's grid must reach every pin on both edges, since the static drop below was
-found with the supplies ideal at all 168 pins of each net.
+found with the supplies ideal at all 170 pins of each net.
 
-.. list-table:: Power and static drop on route24d
+.. list-table:: Power and static drop on route24g
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the sustained workload, ``func``, tt_025C_1v80
-     - 164.0 mW, of which the macros take 67.5 mW (estimate)
+     - 168.4 mW, of which the macros take 67.5 mW and the clock 38.7 mW (estimate)
    * - Static drop, VDD
-     - 0.353% (6.35 mV), worst at ``u_res1/u_macro``
+     - 0.38% (6.77 mV)
    * - Static drop, VSS
-     - 0.361% (6.50 mV), worst at ``u_res1/u_macro``
+     - 0.36% (6.44 mV)
 
 The macro power is the Liberty's clock-pin power with 4 mW added on each of the
 eight macros, which overstates the three that are active at a time. The activity
@@ -440,18 +431,20 @@ With STALL_THR at 0 the two revisions behave alike at every port.
        and read it back, and one tie cell is removed
    * - Cells added, removed, moved or resized
      -
-     - At most 926, 1% of revision A's 92,614 cells
+     - 5 (2 added, 3 removed), against at most 1,046, 1% of revision A's 104,694
+       cells
    * - Outline, pins, pin order, supply pins, placement, clock tree
      - As in the views
      - Unchanged from revision A
    * - Scan
      - Eight chains as above
      - The two new flops join one clk chain on their own clock leaf (chain 5, to
-       1,135 flops, in the ECO trial on route24d's global-routed database)
+       1,138 flops)
    * - Hand-off views
      - ``build/handoff/ulrx``
      - ``build/handoff/ulrx_revb``
 
 Software can tell the revisions apart by writing a nonzero STALL_THR and reading
-CTRL back. The ECO has not yet run on the routed database, so revision B has no
-layout, views or sign-off of its own yet.
+CTRL back. Revision B's layout comes from the ECO on route24g. Its address wires to
+the spare cells run about 2 mm from the APB decode and miss the slew limit at ss
+(742 pins against revision A's 620), which is open in the pending list.

@@ -86,6 +86,10 @@ Closed:
 - Revision B's bench (STALL_THR 0 to 3 against a decoder in bursts, checked cycle by
   cycle), mutants and its trace match with revision A at STALL_THR 0; its ECO on
   route24g's final layout from the spare cells.
+- `make handoff` wrote the views of both revisions from route24g's layouts (GDS,
+  LEF abstract, netlists, SPEF at three corners, the SDC of each mode and Liberty
+  models at ss, tt and ff, each written in a session of its own), and
+  `doc/integration.rst` gives route24g's figures.
 - `make ci` in 6 minutes 22 seconds from a clean clone of `088ceef` with an empty
   `HOME` on this machine, down from 48 minutes (`runs/ci_time.rst`).
 
@@ -110,7 +114,6 @@ Open (each in `signoff/pending` with its figure and cause):
   it has not yet been run as one target from a clean checkout end to end: route24g's
   ECO stage was stopped, and its later stages and revision B were run by hand at
   the same commits.
-- `doc/integration.rst` still gives route24d's figures.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
