@@ -14,9 +14,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 in [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/),
 and the integration notes for the chip are in [doc/integration.rst](doc/integration.rst).
 
-**The design is not signed off.** The latest full run, route24g, ends at SIGNOFF FAIL
-for `ulrx`: setup, slew, clocks and antenna are open, with hold, DRC, LVS, routing,
-equivalence and the bench passing. Revision B's figures come from its ECO on
+**The design is not signed off.** The latest full run, route24g, ends at SIGNOFF OPEN
+for `ulrx`, which is not a pass: setup, slew, clocks and antenna are open, with hold,
+DRC, LVS, routing, equivalence and the bench passing. Revision B's figures come from its ECO on
 route24g's layout. Release 1.0 has not been made, because it needs SIGNOFF PASS.
 
 ## Targets and results
@@ -109,6 +109,10 @@ Open (each in `signoff/pending` with its figure and cause):
   puts 75 to 92% of the tree on met1 and met2 against the tree step's met3 estimate.
   Routing the clock's upper nets on met3 and met4 cut the skew at global route from
   0.656 to 0.523 ns at ss; that change is not yet in the flow.
+- Revision B on route24g: SIGNOFF FAIL. It keeps revision A's setup, slew and clock
+  misses, has one antenna net, and adds slew misses on the 2 mm wires from the APB
+  decode to the regs group's spares (`runs/revb.rst`); its rows are in the pending
+  list.
 - Release 1.0: `signoff run --release` needs SIGNOFF PASS for both levels, so no
   release has been made. `make signoff` now runs both revisions as one target, but
   it has not yet been run as one target from a clean checkout end to end: route24g's
