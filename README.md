@@ -90,8 +90,9 @@ Closed:
   LEF abstract, netlists, SPEF at three corners, the SDC of each mode and Liberty
   models at ss, tt and ff, each written in a session of its own), and
   `doc/integration.rst` gives route24g's figures.
-- `make ci` in 6 minutes 22 seconds from a clean clone of `088ceef` with an empty
-  `HOME` on this machine, down from 48 minutes (`runs/ci_time.rst`).
+- `make ci` in 6 minutes 40 seconds from a clean clone of `75ddac4` with an empty
+  `HOME` on this machine (6 minutes 22 seconds at `088ceef`), down from 48 minutes
+  (`runs/ci_time.rst`).
 
 Open (each in `signoff/pending` with its figure and cause):
 
