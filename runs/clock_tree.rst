@@ -554,6 +554,17 @@ What failed or was not checked
   on the lane trees' long leaves.
 * Nothing was detail-routed or extracted with the changes.
 
+Trial 1 was run once more as the whole global route stage, alone on the machine at
+eight threads, from route24g's ``4_cts.odb`` (flow commit ``75ddac4`` with only the
+clock's routing layers changed). Its first global route matched the figures above
+(setup -0.347 ns at ss, hold +0.012 ns at ff, before repair). The slew repair that
+follows, which reroutes incrementally, then ran 43 minutes on one core without
+finishing its first iteration, where route24g's whole stage took 38 minutes, and we
+stopped it. So the change slows the repair's incremental routing by a large factor,
+and it needs a cure for that before it can go into the flow (for example the clock
+nets' layers set only after the repairs, or the tree's upper nets routed and fixed
+before them).
+
 Neither change is in the flow yet, so route24g's sign-off comes from the committed
 tree and routing scripts. Trial 1 is the change for the next full run, judged after
 its global route stage. This is the third attempt at the tree's targets. Each
