@@ -109,10 +109,15 @@ $(BUILD)/5_1_grt.odb: $(call hashed,flow/global_route.tcl flow/corners.tcl $(COM
 $(BUILD)/5_2_route.odb: $(call hashed,flow/detail_route.tcl $(COMMON_TCL) $(BUILD)/5_1_grt.odb)
 	$(STAGE) 5_2_route $(OPENROAD) flow/detail_route.tcl
 
-# The ECO repairs on extracted wires and reroutes only the nets that changed.
-$(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_route.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
-	$(STAGE) 5_3_extract env ULRX_ODB=$(BUILD)/5_2_route.odb ULRX_SPEF=$(BUILD)/5_3_eco_before.spef $(OPENROAD) flow/extract.tcl
+# The ECO repairs on wires extracted at each corner (max, nom and min rules for ss,
+# tt and ff) and reroutes only the nets that changed.
+$(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_route.tcl flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
+	for rc in max nom min; do \
+	  $(STAGE) 5_3_extract_$$rc env ULRX_ODB=$(BUILD)/5_2_route.odb ULRX_RC=$$rc ULRX_SPEF=$(BUILD)/5_3_eco_before_$$rc.spef \
+	    $(OPENROAD) flow/extract.tcl || exit 1; \
+	done
 	$(STAGE) 5_3_eco $(OPENROAD) flow/eco_route.tcl
+	$(STAGE) 5_3_antenna $(OPENROAD) flow/eco_antenna.tcl
 
 $(BUILD)/5_4_fill.odb: $(call hashed,flow/fill.tcl $(COMMON_TCL) $(BUILD)/5_3_eco.odb)
 	$(STAGE) 5_4_fill $(OPENROAD) flow/fill.tcl

@@ -12,31 +12,29 @@ file mkdir build/ulrx/reports
 
 # EXTRACTED PARASITICS
 # The routed wires replace the global-route estimates, which missed the detours
-# and the antenna diodes that came after the last repair. The SPEF comes from a
-# session of its own (flow/extract.tcl): extraction here left non-orthogonal wires
-# on 89 nets, which stopped the detailed router.
-read_spef build/ulrx/5_3_eco_before.spef
+# and the antenna diodes that came after the last repair. Each corner has its own
+# extraction, with the kit's rules of that corner and its via resistances
+# (flow/extract.tcl, one session each: extraction here left non-orthogonal wires
+# on 89 nets, which stopped the detailed router).
+foreach {corner rc} {slow max typical nom fast min} {
+  read_spef -corner $corner build/ulrx/5_3_eco_before_$rc.spef
+}
 utl::report "Before the ECO"
 report_corners
 report_check_types -max_slew -max_capacitance -violators > build/ulrx/reports/eco_electrical_before.rpt
 
-# WHETHER TO REPAIR
-# The detailed router, started again on its own routed database without a change,
-# found 299 violations in the first 30% of its first pass and no access point on a
-# pin it had routed (DRT-1231, route24e). An incremental route is therefore taken
-# only when the extracted database misses a limit: slew or capacitance, or setup
-# or hold at any corner. The repairs then keep their margins.
+# MISSES BEFORE THE ECO
+# Route24g read +0.113 ns of setup at ss here with the platform's single rule file
+# and no via resistance, where sign-off read -0.218 ns; with the corner rules and
+# the kit's via resistances this session reads sign-off's -0.218 ns and 620 slew
+# pins. The stage goes on whatever it reads: a database without an edit or a clock
+# net to route again is written unchanged further down.
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
 utl::report [format "Misses before the ECO: %d slew, %d capacitance, setup WNS %.3f ns, hold WNS %.3f ns" \
   $slew_misses $cap_misses [expr {$setup_wns * 1e9}] [expr {$hold_wns * 1e9}]]
-if {$slew_misses == 0 && $cap_misses == 0 && $setup_wns >= 0 && $hold_wns >= 0} {
-  write_db build/ulrx/5_3_eco.odb
-  utl::report "No repair needed: the routed database is kept as it is"
-  exit
-}
 
 # Pins and places of every net before the repairs, to find the nets to reroute.
 proc net_signature {net} {
@@ -58,8 +56,10 @@ foreach inst [$block getInsts] {
 }
 
 # The global router's layers and adjustments are set before its incremental start,
-# as at the global route stage, or the new nets are routed on its defaults.
-set_routing_layers -signal met1-met4 -clock met1-met4
+# or the new nets are routed on its defaults. Signals keep met1 to met4 as at the
+# global route stage; a clock net that is routed again here takes met3 and met4
+# (see CLOCK NETS ON THE UPPER LAYERS below).
+set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1-met4 0.2
 global_route -start_incremental
 
@@ -83,13 +83,151 @@ if {$stall_slack < 0.05} {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# CLOCK DELAY CELLS ON LONG WIRES
+# The tree step balances a leaf with a delay cell that drives its leaf buffer. Where
+# legalisation put the two far apart, the delay cell drives the long wire itself:
+# on route24g, clkdelay_38419057 (clkdlybuf4s15_1) took 0.953 ns at ss with 0.78 ns
+# of output slew, and the downlink stage registers behind it arrived 0.87 ns after
+# the mean of the registers on port paths, against sign-off's 0.5 ns. A clock delay
+# cell with more than 0.4 ns of output slew at ss becomes a clkbuf_2, which drives
+# such a wire in about a third of the time; of the 345 delay cells in route24g's
+# tree, one was over that slew.
+set clock_swaps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sky130_fd_sc_hd__clkdlybuf4s* $master] && ![string match sky130_fd_sc_hd__dlygate* $master]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set slew [get_property [get_pins "[$inst getName]/X"] slew_max]
+  if {$slew <= 0.4} continue
+  utl::report [format "Clock delay cell %s (%s) drives %.3f ns of slew: now a clkbuf_2" [$inst getName] $master $slew]
+  replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__clkbuf_2
+  incr clock_swaps
+}
+utl::report "$clock_swaps clock delay cells swapped"
+
+# CLOCK NETS ON THE UPPER LAYERS
+# Sign-off holds clock pins to 150 ps of slew at tt. On route24g, 15 pins were over
+# it, on lane-gated leaves that span 450 to 880 um and that the router laid mostly
+# on met1 and met2 (0.125 ohm a square at 0.14 um) under the tree step's met3
+# estimate; their clkbuf_16 drivers are the largest clock buffer. A clock net with
+# a sink over 0.2 ns of slew at ss (about 0.125 ns at tt: route24g's worst pin read
+# 0.320 ns at ss and 0.199 ns at tt) is routed again on met3 and met4 (0.047 ohm a
+# square at 0.3 um or more), which cuts its wire resistance by about five times.
+set clock_reroute {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && [$master getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+    if {[lsearch -exact $clock_reroute $net] >= 0} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} continue
+    if {[get_property $pin slew_max] > 0.2} {
+      lappend clock_reroute $net
+    }
+  }
+}
+utl::report "[llength $clock_reroute] clock nets to route again on met3 and met4"
+foreach net $clock_reroute {
+  set box [$net getTermBBox]
+  utl::report [format "  %s: %d pins over %.0f um" [$net getName] [llength [$net getITerms]] \
+    [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]]
+}
+
+# ANTENNA DIODES ON NETS OVER THE SLEW LIMIT
+# On route24g, 25 of the 35 nets over the slew limit carried 23 antenna diodes and
+# one load each, at the south end of the macro channel: the diodes had been hung on
+# a long net that a later repair split with a fanout buffer, and they stayed on the
+# short part behind it. There the incremental route of the repaired nets did not
+# converge (3,075 violations after four iterations of this stage, 3,300 after ten
+# before, nearly all met1 and met2 shorts in that corner, among the diode nets and
+# their neighbours). The diodes of every net over 90% of the slew limit at any corner
+# are therefore removed before the repair; the net is routed again, and the
+# antenna rounds after the detailed route give it the diodes that its new route
+# needs.
+set diode_nets 0
+set diodes_removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set diodes {}
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sky130_fd_sc_hd__diode* [[$inst getMaster] getName]]} {
+      lappend diodes $inst
+    }
+  }
+  if {[llength $diodes] == 0} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= 0.675} continue
+  foreach inst $diodes {
+    odb::dbInst_destroy $inst
+  }
+  incr diode_nets
+  incr diodes_removed [llength $diodes]
+}
+utl::report "$diodes_removed antenna diodes removed from $diode_nets nets over 90% of the slew limit"
+
 # REPAIR ON EXTRACTED WIRES
 # Slew and capacitance first, with the margin that the router's changes ate, then
-# setup, then hold at both corners in both modes, since the flow SDC leaves the scan
-# enable free.
+# setup with 0.05 ns of margin, then hold at every corner in both modes, since the
+# flow SDC leaves the scan enable free. Hold takes no margin: this view, with the
+# scan enable free, read -0.046 ns at tt on route24g where sign-off's modes read
+# +0.021 ns, and each hold buffer is one more cell for the incremental route.
+#
+# Delay cells are kept out of the slew and setup repairs. On route24g, 25 of the 35
+# nets over the slew limit were driven by a clkdlybuf4s15_1 that repair had put in
+# as a fanout buffer: the antenna repair had hung 23 diodes on a net of one load,
+# the flow SDC's fanout limit of 24 counted them, and the buffer it took (the
+# weakest in area) then drove the diodes. A first try of this stage, with delay
+# cells free, put ten more of them in the same way at the south end of the macro
+# channel, where the router then held 3,972 violations after three iterations.
+# Sign-off counts fanout without antenna diodes, so this stage does too: the
+# limit is lifted here after a count of the nets that are over it without their
+# diodes, which must be none. The spares' tie nets (62 inputs each, tied low by
+# one conb_1 and never switching) are left out of the count, as sign-off's
+# electrical group passes them.
+set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
+set_dont_use $delay_cells
+set over_fanout 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      set tied 1
+    }
+  }
+  if {$tied} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sky130_fd_sc_hd__diode* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  if {$loads > 24} {
+    utl::report "[$net getName]: $loads loads without diodes, over the fanout limit of 24"
+    incr over_fanout
+  }
+}
+utl::report "$over_fanout nets over the fanout limit without their diodes"
+if {$over_fanout == 0} {
+  set_max_fanout 1000 [current_design]
+}
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0.0
 
 # A database that needs no repair is written as it stands, without a new route.
 set edits 0
@@ -100,8 +238,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "$edits cells added or resized"
-if {$edits == 0} {
-  write_db build/ulrx/5_3_eco.odb
+if {$edits == 0 && $diodes_removed == 0 && [llength $clock_reroute] == 0} {
+  write_db build/ulrx/5_3_eco_route.odb
   utl::report "No repair needed: the routed database is kept as it is"
   exit
 }
@@ -131,7 +269,8 @@ set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net] &&
+      [lsearch -exact $clock_reroute $net] < 0} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -203,7 +342,7 @@ for {set attempt 0} {$attempt < 8} {incr attempt} {
   set failed [catch {
     detailed_route \
       -output_drc build/ulrx/reports/eco_route_drc.rpt \
-      -drc_report_iter_step 10 \
+      -drc_report_iter_step 2 \
       -save_guide_updates \
       -verbose 1
   } message]
@@ -222,21 +361,8 @@ if {$failed} {
   utl::error FLW 73 "detailed route failed after $attempt attempts"
 }
 
-for {set round 0} {$round < 2} {incr round} {
-  if {![check_antennas -report_file build/ulrx/reports/eco_antennas_$round.txt]} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-  detailed_route \
-    -output_drc build/ulrx/reports/eco_route_drc.rpt \
-    -verbose 1
-}
-check_antennas -report_file build/ulrx/reports/eco_antennas.txt
-
-write_db build/ulrx/5_3_eco.odb
-
-# AFTER THE ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-utl::report "After the ECO"
-report_corners
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators > build/ulrx/reports/eco_electrical_after.rpt
+# The antenna rounds run in a session of their own (flow/eco_antenna.tcl): in this
+# one, after the diodes above were removed, repair_antennas stopped with a
+# segmentation fault while placing a diode (route24g, after the route had ended
+# with no violation).
+write_db build/ulrx/5_3_eco_route.odb
