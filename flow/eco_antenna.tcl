@@ -7,6 +7,31 @@ file mkdir build/ulrx/reports
 # get the diodes that their new routes need. Each round adds diodes and routes
 # again; rerouted long nets can break the rule again, hence up to three rounds.
 set_routing_layers -signal met1-met4 -clock met1-met4
+
+# DIODE NAMES
+# repair_antennas names each new diode ANTENNA_<n> from a count of the diodes
+# there are; with the ECO's removed diodes the names have gaps, a new name can
+# meet an existing one, and the tool then stopped with a segmentation fault in
+# RepairAntennas::setDiodeLoc, here and in the ECO's own session. The diodes are
+# therefore renamed ANTENNA_0 onwards, in their present order, before the rounds.
+set block [ord::get_db_block]
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+    lappend diodes $inst
+  }
+}
+set index 0
+foreach inst $diodes {
+  $inst rename eco_antenna_renamed_$index
+  incr index
+}
+set index 0
+foreach inst $diodes {
+  $inst rename ANTENNA_$index
+  incr index
+}
+utl::report "$index antenna diodes renamed ANTENNA_0 to ANTENNA_[expr {$index - 1}]"
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file build/ulrx/reports/eco_antennas_$round.txt]} break
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
