@@ -201,8 +201,12 @@ $(REVB)/start.odb: $(BUILD)/6_final.odb
 	mkdir -p $(REVB)
 	cp $< $@
 
-$(REVB)/7_revb.odb: $(call hashed,flow/eco_revb.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/scan_chains.txt) $(REVB)/start.odb
+$(REVB)/7_revb.odb: $(call hashed,flow/eco_revb.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/scan_chains.txt) $(REVB)/start.odb
 	mkdir -p $(REVB)/logs
+	for rc in max nom min; do \
+	  env ULRX_ODB=$(REVB)/start.odb ULRX_RC=$$rc ULRX_SPEF=$(REVB)/revision_a_$$rc.spef \
+	    $(OPENROAD) flow/extract.tcl > $(REVB)/logs/extract_$$rc.log 2>&1 || exit 1; \
+	done
 	$(OPENROAD) flow/eco_revb.tcl > $(REVB)/logs/eco.log 2>&1
 
 $(REVB)/7_revb.gds: $(call hashed,flow/gds_revb.py) $(REVB)/7_revb.odb $(SRAM_LEF)

@@ -20,17 +20,21 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Revision A's extracted wires, read before the edits change any net. An earlier
-# database of revision A has none, and ULRX_ECO_SPEF=none times it on placement
-# estimates.
-set spef build/ulrx/6_final.spef
+# Revision A's extracted wires at each corner (the kit's max, nom and min rules with
+# its via resistances, flow/extract.tcl), read before the edits change any net.
+# ULRX_ECO_SPEF gives the files' common start, build/revb/revision_a_ by default.
+# An earlier database of revision A has none, and ULRX_ECO_SPEF=none times it on
+# placement estimates.
+set spef build/revb/revision_a_
 if {[info exists ::env(ULRX_ECO_SPEF)]} {
   set spef $::env(ULRX_ECO_SPEF)
 }
 if {$spef eq "none"} {
   estimate_parasitics -placement
 } else {
-  read_spef $spef
+  foreach {corner rc} {slow max typical nom fast min} {
+    read_spef -corner $corner $spef$rc.spef
+  }
 }
 
 set block [ord::get_db_block]
@@ -67,17 +71,67 @@ proc driver_of {net} {
   return NULL
 }
 
-# Repair buffers a net where it enters a module, so the registers' inputs are
-# taken from the buffer that serves u_regs when there is one.
-proc regs_view {net} {
+# Repair buffered the bus nets from the APB bridge at the west edge to u_regs some
+# 1.9 mm east, and the regs group's spares stand beside u_regs. The first run took
+# a bus net from u_regs' own input buffer only where that buffer's name said so, and
+# six address bits (4 to 7, 10 and 11) were taken at the bridge: their new 2 mm
+# branches gave 742 pins over the slew limit at ss (7.06 ns at
+# spare_regs_nor2_2_4/B) and 6 capacitance misses. A source is now taken from the
+# copy of the net, behind any chain of non-inverting buffers, whose loads come
+# nearest to the spares; each buffer repeats the bridge's flop, so the logic is
+# the same.
+set spare_x 0
+set spare_y 0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![string match spare_regs_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set spare_x [expr {$spare_x + $x}]
+  set spare_y [expr {$spare_y + $y}]
+  incr spare_count
+}
+if {$spare_count == 0} {
+  utl::error FLW 63 "no spare of the regs group"
+}
+set spare_x [expr {$spare_x / $spare_count}]
+set spare_y [expr {$spare_y / $spare_count}]
+
+proc load_distance {net} {
+  global spare_x spare_y
+  set best ""
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match u_regs/* [$inst getName]]
-        && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
-      return [regs_view [[$inst findITerm X] getNet]]
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
     }
   }
-  return $net
+  return $best
+}
+
+proc regs_view {net} {
+  set best $net
+  set best_distance [load_distance $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm X] getNet]
+      if {$out eq "NULL"} continue
+      lappend queue $out
+      set distance [load_distance $out]
+      if {$distance ne "" && ($best_distance eq "" || $distance < $best_distance)} {
+        set best $out
+        set best_distance $distance
+      }
+    }
+  }
+  utl::report [format "Source %s taken from %s, loads %.0f um from the spares" [$net getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+  return $best
 }
 
 # Every net whose pins change, for the incremental routing below.
