@@ -110,14 +110,21 @@ $(BUILD)/5_2_route.odb: $(call hashed,flow/detail_route.tcl $(COMMON_TCL) $(BUIL
 	$(STAGE) 5_2_route $(OPENROAD) flow/detail_route.tcl
 
 # The ECO repairs on wires extracted at each corner (max, nom and min rules for ss,
-# tt and ff) and reroutes only the nets that changed.
-$(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_route.tcl flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
+# tt and ff) and reroutes only the nets that changed, then repairs antennas. It
+# runs in two rounds: a repair buffer's new nets have no extracted wires in the
+# round that adds it, and the second round reads them.
+eco_round = \
 	for rc in max nom min; do \
-	  $(STAGE) 5_3_extract_$$rc env ULRX_ODB=$(BUILD)/5_2_route.odb ULRX_RC=$$rc ULRX_SPEF=$(BUILD)/5_3_eco_before_$$rc.spef \
+	  $(STAGE) 5_3_extract$(1)_$$rc env ULRX_ODB=$(2) ULRX_RC=$$rc ULRX_SPEF=$(BUILD)/5_3_eco$(1)_$$rc.spef \
 	    $(OPENROAD) flow/extract.tcl || exit 1; \
-	done
-	$(STAGE) 5_3_eco $(OPENROAD) flow/eco_route.tcl
-	$(STAGE) 5_3_antenna $(OPENROAD) flow/eco_antenna.tcl
+	done; \
+	$(STAGE) 5_3_eco$(1) env ULRX_ECO_ROUND=$(1) ULRX_ECO_IN=$(2) ULRX_ECO_SPEF=$(BUILD)/5_3_eco$(1)_ \
+	  ULRX_ECO_OUT=$(BUILD)/5_3_eco$(1)_route.odb $(OPENROAD) flow/eco_route.tcl || exit 1; \
+	$(STAGE) 5_3_antenna$(1) env ULRX_ECO_ROUND=$(1) ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_route.odb ULRX_ECO_OUT=$(3) \
+	  $(OPENROAD) flow/eco_antenna.tcl || exit 1
+$(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_route.tcl flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
+	$(call eco_round,1,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco1.odb)
+	$(call eco_round,2,$(BUILD)/5_3_eco1.odb,$(BUILD)/5_3_eco.odb)
 
 $(BUILD)/5_4_fill.odb: $(call hashed,flow/fill.tcl $(COMMON_TCL) $(BUILD)/5_3_eco.odb)
 	$(STAGE) 5_4_fill $(OPENROAD) flow/fill.tcl

@@ -1,5 +1,6 @@
 source flow/libs.tcl
-read_db build/ulrx/5_3_eco_route.odb
+set eco_round $::env(ULRX_ECO_ROUND)
+read_db $::env(ULRX_ECO_IN)
 file mkdir build/ulrx/reports
 
 # ANTENNAS AFTER THE ECO
@@ -33,12 +34,12 @@ foreach inst $diodes {
 }
 utl::report "$index antenna diodes renamed ANTENNA_0 to ANTENNA_[expr {$index - 1}]"
 for {set round 0} {$round < 3} {incr round} {
-  if {![check_antennas -report_file build/ulrx/reports/eco_antennas_$round.txt]} break
+  if {![check_antennas -report_file build/ulrx/reports/eco${eco_round}_antennas_$round.txt]} break
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
   detailed_route \
-    -output_drc build/ulrx/reports/eco_antenna_drc.rpt \
+    -output_drc build/ulrx/reports/eco${eco_round}_antenna_drc.rpt \
     -verbose 1
 }
-check_antennas -report_file build/ulrx/reports/eco_antennas.txt
+check_antennas -report_file build/ulrx/reports/eco${eco_round}_antennas.txt
 
-write_db build/ulrx/5_3_eco.odb
+write_db $::env(ULRX_ECO_OUT)

@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
   incr spare_count
 }
 if {$spare_count == 0} {
-  utl::error FLW 63 "no spare of the regs group"
+  utl::error FLW 68 "no spare of the regs group"
 }
 set spare_x [expr {$spare_x / $spare_count}]
 set spare_y [expr {$spare_y / $spare_count}]
@@ -110,9 +110,14 @@ proc load_distance {net} {
   return $best
 }
 
+# The buffers from a net to each copy of it, for the repeaters below.
+set view_paths {}
+
 proc regs_view {net} {
+  global view_paths
   set best $net
   set best_distance [load_distance $net]
+  set paths [dict create [$net getName] {}]
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue current]
@@ -122,6 +127,7 @@ proc regs_view {net} {
       set out [[$inst findITerm X] getNet]
       if {$out eq "NULL"} continue
       lappend queue $out
+      dict set paths [$out getName] [concat [dict get $paths [$current getName]] [list $inst]]
       set distance [load_distance $out]
       if {$distance ne "" && ($best_distance eq "" || $distance < $best_distance)} {
         set best $out
@@ -131,7 +137,50 @@ proc regs_view {net} {
   }
   utl::report [format "Source %s taken from %s, loads %.0f um from the spares" [$net getName] [$best getName] \
     [ord::dbu_to_microns $best_distance]]
+  if {$best_distance ne "" && $best_distance < [ord::microns_to_dbu 200]} {
+    dict set view_paths [$net getName] [dict get $paths [$best getName]]
+  } elseif {$best_distance eq "" || $best_distance > [ord::microns_to_dbu 500]} {
+    set best [repeat_along $best]
+  }
   return $best
+}
+
+# REPEATERS
+# Address bits 10 and 11 reach only the bridge's own decode, so no copy of them
+# comes near the spares: the first run of this script drove their 2 mm branches
+# from the bridge. Such a source gets a chain of repeaters instead, one beside each
+# buffer of the longest chain that repair built for another bus net from the bridge
+# to u_regs, of the same cell; those buffers stand on legal sites along a path that
+# routed clean, and the legaliser moves each repeater to the nearest free site.
+set added {}
+proc repeat_along {net} {
+  global view_paths block added
+  set guide {}
+  set guide_name ""
+  dict for {name path} $view_paths {
+    if {[llength $path] > [llength $guide]} {
+      set guide $path
+      set guide_name $name
+    }
+  }
+  if {[llength $guide] == 0} {
+    utl::error FLW 69 "no buffered bus net to lead repeaters for [$net getName]"
+  }
+  set current $net
+  foreach buffer $guide {
+    set index [llength $added]
+    set repeater [odb::dbInst_create $block [$buffer getMaster] eco_revb_repeat$index]
+    clear_decaps {*}[$buffer getLocation]
+    $repeater setLocation {*}[$buffer getLocation]
+    $repeater setPlacementStatus PLACED
+    set next [new_net eco_revb_repeat_net$index]
+    wire $repeater A $current
+    wire $repeater X $next
+    lappend added $repeater
+    set current $next
+  }
+  utl::report "[llength $guide] repeaters for [$net getName] beside the buffers of $guide_name"
+  return $current
 }
 
 # Every net whose pins change, for the incremental routing below.
@@ -170,6 +219,25 @@ proc spare {cell index} {
 # sites, and goes back after routing. The global router takes the flow's layers
 # and adjustments before its incremental start.
 remove_fillers
+
+# The fill stage also put decap cells (class CORE, which remove_fillers keeps) in
+# every gap of revision A. A repeater's place is cleared of them within 20 um, and
+# the fill after routing fills the gaps again; the repeater trial before this, with
+# the decaps in place, failed detailed placement on every repeater.
+proc clear_decaps {x y} {
+  global block
+  set reach [ord::microns_to_dbu 20]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] ix iy
+    if {abs($ix - $x) > $reach || abs($iy - $y) > $reach} continue
+    odb::dbInst_destroy $inst
+    incr cleared
+  }
+  return $cleared
+}
+
 if {$stop ne "placement"} {
   set_routing_layers -signal met1-met4 -clock met1-met4
   set_global_routing_layer_adjustment met1-met4 0.2
@@ -358,8 +426,8 @@ while {[gets $record_in line] >= 0} {
     lappend names [$flop getName]
     set flop [next_flop [[$flop findITerm Q] getNet]]
   }
-  set added [expr {$count - $length}]
-  if {$added != 0 && $added != 2} {
+  set grown [expr {$count - $length}]
+  if {$grown != 0 && $grown != 2} {
     utl::error FLW 64 "chain $index traces $count flops, the record has $length"
   }
   if {[lindex $names 0] ne $first || [lindex $names end] ne $last} {
@@ -377,7 +445,6 @@ close $record_out
 # or a pin that one drives, with under 0.1 ns of hold slack at any corner (the
 # flow's hold margin) gets a delay cell ahead of it, up to three in a row. The rest
 # of revision A keeps its own hold repair.
-set added {}
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
 set hold_pins [get_pins {u_regs/cfg_stall_thr*/D u_regs/cfg_stall_thr*/SCD}]
 foreach flop $thresholds {
@@ -407,7 +474,7 @@ foreach pin [lsort -unique $hold_pins] {
     lappend added $buffer
   }
 }
-utl::report "[llength $added] delay cells for hold on the new paths"
+utl::report "[llength $added] repeaters and delay cells for hold on the new paths"
 
 # PLACEMENT
 # Only cells that the edits or the repairs above add may move. The spares are

@@ -1,5 +1,14 @@
 source flow/corners.tcl
-read_db build/ulrx/5_2_route.odb
+
+# ROUNDS
+# The stage runs in rounds (Makefile): each reads the database of the round before
+# (ULRX_ECO_IN), that database's extraction at each corner (files that start with
+# ULRX_ECO_SPEF), and writes its routed result (ULRX_ECO_OUT) for the antenna
+# rounds. A repair buffer's new nets have no extracted wires in the round that adds
+# it, so the next round reads them and mends what they miss.
+set round $::env(ULRX_ECO_ROUND)
+set eco_out $::env(ULRX_ECO_OUT)
+read_db $::env(ULRX_ECO_IN)
 set ::clock_tree_built 1
 foreach file {constraints/ulrx_flow.sdc constraints/ulrx_common.sdc} {
   read_sdc $file
@@ -17,11 +26,11 @@ file mkdir build/ulrx/reports
 # (flow/extract.tcl, one session each: extraction here left non-orthogonal wires
 # on 89 nets, which stopped the detailed router).
 foreach {corner rc} {slow max typical nom fast min} {
-  read_spef -corner $corner build/ulrx/5_3_eco_before_$rc.spef
+  read_spef -corner $corner $::env(ULRX_ECO_SPEF)$rc.spef
 }
 utl::report "Before the ECO"
 report_corners
-report_check_types -max_slew -max_capacitance -violators > build/ulrx/reports/eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators > build/ulrx/reports/eco${round}_electrical_before.rpt
 
 # MISSES BEFORE THE ECO
 # Route24g read +0.113 ns of setup at ss here with the platform's single rule file
@@ -110,22 +119,29 @@ utl::report "$clock_swaps clock delay cells swapped"
 # Sign-off holds clock pins to 150 ps of slew at tt. On route24g, 15 pins were over
 # it, on lane-gated leaves that span 450 to 880 um and that the router laid mostly
 # on met1 and met2 (0.125 ohm a square at 0.14 um) under the tree step's met3
-# estimate; their clkbuf_16 drivers are the largest clock buffer. A clock net with
-# a sink over 0.2 ns of slew at ss (about 0.125 ns at tt: route24g's worst pin read
-# 0.320 ns at ss and 0.199 ns at tt) is routed again on met3 and met4 (0.047 ohm a
-# square at 0.3 um or more), which cuts its wire resistance by about five times.
+# estimate; their clkbuf_16 drivers are the largest clock buffer. The inputs of six
+# leaf buffers (clkbuf_leaf_3, 4, 6, 7, 460 and 464) were over the 0.75 ns slew
+# limit at ss as well. In the first round, a clock net with a register or macro
+# pin over 0.2 ns of slew at ss (about 0.125 ns at tt: route24g's worst sink read
+# 0.320 ns at ss and 0.199 ns at tt), or with any pin over 0.6 ns at ss, is routed
+# again on met3 and met4 (0.047 ohm a square at 0.3 um or more). On route24g that
+# took the worst lane leaf from 199 to 197 ps at tt only: the router still laid
+# 333 of its 887 um on met1. A second round leaves the tree alone; taking every
+# clock net with a pin over 0.2 ns would have rerouted 217 of them.
 set clock_reroute {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] && [$master getType] ne "BLOCK"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
-    if {[lsearch -exact $clock_reroute $net] >= 0} continue
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[llength $pin] != 1} continue
-    if {[get_property $pin slew_max] > 0.2} {
-      lappend clock_reroute $net
+if {$round == 1} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > 0.6 || ($slew > 0.2 && ([$master isSequential] || [$master getType] eq "BLOCK"))} {
+        lappend clock_reroute $net
+        break
+      }
     }
   }
 }
@@ -239,7 +255,7 @@ foreach inst [$block getInsts] {
 }
 utl::report "$edits cells added or resized"
 if {$edits == 0 && $diodes_removed == 0 && [llength $clock_reroute] == 0} {
-  write_db build/ulrx/5_3_eco_route.odb
+  write_db $eco_out
   utl::report "No repair needed: the routed database is kept as it is"
   exit
 }
@@ -287,7 +303,7 @@ foreach inst [$block getInsts] {
   dict lappend in_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
 set row_height [ord::microns_to_dbu 2.72]
-global_route -end_incremental -congestion_report_file build/ulrx/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file build/ulrx/reports/congestion_eco$round.rpt
 
 # DETAILED ROUTE
 # A pin that still finds no access point stops the router at the start (DRT-1231).
@@ -341,7 +357,7 @@ for {set attempt 0} {$attempt < 8} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
-      -output_drc build/ulrx/reports/eco_route_drc.rpt \
+      -output_drc build/ulrx/reports/eco${round}_route_drc.rpt \
       -drc_report_iter_step 2 \
       -save_guide_updates \
       -verbose 1
@@ -365,4 +381,4 @@ if {$failed} {
 # one, after the diodes above were removed, repair_antennas stopped with a
 # segmentation fault while placing a diode (route24g, after the route had ended
 # with no violation).
-write_db build/ulrx/5_3_eco_route.odb
+write_db $eco_out
