@@ -111,8 +111,9 @@ $(BUILD)/5_2_route.odb: $(call hashed,flow/detail_route.tcl $(COMMON_TCL) $(BUIL
 
 # The ECO repairs on wires extracted at each corner (max, nom and min rules for ss,
 # tt and ff) and reroutes only the nets that changed, then repairs antennas. It
-# runs in two rounds: a repair buffer's new nets have no extracted wires in the
-# round that adds it, and the second round reads them.
+# runs once. A second round, reading the first one's extraction, was tried on
+# route24g and made the slew misses worse (41 pins at ss against 25): its repair
+# again put long-wire buffers on nets that it could not time (runs/electrical.rst).
 eco_round = \
 	for rc in max nom min; do \
 	  $(STAGE) 5_3_extract$(1)_$$rc env ULRX_ODB=$(2) ULRX_RC=$$rc ULRX_SPEF=$(BUILD)/5_3_eco$(1)_$$rc.spef \
@@ -123,8 +124,7 @@ eco_round = \
 	$(STAGE) 5_3_antenna$(1) env ULRX_ECO_ROUND=$(1) ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_route.odb ULRX_ECO_OUT=$(3) \
 	  $(OPENROAD) flow/eco_antenna.tcl || exit 1
 $(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_route.tcl flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
-	$(call eco_round,1,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco1.odb)
-	$(call eco_round,2,$(BUILD)/5_3_eco1.odb,$(BUILD)/5_3_eco.odb)
+	$(call eco_round,1,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb)
 
 $(BUILD)/5_4_fill.odb: $(call hashed,flow/fill.tcl $(COMMON_TCL) $(BUILD)/5_3_eco.odb)
 	$(STAGE) 5_4_fill $(OPENROAD) flow/fill.tcl
