@@ -242,3 +242,145 @@ The setup miss runs from ``u_peak_unit/first_free[6]`` to
 (``wire20968`` to ``wire20975``, ``load_slew20967`` to ``load_slew20974``,
 ``fanout20966``) that the repair strung on one long select net. Global routing
 estimated this endpoint at +0.080 ns at ss. Extracted, it arrives 0.30 ns later.
+
+ECO stage on route24g's routed database, second attempt
+--------------------------------------------------------
+
+The ECO stage was taken up again on route24g's routed database (``5_2_route.odb``
+of the clean build of ``5e74bee``), in five runs of ``flow/eco_route.tcl`` at six
+threads. Each change below came from the run before it.
+
+Extraction. The stage had timed the routed database on one SPEF from the
+platform's single rule file, and the platform's technology LEF gives the cut
+layers no resistance. It read +0.113 ns of setup at ss where sign-off read
+-0.218 ns, and -0.118 ns of hold at ff where sign-off read +0.021 ns, so it repaired
+hold that was met (48 buffers) and left the setup miss. ``flow/extract.tcl`` now
+extracts each corner in a session of its own with the kit's rules of that corner
+(max for ss, nom for tt, min for ff) and the via resistances of the kit's nominal
+technology LEF, and the stage reads the three files with ``read_spef -corner``.
+It then reads sign-off's figures: setup -0.218 ns at ss on the same endpoint, and
+620 slew pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Edits
+     - Router
+   * - 1
+     - corner extraction; clock fixes (below); hold without margin
+     - 112 cells added or resized, 207 nets rerouted; of the cells, 29 in
+       x = 800 to 1,000 um, y = 0 to 200 um, ten of them new ``clkdlybuf4s15_1``
+       fanout buffers
+     - 8,805, 5,021, 3,972 violations after iterations 1 to 3; stopped
+   * - 2
+     - delay cells kept out of the slew and setup repairs
+     - 116 cells, 211 nets: the fanout limit still bought 71 buffers, since the
+       spares' tie nets (62 inputs) kept it in force
+     - stopped before the route
+   * - 3
+     - the fanout limit lifted once no net is over it without its diodes (tie nets
+       aside)
+     - 57 cells, 125 nets
+     - 7,403, 4,087, 3,292, 3,075; the third iteration's report had 3,149 of its
+       3,292 markers in x = 800 to 1,000 um, y = 0 to 100 um (2,763 shorts,
+       521 spacing, on met1 and met2); stopped
+   * - 4
+     - antenna diodes removed from every net over 90% of the slew limit (858 diodes
+       on 43 nets)
+     - 23 cells, 98 nets
+     - 3,415, 1,623, 1,360, 843, 300, 144, 81, 54, 3, 0: complete in ten
+       iterations; then ``repair_antennas`` stopped with a segmentation fault in
+       ``RepairAntennas::setDiodeLoc``, in the same session
+   * - 5
+     - antenna rounds in a session of their own (``flow/eco_antenna.tcl``), up to
+       three, with the diodes renamed first
+     - as run 4
+     - as run 4; then three antenna rounds of 15, 6 and 1 nets (84, 63 and 1
+       diodes), each routed to 0 violations, and a last check with no net over
+       the ratio
+
+The crash of run 4 came back in a fresh session, so it was not the session's state:
+``repair_antennas`` names each new diode ``ANTENNA_<n>`` from a count of the
+diodes there are, and after the removal the names had gaps, so a new name could
+meet an old one. With the diodes renamed ``ANTENNA_0`` onwards first, the rounds ran.
+That cause is read from the tool's naming and the crash's place; the tool's
+source was not read.
+
+The clock fixes of run 1 onwards:
+
+* ``clkdelay_38419057``, a ``clkdlybuf4s15_1`` that the tree step had placed away
+  from the leaf buffer it feeds, drove that wire itself (0.953 ns at ss, 0.78 ns of
+  output slew). It is the only one of the tree's 345 delay cells with over 0.4 ns
+  of output slew, and it became a ``clkbuf_2``. The downlink stage registers behind
+  it had arrived 0.87 ns after the mean of the port registers.
+* 15 clock nets with a register or macro pin over 0.2 ns of slew at ss were routed
+  again with the clock layers set to met3 and met4. On
+  ``clknet_4_0__leaf_g_lane[8].u_lane/gated_clk`` the router still laid 333 of
+  887 um on met1 and 114 um on met2, and the worst sink went from 199.2 to
+  197.1 ps at tt only.
+
+Sign-off of route24g-e1, route24g's routed database after run 5 with fill, final
+views and GDS by the flow's stage scripts (``runs/reports/signoff_route24g_e1.txt``,
+not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route24g
+     - Route24g-e1
+   * - Setup WNS at ss
+     - -0.218 ns, 26 endpoints
+     - +0.063 ns (met in both modes at every corner)
+   * - Hold WNS
+     - +0.021 ns
+     - +0.024 ns
+   * - Slew pins over the limit at ss / tt / ff
+     - 620 / 127 / 0
+     - 25 / 12 / 12
+   * - Capacitance pins over
+     - 0
+     - 4 at ss and tt, 1 at ff
+   * - Antenna nets
+     - 2
+     - 0
+   * - Port-register skew at ss
+     - 0.869 ns (limit 0.5)
+     - within the limit
+   * - Clock-pin slew at tt
+     - 199.2 ps, 15 pins
+     - 197.1 ps, 15 pins
+   * - DRC, LVS, routing, IR, power
+     - pass (168.4 mW)
+     - pass (168.2 mW)
+
+The slack and antenna groups then failed only because their pending rows had
+nothing left to hold, and the record group because setup had moved by more than
+its 0.25 ns tolerance from the recorded figure. What is left of the slew misses:
+the ECO's own long-wire buffers (``wire21260``, ``u_win3/wire21261`` to ``21263``)
+drive 143 to 237 fF and 2.6 to 4.4 ns of slew at ss towards SRAM pin drivers: the
+repair placed them on nets it could time only with the routed wires of the net
+before the split, and their new nets had no wires at all in that session
+(EST-0027). The inputs of six leaf clock buffers (``clkbuf_leaf_3``, 4, 6, 7, 460
+and 464) stay at 0.86 to 0.97 ns at ss, as on route24g: the repair leaves clock
+nets alone, and the first round did not route their nets again.
+
+A second round of the stage, reading the first round's extraction (route24g-e2, six
+threads), removed 63 diodes from six nets, resized 4 cells and added 7 buffers
+(11 cells, 19 nets rerouted, router 0 violations, antenna rounds 5 nets then none).
+Sign-off of its layout (not recorded) found it worse: 41 slew pins at ss (worst
+3.042 ns at ``u_win3/sram_pin_buffer_39017280/A`` behind the round's new
+``u_win3/wire21267``, 165 fF), and a port-register skew miss that route24g-e1 did
+not have (``u_apb_bridge/rdata_q[25]`` 0.727 ns after the mean, against 0.5 ns). Its
+repair puts long-wire buffers on nets that it cannot time in the same way as the
+first round's. The flow therefore runs one round. The first round now also routes
+again every clock net with a pin over 0.6 ns of slew at ss, for the six leaf
+buffer inputs; that change was first run in route24h.
+
+The SRAM pin nets that carry these buffers want a repair that sees their routed
+length: a slew repair on global-route estimates before the detailed route (as in
+the global route stage, whose last repair came before the antenna diodes), or
+repeaters placed by their own legal sites as revision B's ECO does. Neither was
+run.
