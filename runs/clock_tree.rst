@@ -570,3 +570,24 @@ tree and routing scripts. Trial 1 is the change for the next full run, judged af
 its global route stage. This is the third attempt at the tree's targets. Each
 attempt has fallen short, so the tree stays on the pending list with route24g's
 figures.
+
+Clock fixes in the ECO stage (route24g-e1)
+------------------------------------------
+
+The ECO stage on route24g's routed database now mends two clock faults at their
+cause (``runs/electrical.rst``, "ECO stage on route24g's routed database, second
+attempt"):
+
+* One delay cell of the tree, ``clkdelay_38419057`` (``clkdlybuf4s15_1``), stood
+  away from the leaf buffer it feeds and drove the wire itself: 0.953 ns at ss with
+  0.78 ns of output slew. It was the only one of the tree's 345 delay cells with
+  over 0.4 ns of output slew, and the stage makes it a ``clkbuf_2``. The downlink
+  stage registers behind it had made sign-off's port-register skew fail (0.869 ns
+  against 0.5 ns); on route24g-e1 that check passes.
+* 15 leaf nets with a sink over 0.2 ns of slew at ss were routed again with the
+  clock layers set to met3 and met4. The router kept much of them low: the worst
+  lane leaf still has 333 of its 887 um on met1, and its sink went from 199.2 to
+  197.1 ps at tt only. Clock-pin slew at tt stays open with 15 pins over 150 ps.
+
+The register skew of the own check was not measured on route24g-e1; the tree
+itself is as route24g built it, so the tree stays pending.
