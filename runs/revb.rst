@@ -74,3 +74,37 @@ was not found. The trial is not in the committed script, so ``make revb`` builds
 first run's layout, and revision B's address wires stay open. The next attempt is a
 chain routed along the macro channels, or spares of the regs group placed beside
 the APB decode at revision A's placement.
+
+Route24g-e1, third run
+----------------------
+
+Two causes of the open items above were found, and the ECO script (commit
+``d8aeeed``) now meets them:
+
+* Six address bits were taken at the bridge because the script followed only the
+  buffers named for ``u_regs``. A source is now the copy of the net, behind any
+  chain of non-inverting buffers, whose loads come nearest to the spares: bits 2 to
+  9, ``bus_valid``, ``bus_write`` and ``bus_wdata[5:4]`` are taken 84 to 136 um
+  from them.
+* Bits 10 and 11 reach only the bridge's own decode, so no copy of them comes near
+  the spares. They get a chain of seven repeaters each, one beside each buffer of
+  the longest chain that repair built for another bus net (``bus_addr[2]``) from the
+  bridge to ``u_regs``, of the same cell. The first repeater trial failed placement
+  because the fill stage had put decap cells (class CORE, which ``remove_fillers``
+  keeps) in every gap; the script now clears decaps within 20 um of each repeater,
+  and the fill after routing fills the gaps again. All 14 repeaters then placed,
+  at most 9.1 um from their targets.
+
+Revision A's wires are also read at ss, tt and ff from the kit's corner rules, as
+in the ECO stage. A run of the script on route24g-e1's final layout (four threads)
+used 19 spares, removed the tie cell, added the 14 repeaters and no hold cell,
+routed to 0 violations and left no net over the antenna ratio
+(``runs/reports/signoff_revb_route24g_e1.txt``). Its sign-off: frozen, equivalence,
+RTL, LVS, routing and placement pass; slack and antenna pass, so their pending rows
+were removed; electrical and clocks hold revision A's misses and no more (25 slew
+pins at ss, the worst on revision A's ECO buffer ``wire21260``).
+
+An earlier run of the same day on that layout ended with a Tcl error after its
+last step, naming a line past the end of the script it started with. The script
+had been edited on disk while it ran; we take it that the run read edited lines
+(not checked further), and it was not counted.

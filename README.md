@@ -14,44 +14,49 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 in [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/),
 and the integration notes for the chip are in [doc/integration.rst](doc/integration.rst).
 
-**The design is not signed off.** The latest full run, route24g, ends at SIGNOFF OPEN
-for `ulrx`, which is not a pass: setup, slew, clocks and antenna are open, with hold,
-DRC, LVS, routing, equivalence and the bench passing. Revision B's figures come from its ECO on
-route24g's layout. Release 1.0 has not been made, because it needs SIGNOFF PASS.
+**The design is not signed off.** Route24g-e1, route24g's routed database taken
+through the ECO stage (`flow/eco_route.tcl`, `flow/eco_antenna.tcl`), ends at
+SIGNOFF FAIL for `ulrx` only on groups whose pending rows had nothing left to hold
+and on the record's moved setup figure; with the pending list brought up to date,
+electrical (25 slew and 4 capacitance pins) and clocks (clock-pin slew at tt) stay
+open, which is not a pass. Setup, hold, antenna, DRC, LVS, routing, equivalence,
+IR, power and the bench pass. Revision B's ECO on that layout adds no miss of its
+own. Release 1.0 has not been made, because it needs SIGNOFF PASS.
 
 ## Targets and results
 
-Revision A figures come from run route24g: RTL commit `2d01710` (frozen at `283435a`
-with the one-hot port B select), the frozen outline, and a clean build of flow
-commit `5e74bee` through detailed routing. Its ECO stage on the routed database did
-not converge and was stopped, so fill, final views and GDS were made from the routed
-database by the flow's own stage scripts at the same commit
-(`runs/electrical.rst`, "Route24g"). The whole `signoff run` on that layout is in
-`runs/reports/signoff_route24g.txt`. Timing rests on the SRAM's typical-only view,
-so SRAM paths are estimates.
+Revision A figures come from run route24g-e1: route24g's routed database (RTL
+`2d01710`, the frozen outline, a clean build of flow commit `5e74bee` through
+detailed routing) taken through one round of the ECO stage as committed in
+`47a8f46` (six threads), then fill, final views and GDS by the flow's stage scripts
+(`runs/electrical.rst`, "ECO stage on route24g's routed database, second attempt").
+The whole `signoff run` on that layout is in `runs/reports/signoff_route24g_e1.txt`;
+it was not recorded. Figures marked route24g are from route24g's layout without
+the ECO stage (`runs/reports/signoff_route24g.txt`). Timing rests on the SRAM's
+typical-only view, so SRAM paths are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | -0.218 ns, 26 endpoints (`u_peak_unit/first_free[6]` to `u_peak_table/amp_i_q[274]`); met at tt and ff | `signoff run`, route24g |
-| Setup, `scan`, 40 ns | slack >= 0 | met at every corner | `signoff run`, route24g |
-| Hold at ss, tt and ff | slack >= 0 | met, worst +0.021 ns at ff | `signoff run`, route24g |
-| Slew and capacitance | Liberty and SDC limits | 620 pins over 0.75 ns at ss, 127 at tt, none at ff, on 35 nets; capacitance met | `signoff run`, route24g |
-| Clock-pin slew at tt | 150 ps | 199 ps, 15 of 8,040 pins over | `signoff run`, route24g |
-| Port-register skew | within 0.5 ns of the mean | 0.869 ns at ss (`u_dl_pipe/stage1_q[59]`) | `signoff run`, route24g |
-| Uncertainty, port delays, drivers, loads | locked limits | sdc, constrained and exceptions groups pass | `signoff run`, route24g |
+| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | +0.063 ns; met at tt and ff | `signoff run`, route24g-e1 |
+| Setup, `scan`, 40 ns | slack >= 0 | met at every corner | `signoff run`, route24g-e1 |
+| Hold at ss, tt and ff | slack >= 0 | met, worst +0.024 ns | `signoff run`, route24g-e1 |
+| Slew and capacitance | Liberty and SDC limits | 25 slew pins over 0.75 ns at ss (12 at tt and ff) and 4 capacitance pins, on the ECO's own long-wire buffers towards SRAM pin drivers and six leaf clock buffer inputs (620 slew pins on route24g) | `signoff run`, route24g-e1 |
+| Clock-pin slew at tt | 150 ps | 197.1 ps, 15 of 8,040 pins over | `signoff run`, route24g-e1 |
+| Port-register skew | within 0.5 ns of the mean | 0.423 ns at ss (0.869 ns on route24g) | `signoff run`, route24g-e1 |
+| Uncertainty, port delays, drivers, loads | locked limits | sdc, constrained and exceptions groups pass | `signoff run`, route24g-e1 |
 | Utilization | 46% at RTL freeze | 46.6% placed, 48.3% final (core 2,786.22 x 2,322.88 um) | route24g, `flow/utilization.py` |
-| Outline | die area at most 6,581,000 um2, aspect about 1.2 | 6,580,138 um2 (2,806.46 x 2,344.64 um), aspect 1.20 | `signoff run` goals, route24g |
-| Signal layers | met1 to met4 | met1 to met4; global route overflow 0 (23.3% usage), detailed route 0 violations; routing, DRC and LVS groups pass; 2 antenna nets open | `signoff run`, route24g |
+| Outline | die area at most 6,581,000 um2, aspect about 1.2 | 6,580,138 um2 (2,806.46 x 2,344.64 um), aspect 1.20 | `signoff run` goals, route24g-e1 |
+| Signal layers | met1 to met4 | met1 to met4; global route overflow 0 (23.3% usage); detailed route and the ECO's incremental route 0 violations; routing, DRC, LVS and antenna groups pass | `signoff run`, route24g-e1 |
 | Register skew, SRAM clock pins | skew at most 0.4 ns at ss; SRAM pins within 0.1 ns of the register mean | skew 1.209 / 0.763 / 0.566 ns at ss / tt / ff; SRAM pins up to +0.535 ns at ss | `flow/check_clock_tree.sh`, route24g |
-| Static IR drop | 3% per rail | 0.38% VDD (6.77 mV), 0.36% VSS (6.44 mV) | `signoff run` ir, route24g |
-| Power | none set | 168.4 mW at tt on the workload | `signoff run` power, route24g |
-| Stall-free pass | at most 2,064 cycles | 2,055 cycles | bench `test=workload`, `signoff run`, route24g |
-| Full symbol (S = 22, 40 cancellation passes) | within 163,840 cycles | 127,707 cycles | bench `test=budget`, route24g |
+| Static IR drop | 3% per rail | 0.38% (6.77 mV) worst rail | `signoff run` ir, route24g-e1 |
+| Power | none set | 168.2 mW at tt on the workload | `signoff run` power, route24g-e1 |
+| Stall-free pass | at most 2,064 cycles | 2,055 cycles | bench `test=workload`, `signoff run`, route24g-e1 |
+| Full symbol (S = 22, 40 cancellation passes) | within 163,840 cycles | 127,707 cycles | bench `test=budget`, route24g (the bench runs the RTL) |
 | Cells | about 36,000 (estimate); 72,000 planned | 78,072 in the flow's mapping at synthesis; we read the 36,000 estimate as an ABC-mapped count (35,536 at 24 lanes), which is our reading, not the requirements' | `build/ulrx/synth_cells.txt`, runs/trial_synthesis.rst |
 | Mutants | 26 of 30, 14 of 20 control | 100% of mutants, 100% of control mutants | `signoff run` mutants, route24g |
 | Coverage | 90% lines and branches | 99.5% lines, 98.9% branches | `signoff run` coverage, route24g |
-| Revision B disturbance | at most 1% of revision A's cells (1,046 of 104,694) | 5 cells (2 added, 3 removed, none moved or resized), first ECO run | `signoff run` goals, `ulrx_revb` on route24g |
-| Revision B sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF FAIL on the first ECO run: revision A's setup, slew and clock misses, one antenna net, and 742 slew pins at ss from 2 mm address wires to the spares (a trial with repeaters failed in placement, see `runs/revb.rst`); equivalence, RTL, frozen, DRC, LVS and routing pass | `signoff run`, `ulrx_revb` on route24g, `runs/reports/signoff_revb_route24g_run1.txt` |
+| Revision B disturbance | at most 1% of revision A's cells (1,046 of 104,694) | see `runs/revb.rst` | `signoff run` goals, `ulrx_revb` on route24g-e1 |
+| Revision B sign-off | SIGNOFF PASS in both modes at every corner | not a pass: revision A's electrical and clock misses; its own nets add none; frozen, equivalence, RTL, LVS, routing, slack and antenna pass | `signoff run`, `ulrx_revb` on route24g-e1, `runs/reports/signoff_revb_route24g_e1.txt` |
 
 ## Status
 
@@ -73,6 +78,13 @@ Closed:
   hold repair, detailed routing, fill, extraction and GDS. On route24g hold is met at
   every corner, and the routing, DRC, LVS, equivalence, gate simulation, crossings,
   IR, power and SDC groups of sign-off pass.
+- The ECO stage on the routed database (`runs/electrical.rst`): extraction at each
+  corner with the kit's rules and via resistances (it now reads sign-off's slack),
+  delay cells kept out of its repairs, the diodes of nets over the slew limit
+  removed and put back by antenna rounds in a session of their own, and the tree's
+  one long-wire delay cell swapped. On route24g it routed clean and took setup from
+  -0.218 to +0.063 ns, antenna nets from 2 to 0, slew pins from 620 to 25 and the
+  port-register skew from 0.869 to 0.423 ns.
 - The cause of the router's violations on its own routed database: it holds the
   clock roots' non-default rule against its first route. With the rule taken off,
   route24g's routed database reads back with no violation, and revision B's ECO
@@ -96,29 +108,28 @@ Closed:
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- Not signed off. `signoff run` on route24g fails slack (setup -0.218 ns at ss on a
-  chain of small buffers that repair strung on one long select net), electrical
-  (620 slew pins at ss, most on delay-cell nets that carry 23 antenna diodes each),
-  clocks and antenna (two nets). With those listed as pending, the recorded run
-  (`--record`) ends at SIGNOFF OPEN, which is not a pass.
-- The ECO stage (`flow/eco_route.tcl`) that should repair the first two on the
-  routed database did not converge on route24g: 3,300 router violations after ten
-  iterations, all at the south end of the macro channel, where its new cells and
-  the diode-laden nets crowd the downlink pins.
+- Not signed off. On route24g-e1, electrical fails with 25 slew pins at ss and 4
+  capacitance pins: the ECO stage's own long-wire buffers on SRAM pin nets, which it
+  could not time because their new nets had no wires in its session, and six leaf
+  clock buffer inputs at 0.86 to 0.97 ns that the repair leaves alone. A second ECO
+  round made it worse (41 pins), so the stage runs once. The flow now also routes
+  those six clock nets again on met3 and met4 in the ECO stage; that was first run
+  in route24h.
+- Clock-pin slew at tt, 197.1 ps on 15 pins of lane-gated leaves: routing them
+  again on met3 and met4 left much of the worst one on met1.
 - Clock tree, after three attempts (`runs/clock_tree.rst`): register skew 1.209 ns
   and SRAM clock pins +0.535 ns from the register mean at ss on route24g. The router
   puts 75 to 92% of the tree on met1 and met2 against the tree step's met3 estimate.
-  Routing the clock's upper nets on met3 and met4 cut the skew at global route from
-  0.656 to 0.523 ns at ss; that change is not yet in the flow.
-- Revision B on route24g: SIGNOFF FAIL. It keeps revision A's setup, slew and clock
-  misses, has one antenna net, and adds slew misses on the 2 mm wires from the APB
-  decode to the regs group's spares (`runs/revb.rst`); its rows are in the pending
-  list.
+- Revision B on route24g-e1: not a pass, on revision A's electrical and clock
+  misses only (`runs/revb.rst`).
 - Release 1.0: `signoff run --release` needs SIGNOFF PASS for both levels, so no
-  release has been made. `make signoff` now runs both revisions as one target, but
-  it has not yet been run as one target from a clean checkout end to end: route24g's
-  ECO stage was stopped, and its later stages and revision B were run by hand at
-  the same commits.
+  release has been made.
+- One `make signoff` from a clean checkout (route24h) was started at `f4d66ad`. It
+  reproduced route24g's detailed route violation for violation and was stopped
+  before the ECO stage, which was being changed; it went on with
+  `make signoff SIGNOFF_ARGS=--record` at `fd8c18f`, whose stages before the ECO
+  have the same inputs as `f4d66ad`'s (two earlier starts of the ECO stage, at
+  `d8aeeed`, were stopped). Its figures are in `runs/README.rst` once it has ended.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
