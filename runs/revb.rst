@@ -102,7 +102,9 @@ routed to 0 violations and left no net over the antenna ratio
 (``runs/reports/signoff_revb_route24g_e1.txt``). Its sign-off: frozen, equivalence,
 RTL, LVS, routing and placement pass; slack and antenna pass, so their pending rows
 were removed; electrical and clocks hold revision A's misses and no more (25 slew
-pins at ss, the worst on revision A's ECO buffer ``wire21260``).
+pins at ss, the worst on revision A's ECO buffer ``wire21260``). The goals pass:
+19 cells changed against 1,046 allowed (16 added, 3 removed, none moved or
+resized), where the first run changed 5. Setup is +0.068 ns at ss.
 
 An earlier run of the same day on that layout ended with a Tcl error after its
 last step, naming a line past the end of the script it started with. The script

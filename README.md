@@ -55,7 +55,7 @@ typical-only view, so SRAM paths are estimates.
 | Cells | about 36,000 (estimate); 72,000 planned | 78,072 in the flow's mapping at synthesis; we read the 36,000 estimate as an ABC-mapped count (35,536 at 24 lanes), which is our reading, not the requirements' | `build/ulrx/synth_cells.txt`, runs/trial_synthesis.rst |
 | Mutants | 26 of 30, 14 of 20 control | 100% of mutants, 100% of control mutants | `signoff run` mutants, route24g |
 | Coverage | 90% lines and branches | 99.5% lines, 98.9% branches | `signoff run` coverage, route24g |
-| Revision B disturbance | at most 1% of revision A's cells (1,046 of 104,694) | see `runs/revb.rst` | `signoff run` goals, `ulrx_revb` on route24g-e1 |
+| Revision B disturbance | at most 1% of revision A's cells (1,046 of 104,694) | 19 cells (16 added, 3 removed, none moved or resized; 5 on the first run without repeaters) | `signoff run` goals, `ulrx_revb` on route24g-e1 |
 | Revision B sign-off | SIGNOFF PASS in both modes at every corner | not a pass: revision A's electrical and clock misses; its own nets add none; frozen, equivalence, RTL, LVS, routing, slack and antenna pass | `signoff run`, `ulrx_revb` on route24g-e1, `runs/reports/signoff_revb_route24g_e1.txt` |
 
 ## Status
