@@ -122,6 +122,27 @@ are named in each row.
      - router 0; sign-off DRC, LVS and routing pass; 2 antenna nets
      - 781,220 final
 
+   * - route24g-e1
+     - ``2d01710``, route24g's routed database, ECO stage of ``47a8f46``
+     - one round of the ECO stage (six threads), GDS, and the whole sign-off run
+     - +0.063 / met (extracted, ss)
+     - 0
+     - +0.024 (met at every corner)
+     - 0
+     - ECO route 0; sign-off DRC, LVS, routing and antenna pass; 25 slew pins at ss
+     - 779,418 final (sign-off's cell area)
+   * - route24g-e2
+     - as route24g-e1
+     - a second ECO round on route24g-e1 (six threads), GDS, and the whole sign-off
+       run
+     - met (extracted, ss)
+     - 0
+     - met
+     - 0
+     - ECO route 0; 41 slew pins at ss and a port-register skew miss, so the flow
+       keeps one round
+     - not recorded
+
 Records:
 
 * ``trial_synthesis.rst``: cell counts at 16 and 24 lanes and the choice of LANES.
