@@ -123,11 +123,13 @@ utl::report "$clock_swaps clock delay cells swapped"
 # leaf buffers (clkbuf_leaf_3, 4, 6, 7, 460 and 464) were over the 0.75 ns slew
 # limit at ss as well. In the first round, a clock net with a register or macro
 # pin over 0.2 ns of slew at ss (about 0.125 ns at tt: route24g's worst sink read
-# 0.320 ns at ss and 0.199 ns at tt), or with any pin over 0.6 ns at ss, is routed
-# again on met3 and met4 (0.047 ohm a square at 0.3 um or more). On route24g that
-# took the worst lane leaf from 199 to 197 ps at tt only: the router still laid
-# 333 of its 887 um on met1. A second round leaves the tree alone; taking every
-# clock net with a pin over 0.2 ns would have rerouted 217 of them.
+# 0.320 ns at ss and 0.199 ns at tt) is routed again on met3 and met4 (0.047 ohm a
+# square at 0.3 um or more). On route24g that took the worst lane leaf from 199 to
+# 197 ps at tt only: the router still laid 333 of its 887 um on met1. Route24h
+# also took every clock net with any pin over 0.6 ns at ss (22 nets, seven more):
+# the six leaf buffer inputs stayed at 0.85 to 0.96 ns, and u_apb_bridge/rdata_q[25]
+# came 0.666 ns after the port registers' mean, against 0.5 ns, so that criterion
+# was dropped again. A second round leaves the tree alone.
 set clock_reroute {}
 if {$round == 1} {
   foreach net [$block getNets] {
@@ -138,7 +140,7 @@ if {$round == 1} {
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {[llength $pin] != 1} continue
       set slew [get_property $pin slew_max]
-      if {$slew > 0.6 || ($slew > 0.2 && ([$master isSequential] || [$master getType] eq "BLOCK"))} {
+      if {$slew > 0.2 && ([$master isSequential] || [$master getType] eq "BLOCK")} {
         lappend clock_reroute $net
         break
       }
