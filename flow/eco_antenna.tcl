@@ -6,7 +6,10 @@ file mkdir build/ulrx/reports
 # ANTENNAS AFTER THE ECO
 # The nets that the ECO routed again, the ones whose diodes it removed among them,
 # get the diodes that their new routes need. Each round adds diodes and routes
-# again; rerouted long nets can break the rule again, hence up to three rounds.
+# again; rerouted long nets can break the rule again. Route24h left two nets over
+# after three rounds without a margin, at the south end of the macro channel, one
+# of them 3% over (net17586, 413 against 400 on met3): the repair now aims 20%
+# under the limit, and runs up to five rounds.
 set_routing_layers -signal met1-met4 -clock met1-met4
 
 # DIODE NAMES
@@ -33,9 +36,9 @@ foreach inst $diodes {
   incr index
 }
 utl::report "$index antenna diodes renamed ANTENNA_0 to ANTENNA_[expr {$index - 1}]"
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   if {![check_antennas -report_file build/ulrx/reports/eco${eco_round}_antennas_$round.txt]} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 20
   detailed_route \
     -output_drc build/ulrx/reports/eco${eco_round}_antenna_drc.rpt \
     -verbose 1

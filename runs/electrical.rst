@@ -384,3 +384,43 @@ length: a slew repair on global-route estimates before the detailed route (as in
 the global route stage, whose last repair came before the antenna diodes), or
 repeaters placed by their own legal sites as revision B's ECO does. Neither was
 run.
+
+Route24h: one make signoff from a clean checkout
+------------------------------------------------
+
+Route24h is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone with an empty
+``build/``, at eight threads. It started at ``f4d66ad`` and was stopped once
+detailed routing had ended, since the ECO stage was being changed; every stage up
+to there has the same inputs at ``fd8c18f``, at which it went on (two starts of
+the ECO stage at ``d8aeeed`` were stopped, one to add ``--record``, one when the
+stage went back to one round). Its detailed route repeated route24g's violation
+counts iteration for iteration (90,010 in the first, 0 after the antenna rounds),
+and its global route the same slack (+0.080 ns at ss, -0.071 ns hold at ff on
+estimates).
+
+The ECO stage (one round, eight threads) swapped the same delay cell, removed the
+same 858 diodes from 43 nets, resized or added 23 cells and rerouted 103 nets,
+among them 22 clock nets: the 15 of route24g-e1 and seven upper nets with a pin
+over 0.6 ns at ss. Its route took 15 iterations to reach 0 (3,485, 1,584, 1,289,
+666, 637, 634, 557, 557, 537, 312, 71, 48, 29, 29, 0), where route24g-e1 at six
+threads took ten. The antenna stage's three rounds (13, 3 and 2 nets; 72, 23 and 12
+diodes) each routed to 0 and left two nets over the ratio.
+
+Its sign-off (``runs/reports/signoff_route24h.txt``):
+
+* slack passes (setup and hold at every corner in both modes);
+* antenna fails on those two nets, both at the south end of the macro channel:
+  ``net17586`` on met3 at ``output17587/A`` (413 against 400) and ``net14988`` on
+  met3 at ``u_dl_pipe/dl_out[83]/D`` (5,925 against 5,149). There was no pending
+  row for it, since route24g-e1 had passed;
+* electrical stays open with 36 slew pins at ss and 4 capacitance pins: the ECO's
+  four ``clkbuf_1`` long-wire buffers as on route24g-e1, the six leaf buffer inputs
+  (0.85 to 0.96 ns, so rerouting their nets did not mend them), and the inputs of
+  five tree delay cells (``clkdelay_82319496`` and others, up to 1.20 ns) that
+  route24g-e1 did not have;
+* clocks stay open: clock-pin slew at tt 197.0 ps on 15 pins, and
+  ``u_apb_bridge/rdata_q[25]`` 0.666 ns after the port registers' mean.
+
+The seven extra clock nets brought the last two without mending what they aimed
+at, so the flow takes only the 15 register and macro leaves again (``941e1bf``).
+The antenna stage now repairs 20% under the limit and runs up to five rounds.

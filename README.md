@@ -14,14 +14,16 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 in [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/),
 and the integration notes for the chip are in [doc/integration.rst](doc/integration.rst).
 
-**The design is not signed off.** Route24g-e1, route24g's routed database taken
-through the ECO stage (`flow/eco_route.tcl`, `flow/eco_antenna.tcl`), ends at
-SIGNOFF FAIL for `ulrx` only on groups whose pending rows had nothing left to hold
-and on the record's moved setup figure; with the pending list brought up to date,
-electrical (25 slew and 4 capacitance pins) and clocks (clock-pin slew at tt) stay
-open, which is not a pass. Setup, hold, antenna, DRC, LVS, routing, equivalence,
-IR, power and the bench pass. Revision B's ECO on that layout adds no miss of its
-own. Release 1.0 has not been made, because it needs SIGNOFF PASS.
+**The design is not signed off.** Route24h, one `make signoff` from a clean
+checkout (`runs/electrical.rst`, "Route24h"), ends at SIGNOFF FAIL for `ulrx`: two
+antenna nets at the south end of the macro channel fail, and electrical (36 slew
+and 4 capacitance pins) and clocks (clock-pin slew at tt, one port register) are
+open. Setup and hold at every corner, DRC, LVS, routing, equivalence, IR, power and
+the bench pass. The best layout so far is route24g-e1, route24g's routed database
+through the ECO stage at six threads, whose only misses are electrical (25 slew
+and 4 capacitance pins) and clock-pin slew at tt; the table gives its figures.
+Revision B's ECO on it adds no miss of its own. Release 1.0 has not been made,
+because it needs SIGNOFF PASS.
 
 ## Targets and results
 
@@ -112,9 +114,9 @@ Open (each in `signoff/pending` with its figure and cause):
   capacitance pins: the ECO stage's own long-wire buffers on SRAM pin nets, which it
   could not time because their new nets had no wires in its session, and six leaf
   clock buffer inputs at 0.86 to 0.97 ns that the repair leaves alone. A second ECO
-  round made it worse (41 pins), so the stage runs once. The flow now also routes
-  those six clock nets again on met3 and met4 in the ECO stage; that was first run
-  in route24h.
+  round made it worse (41 pins), so the stage runs once. Routing those six clock
+  nets again on met3 and met4 (route24h) did not mend them. A run that makes the
+  ECO's slew-repair buffers buf_8 was under way when this was written.
 - Clock-pin slew at tt, 197.1 ps on 15 pins of lane-gated leaves: routing them
   again on met3 and met4 left much of the worst one on met1.
 - Clock tree, after three attempts (`runs/clock_tree.rst`): register skew 1.209 ns
@@ -124,12 +126,15 @@ Open (each in `signoff/pending` with its figure and cause):
   misses only (`runs/revb.rst`).
 - Release 1.0: `signoff run --release` needs SIGNOFF PASS for both levels, so no
   release has been made.
-- One `make signoff` from a clean checkout (route24h) was started at `f4d66ad`. It
-  reproduced route24g's detailed route violation for violation and was stopped
-  before the ECO stage, which was being changed; it went on with
-  `make signoff SIGNOFF_ARGS=--record` at `fd8c18f`, whose stages before the ECO
-  have the same inputs as `f4d66ad`'s (two earlier starts of the ECO stage, at
-  `d8aeeed`, were stopped). Its figures are in `runs/README.rst` once it has ended.
+- One `make signoff` from a clean checkout, route24h, ran at `fd8c18f` after a
+  start at `f4d66ad` whose stages before the ECO have the same inputs
+  (`runs/electrical.rst`). It reproduced route24g's detailed route violation for
+  violation, then ended at SIGNOFF FAIL on two antenna nets, with electrical and
+  clocks open. Of its changes against route24g-e1, the reroute of seven upper
+  clock nets was dropped again (`941e1bf`); the antenna stage now repairs 20%
+  under the limit in up to five rounds, and a run of it on route24h's ECO route
+  was under way when this was written. Its revision B ECO and sign-off ran after
+  revision A's in the same target.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
