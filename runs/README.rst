@@ -142,6 +142,17 @@ are named in each row.
      - ECO route 0; 41 slew pins at ss and a port-register skew miss, so the flow
        keeps one round
      - not recorded
+   * - route24h
+     - ``2d01710``, flow ``fd8c18f`` (started at ``f4d66ad``)
+     - ``make signoff`` from a clean checkout at eight threads; revision A's whole
+       sign-off run, recorded
+     - +0.063 / met (extracted, ss)
+     - 0
+     - +0.024 (met at every corner)
+     - 0 (as route24g)
+     - detailed and ECO route 0; sign-off DRC, LVS and routing pass; 2 antenna nets,
+       36 slew pins at ss
+     - 779,315 final (sign-off's cell area)
 
 Records:
 
@@ -156,8 +167,10 @@ Records:
 * ``revb.rst``: revision B's ECO on route24e and route24g.
 * ``ci_time.rst``: the time of each CI step, and placement with and without the
   timing-driven reweighting.
-* ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt`` and
-  ``reports/signoff_route24g.txt``: the verdict lines of the whole sign-off runs.
+* ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
+  ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
+  ``reports/signoff_revb_route24g_e1.txt`` and ``reports/signoff_route24h.txt``: the
+  verdict lines of the whole sign-off runs.
   ``reports/own_checks_route24d.txt``, ``reports/own_checks_route24e.txt`` and
   ``reports/own_checks_route24g.txt``: the project's own checks (the fault runs are
   named in each). ``reports/worst_paths_route24e.txt`` and
