@@ -243,6 +243,23 @@ if {$over_fanout == 0} {
   set_max_fanout 1000 [current_design]
 }
 repair_design -slew_margin 10 -cap_margin 10
+
+# The buffers that the slew repair adds drive new nets that this session cannot
+# time: they have no extracted wires and no estimate (EST-0027), so the repair sees
+# them unloaded and picks the weakest cell. On route24g-e1 it put four clkbuf_1 on
+# SRAM pin nets, and after routing they drove 143 to 237 fF at 2.6 to 4.4 ns of
+# slew at ss. Each buffer that the slew repair added becomes a buf_8; on
+# route24g-e3 capacitance then passed, and the worst of those nets went from 4.383
+# to 0.762 ns at ss (u_res3/place14315/A), 12 ps over the limit.
+set buf8 [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set sized_up 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  if {![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+  $inst swapMaster $buf8
+  incr sized_up
+}
+utl::report "$sized_up buffers of the slew repair made buf_8"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.0
