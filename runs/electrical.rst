@@ -424,3 +424,34 @@ Its sign-off (``runs/reports/signoff_route24h.txt``):
 The seven extra clock nets brought the last two without mending what they aimed
 at, so the flow takes only the 15 register and macro leaves again (``941e1bf``).
 The antenna stage now repairs 20% under the limit and runs up to five rounds.
+
+Two runs after route24h
+-----------------------
+
+Route24h-a is route24h's ECO route (``5_3_eco1_route.odb``) taken through the
+antenna stage as now committed (repairs aiming 20% under the limit, up to five
+rounds; six threads), then fill, final views and GDS. The rounds found 13, 7, 3
+and 0 nets (230, 57 and 4 diodes), and sign-off's antenna group found no net over
+its rule; the ``ulrx:antenna`` row was then removed from the pending list.
+
+Route24g-e3 is route24g's routed database through the ECO stage with the slew
+repair's buffers made ``buf_8`` (commit ``8377221``), still with route24h's
+reroute of the seven upper clock nets and the antenna stage's three rounds
+without a margin (six threads). Sign-off (not recorded):
+
+* capacitance passes at every corner, and slew at ff; the four long-wire buffers'
+  nets are mended but one, ``u_res3/place14315/A``, which went from 4.383 to
+  0.762 ns at ss;
+* slew at ss has 26 pins, 7 at tt, all but a few on clock nets: the inputs of six
+  tree delay cells (``clkdelay_82319496`` and five others, 0.97 to 1.22 ns, with
+  antenna diodes that the rounds hung on the rerouted upper clock nets) and the six
+  leaf buffer inputs; the rest are ``fanout21160/A``, ``fanout21161/A``,
+  ``u_regs/place16682/A``, ``u_regs/place16688/A``, ``place16723/A`` and
+  ``place16729/A`` at 0.76 to 0.82 ns, nets that the repair read under its
+  margin;
+* antenna fails on one net (``net17878``, 412 against 400 on met3), as the three
+  rounds without a margin left it.
+
+With the upper clock nets left alone (as committed since ``941e1bf``), the
+delay-cell inputs should fall back to route24g-e1's state, where they were not
+over; that, and the six leaf buffer inputs, is for the next run.
