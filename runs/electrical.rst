@@ -442,13 +442,13 @@ without a margin (six threads). Sign-off (not recorded):
 * capacitance passes at every corner, and slew at ff; the four long-wire buffers'
   nets are mended but one, ``u_res3/place14315/A``, which went from 4.383 to
   0.762 ns at ss;
-* slew at ss has 26 pins, 7 at tt, all but a few on clock nets: the inputs of six
+* slew at ss has 26 pins (7 at tt), 18 of them on clock nets: the inputs of six
   tree delay cells (``clkdelay_82319496`` and five others, 0.97 to 1.22 ns, with
   antenna diodes that the rounds hung on the rerouted upper clock nets) and the six
-  leaf buffer inputs; the rest are ``fanout21160/A``, ``fanout21161/A``,
-  ``u_regs/place16682/A``, ``u_regs/place16688/A``, ``place16723/A`` and
-  ``place16729/A`` at 0.76 to 0.82 ns, nets that the repair read under its
-  margin;
+  leaf buffer inputs; the other 8 are ``u_res3/place14315/A`` with its diode, and
+  ``fanout21160/A``, ``fanout21161/A``, ``u_regs/place16682/A``,
+  ``u_regs/place16688/A``, ``place16723/A`` and ``place16729/A`` at 0.76 to
+  0.82 ns, nets that the repair read under its margin;
 * antenna fails on one net (``net17878``, 412 against 400 on met3), as the three
   rounds without a margin left it.
 
