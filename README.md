@@ -115,8 +115,11 @@ Open (each in `signoff/pending` with its figure and cause):
   could not time because their new nets had no wires in its session, and six leaf
   clock buffer inputs at 0.86 to 0.97 ns that the repair leaves alone. A second ECO
   round made it worse (41 pins), so the stage runs once. Routing those six clock
-  nets again on met3 and met4 (route24h) did not mend them. A run that makes the
-  ECO's slew-repair buffers buf_8 was under way when this was written.
+  nets again on met3 and met4 (route24h) did not mend them. Making the ECO's
+  slew-repair buffers buf_8 (route24g-e3, now in the flow) cleared capacitance and
+  took the worst of those nets from 4.383 to 0.762 ns; six data nets at 0.76 to
+  0.82 ns and the clock nets stay (`runs/electrical.rst`, "Two runs after
+  route24h").
 - Clock-pin slew at tt, 197.1 ps on 15 pins of lane-gated leaves: routing them
   again on met3 and met4 left much of the worst one on met1.
 - Clock tree, after three attempts (`runs/clock_tree.rst`): register skew 0.904 ns
@@ -133,10 +136,10 @@ Open (each in `signoff/pending` with its figure and cause):
   (`runs/electrical.rst`). It reproduced route24g's detailed route violation for
   violation, then ended at SIGNOFF FAIL on two antenna nets, with electrical and
   clocks open. Of its changes against route24g-e1, the reroute of seven upper
-  clock nets was dropped again (`941e1bf`); the antenna stage now repairs 20%
-  under the limit in up to five rounds, and a run of it on route24h's ECO route
-  was under way when this was written. Its revision B ECO and sign-off ran after
-  revision A's in the same target.
+  clock nets was dropped again (`941e1bf`). The antenna stage now repairs 20%
+  under the limit in up to five rounds: run on route24h's ECO route (route24h-a),
+  it left no net that sign-off's antenna group fails. No clean run has yet been
+  made with the flow as it now stands.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
