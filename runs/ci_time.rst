@@ -160,6 +160,10 @@ After
        beside a global route at eight threads
      - 6 min 40 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``903b89f``, 15 cores,
+       beside an ECO antenna stage and a sign-off run
+     - 6 min 15 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven

@@ -104,8 +104,8 @@ Closed:
   LEF abstract, netlists, SPEF at three corners, the SDC of each mode and Liberty
   models at ss, tt and ff, each written in a session of its own), and
   `doc/integration.rst` gives route24g's figures.
-- `make ci` in 6 minutes 40 seconds from a clean clone of `75ddac4` with an empty
-  `HOME` on this machine (6 minutes 22 seconds at `088ceef`), down from 48 minutes
+- `make ci` in 6 minutes 15 seconds from a clean clone of `903b89f` with an empty
+  `HOME` on this machine (6 minutes 40 seconds at `75ddac4`), down from 48 minutes
   (`runs/ci_time.rst`).
 
 Open (each in `signoff/pending` with its figure and cause):
