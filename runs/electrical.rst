@@ -432,7 +432,11 @@ Route24h-a is route24h's ECO route (``5_3_eco1_route.odb``) taken through the
 antenna stage as now committed (repairs aiming 20% under the limit, up to five
 rounds; six threads), then fill, final views and GDS. The rounds found 13, 7, 3
 and 0 nets (230, 57 and 4 diodes), and sign-off's antenna group found no net over
-its rule; the ``ulrx:antenna`` row was then removed from the pending list.
+its rule; the ``ulrx:antenna`` row was then removed from the pending list. The
+rest of its sign-off (``runs/reports/signoff_route24h_a.txt``, not recorded) is
+route24h's: DRC, LVS, routing, slack and the record pass; electrical (37 slew pins
+at ss) and clocks (clock-pin slew at tt, ``u_apb_bridge/rdata_q[25]`` 0.670 ns from
+the port registers' mean) are open.
 
 Route24g-e3 is route24g's routed database through the ECO stage with the slew
 repair's buffers made ``buf_8`` (commit ``8377221``), still with route24h's
