@@ -110,3 +110,14 @@ An earlier run of the same day on that layout ended with a Tcl error after its
 last step, naming a line past the end of the script it started with. The script
 had been edited on disk while it ran; we take it that the run read edited lines
 (not checked further), and it was not counted.
+
+Route24h
+--------
+
+In route24h's ``make signoff``, revision B's ECO was killed by the kernel's
+out-of-memory killer (12.8 GB resident) while four other runs shared the machine,
+so ``signoff-revb`` failed and revision B has no sign-off run on route24h. The
+target's last step, ``own-checks-revb``, built the ECO again: 19 spares, the tie
+cell removed, 14 repeaters, no hold cell, antenna rounds of 3, 2 and 0 nets, and
+103,979 cells without taps and fill. Its scan shift passed through all eight
+chains and failed on the broken copy of the chain that holds the STALL_THR flops.

@@ -139,7 +139,10 @@ Open (each in `signoff/pending` with its figure and cause):
   clock nets was dropped again (`941e1bf`). The antenna stage now repairs 20%
   under the limit in up to five rounds: run on route24h's ECO route (route24h-a),
   it left no net that sign-off's antenna group fails. No clean run has yet been
-  made with the flow as it now stands.
+  made with the flow as it now stands. In route24h, revision B's ECO was killed
+  by the out-of-memory killer while other runs shared the machine, so revision B
+  has no sign-off run on route24h; its rebuilt ECO passed the scan shift check
+  (`runs/revb.rst`).
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
