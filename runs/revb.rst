@@ -121,3 +121,11 @@ target's last step, ``own-checks-revb``, built the ECO again: 19 spares, the tie
 cell removed, 14 repeaters, no hold cell, antenna rounds of 3, 2 and 0 nets, and
 103,979 cells without taps and fill. Its scan shift passed through all eight
 chains and failed on the broken copy of the chain that holds the STALL_THR flops.
+
+A sign-off run of that rebuilt ECO (not recorded) was started after the target
+ended. The groups that had reported when this was written
+(``runs/reports/signoff_revb_route24h_partial.txt``) pass, antenna, slack, frozen,
+equivalence, RTL and LVS among them, except electrical and clocks, which hold
+revision A's route24h misses (36 slew pins at ss; ``u_apb_bridge/rdata_q[25]``
+0.667 ns from the port registers' mean; clock-pin slew at tt). DRC, goals and
+the record had not reported, so there is no verdict.
