@@ -243,6 +243,7 @@ set delay_cells {
   0.25 sky130_fd_sc_hd__clkbuf_1
   0.19 sky130_fd_sc_hd__clkbuf_2
 }
+set delay_masters [lmap {delay cell} $delay_cells {set cell}]
 set inserted 0
 foreach clock {clk apb_pclk} {
   set target ""
@@ -308,18 +309,19 @@ foreach clock {clk apb_pclk} {
 utl::report "$inserted delay cells in the clock leaves"
 
 # SRAM CLOCK PINS AFTER THE TREE
-# A macro clock pin joins the nearest register leaf of its clock, not behind a
-# clock gate, so that it arrives with the registers. Buffered branches from the
-# leaves' feeders arrived up to 0.5 ns late where the feeder was 0.5 mm away, while
-# a leaf's clkbuf_16 drives such a wire with an edge under 0.15 ns at tt. A pin with
-# no leaf within 600 um gets a clkbuf_8 of its own 8 um outside the macro, fed from
-# the input net of the nearest leaf buffer, with delay cells ahead of it to make up
-# what it lacks. On route24h's placement, u_win0/u_macro/clk0 joins a leaf 530 um
-# away and u_res1/u_macro/clk0 one 345 um away that also takes u_res2/u_macro/clk0;
-# the three read 161 to 189 ps at tt on the placement estimate. With 250 um in
-# place of 600, the first two took buffers of their own, fed from leaf feeders that
-# are delay cells 355 and 552 um away, and arrived 0.73 and 1.80 ns after the
-# register mean, so the limit stays at 600 um.
+# Each macro clock pin gets a branch of its own: a clkbuf_16 beside the leaf buffer
+# nearest to it, fed from the tree net above that leaf's delay cells, and a second
+# clkbuf_16 halfway to the pin where the pin is more than 300 um away. Delay cells
+# ahead of the first buffer then make up what the branch lacks against the
+# register mean, as for a leaf. Joined to the nearest register leaf instead (up to
+# 600 um away), u_win0/u_macro/clk0 hung on a leaf 530 um away and u_res1 and u_res2
+# clk0 shared one, at 161 to 189 ps of clock-pin slew at tt on route24h's and
+# route24i's placement estimate; with their own branches the sixteen pins read 60
+# to 89 ps there, with all register clock pins under 150 ps (tree trial t8a, on
+# route24i's placement). An earlier try, with 250 um in place of 600 and a buffer
+# beside the macro fed from the nearest leaf feeder, arrived 0.73 and 1.80 ns late,
+# since those feeders were delay cells 355 and 552 um away that then drove the
+# long wire.
 proc clock_arrival_at {iterm clock} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -329,30 +331,11 @@ proc clock_arrival_at {iterm clock} {
   return [expr {[lindex [dict values [dict get $found $clock]] 0] * 1e9}]
 }
 
-proc nearest_on {nets x y} {
-  set best ""
-  set best_distance 1e18
-  foreach net $nets {
-    foreach other [$net getITerms] {
-      lassign [$other getAvgXY] found other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  return [list $best $best_distance]
-}
-
 set leaves {}
-set feeders {}
 dict for {port nets} $leaves_by_port {
   foreach net $nets {
     if {[port_behind $net] ne $port} continue
     dict lappend leaves $port $net
-    set input [[[$net getFirstOutput] getInst] findITerm A]
-    dict lappend feeders $port [$input getNet]
   }
 }
 
@@ -360,40 +343,47 @@ set sram_buffers {}
 set index 0
 foreach {iterm port} $sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
-  lassign [nearest_on [dict get $leaves $port] $pin_x $pin_y] leaf distance
-  if {$distance <= 600000} {
-    $iterm connect $leaf
-    utl::report [format "%s/%s on leaf %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-      [$leaf getName] [ord::dbu_to_microns $distance]]
-    continue
+  set best ""
+  set best_distance 1e18
+  foreach leaf [dict get $leaves $port] {
+    lassign [[$leaf getFirstOutput] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
   }
-  set box [[$iterm getInst] getBBox]
-  set offset 8000
-  if {abs($pin_x - [$box xMin]) < 2000} {
-    set x [expr {$pin_x - $offset}]
-    set y $pin_y
-  } elseif {abs($pin_x - [$box xMax]) < 2000} {
-    set x [expr {$pin_x + $offset}]
-    set y $pin_y
-  } elseif {abs($pin_y - [$box yMin]) < 2000} {
-    set x $pin_x
-    set y [expr {$pin_y - $offset}]
-  } else {
-    set x $pin_x
-    set y [expr {$pin_y + $offset}]
+  set driver [[$best getFirstOutput] getInst]
+  set feeder [[$driver findITerm A] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set above [$feeder getFirstOutput]
+    if {$above eq "NULL" || [lsearch -exact $delay_masters [[[$above getInst] getMaster] getName]] < 0} break
+    set above [$above getInst]
+    set feeder [[$above findITerm A] getNet]
   }
-  lassign [nearest_on [lsort -unique [dict get $feeders $port]] $x $y] feeder distance
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] sram_clock_buffer_$index]
+  lassign [$driver getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] sram_clock_buffer_$index]
   set output [odb::dbNet_create $block sram_clock_$index]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $feeder
   [$buffer findITerm X] connect $output
-  $iterm connect $output
-  $buffer setLocation $x $y
+  $buffer setLocation $x [expr {$y + 2720}]
   $buffer setPlacementStatus PLACED
+  set repeater ""
+  if {$best_distance > 300000} {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] sram_clock_repeater_$index]
+    [$repeater findITerm A] connect $output
+    set output [odb::dbNet_create $block sram_clock_${index}_far]
+    $output setSigType CLOCK
+    [$repeater findITerm X] connect $output
+    $repeater setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    $repeater setPlacementStatus PLACED
+  }
+  $iterm connect $output
   lappend sram_buffers $buffer $iterm $port
-  utl::report [format "%s/%s: clkbuf_8 on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$feeder getName] [ord::dbu_to_microns $distance]]
+  utl::report [format "%s/%s: clkbuf_16 beside %s, %.1f um away, on %s%s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$driver getName] [ord::dbu_to_microns $best_distance] [$feeder getName] \
+    [expr {$repeater eq "" ? "" : ", with a clkbuf_16 repeater halfway"}]]
   incr index
 }
 estimate_parasitics -placement
