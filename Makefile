@@ -373,7 +373,10 @@ check-clock-tree-fault: $(BUILD)/6_final.odb
 	  ULRX_MODE=func ULRX_CORNER=ss ULRX_CHECK_REPORT=build/checks/fault/clock_limit.txt \
 	  $(OPENROAD) flow/check_clock_tree.tcl > /dev/null; \
 	  test $$? -eq 1 && grep -q "^FAIL clk: .* over the clock-path limit" build/checks/fault/clock_limit.txt
-	@echo "check_clock_tree fails on both faults"
+	ULRX_CHECK_DB=build/checks/fault/register_clock_delayed.odb ULRX_MODE=func ULRX_CORNER=ss \
+	  ULRX_CHECK_REPORT=build/checks/fault/register_delayed.txt $(OPENROAD) flow/check_clock_tree.tcl > /dev/null; \
+	  test $$? -eq 1 && grep -q "^FAIL clk register skew .* at ss, over 0.400 ns" build/checks/fault/register_delayed.txt
+	@echo "check_clock_tree fails on all three faults"
 
 check-sram-slew: $(BUILD)/6_final.odb
 	ULRX_CHECK_DB=$(BUILD)/6_final.odb ULRX_CHECK_SPEF=$(BUILD)/6_final.spef ULRX_CHECK_REPORT=build/checks/sram_slew.txt \

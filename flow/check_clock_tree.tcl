@@ -5,6 +5,8 @@ set out $::env(ULRX_CHECK_REPORT)
 set spef [expr {[info exists ::env(ULRX_CHECK_SPEF)] ? $::env(ULRX_CHECK_SPEF) : ""}]
 set extra_sdc [expr {[info exists ::env(ULRX_CHECK_SDC)] ? $::env(ULRX_CHECK_SDC) : ""}]
 set balance_limit 0.100
+# Register skew is held to 0.4 ns at ss, where the tree is slowest.
+set skew_limit 0.400
 
 file mkdir [file dirname $out]
 set report [open $out w]
@@ -410,6 +412,9 @@ foreach clock [all_clocks] {
     if {$kind eq "register"} {
       set register_mean $mean
       set register_skew $skew
+      if {$corner eq "ss" && $skew > $skew_limit} {
+        fail [format "%s register skew %.3f ns at ss, over %.3f ns" $name $skew $skew_limit]
+      }
     } else {
       set sram_skew $skew
     }
