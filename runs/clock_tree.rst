@@ -701,3 +701,90 @@ register skew 0.723 / 0.520 / 0.411 ns at ss / tt / ff, SRAM clock pins up to
 against 0.904 / 0.712 / 0.578 ns, +0.560 / +0.482 / +0.407 ns and 0.951 ns on
 route24h. The two upper nets that the ECO stage lifted to met3 and met4 account for
 the change; the check still fails on skew and the SRAM offset.
+
+SRAM clock branches at the tree step (tree trial t8a)
+-----------------------------------------------------
+
+Route24h-t7f left three SRAM clock pins over 150 ps at tt, each joined to a
+register leaf whose buffer stood far away. ``flow/cts.tcl`` (``7e58a51``) now gives
+every SRAM clock pin a branch of its own: a ``clkbuf_16`` beside the nearest leaf
+buffer, fed from the tree net above that leaf's delay cells, a second ``clkbuf_16``
+halfway where the pin is more than 300 um away, and delay cells ahead of the first
+buffer until the pin is within 80 ps of the register mean at ss. Tree trial t8a ran
+the tree step alone on route24i's placement (``3_place.odb``, four threads): first
+the tree of ``04a12ab`` (leaf split, pins on the nearest leaf), then the branches.
+Clock-pin slew comes from a trial script that reads the tt Liberty alone; the rest
+from ``flow/check_clock_tree.sh`` on the tree step's database with placement
+parasitics (late arrivals, both modes alike):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ss / tt / ff where three)
+     - Pins on the nearest leaf (``04a12ab``)
+     - Branches of their own (``7e58a51``)
+   * - Clock pins over 150 ps at tt (worst)
+     - 3, all SRAM (189 ps, ``u_win0/u_macro/clk0``)
+     - 0 (117 ps, a lane register)
+   * - SRAM clock-pin slew at tt
+     - 77 to 189 ps
+     - 60 to 89 ps
+   * - SRAM offset from the register mean (ns)
+     - 0.202 / 0.152 / 0.115
+     - 0.169 / 0.129 / 0.098
+   * - SRAM skew (ns)
+     - 0.296 / 0.199 / 0.148
+     - 0.235 / 0.157 / 0.119
+   * - Register skew (ns)
+     - 0.405 / 0.263 / 0.197
+     - 0.414 / 0.263 / 0.197
+   * - Delay cells in the leaves
+     - 906
+     - 906, and 15 ahead of the SRAM branches
+   * - Setup WNS ss, hold WNS (tree step's log, ns)
+     - +0.074, -0.321
+     - +0.074, -0.325
+
+A first form of the branch took its input from the leaf buffer's own input net,
+below the leaf's delay cells, and had no repeater: ``u_win0/u_macro/clk0`` then
+read 172 ps at tt, and the pins arrived up to +0.276 ns from the mean at ss, since
+a leaf balanced late had its delay cells ahead of the branch too. The two pins over
+300 um away, ``u_res1/u_macro/clk0`` (363 um) and ``u_win0/u_macro/clk0`` (549 um),
+took the repeater. Two pins stay late, since their leaves are late and no earlier
+tree net passes near them: ``u_win0/u_macro/clk1`` +0.177 ns and
+``u_res1/u_macro/clk0`` +0.133 ns at ss, on the tree step's own estimate. Moving a
+late branch's input one level up the tree, where that level's buffer stands within
+250 um, was tried in the same trial and found no such buffer for either pin; it was
+not kept. The change has not yet been routed; the next clean run carries it.
+
+Every upper clock net on met3 and met4 (trial t8c)
+--------------------------------------------------
+
+The ECO stage routes again on met3 and met4 only the clock nets with a load over
+0.70 ns at ss. Trial t8c ran the ECO stage on route24i's ``5_2_route.odb`` (three
+threads) with every clock net that drives no register or macro marked instead:
+1,157 nets (upper tree nets, and the nets between delay cells and leaf buffers),
+1,248 nets rerouted in all, and a detailed route that ended with no violation
+(1,712 s). ``flow/check_clock_tree.sh`` on its ECO route and on route24i's own ECO
+route, both extracted here with the nominal rules (``flow/extract.tcl``), with the
+same SPEF at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ss / tt / ff)
+     - Route24i's ECO route
+     - Trial t8c
+   * - Register mean arrival (ns)
+     - 5.231 / 3.038 / 2.116
+     - 5.342 / 3.112 / 2.171
+   * - Register skew (ns)
+     - 0.635 / 0.463 / 0.366
+     - 0.592 / 0.428 / 0.337
+   * - SRAM offset (ns)
+     - +0.279 / +0.240 / +0.206
+     - +0.258 / +0.223 / +0.191
+
+It takes 0.04 ns off the skew, far from the 0.4 ns target, for 1,157 more nets in
+the incremental route and the antenna rounds after it, so it was not kept. The
+leaves, where the skew comes from, stay on the signal layers either way.
