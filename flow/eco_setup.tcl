@@ -1,0 +1,130 @@
+source flow/corners.tcl
+
+# SESSION START
+# The ECO (flow/eco_route.tcl) and the slew repair after the antenna rounds
+# (flow/eco_slew.tcl) start here. Each reads a routed database (ULRX_ECO_IN) and
+# that database's extraction at each corner (files that start with ULRX_ECO_SPEF),
+# and writes its routed result (ULRX_ECO_OUT) for the antenna rounds; ULRX_ECO_ROUND
+# names its reports. A repair buffer's new nets have no extracted wires in the
+# session that adds it; the slew repair after the antenna rounds reads them.
+set round $::env(ULRX_ECO_ROUND)
+set eco_out $::env(ULRX_ECO_OUT)
+read_db $::env(ULRX_ECO_IN)
+set ::clock_tree_built 1
+foreach file {constraints/ulrx_flow.sdc constraints/ulrx_common.sdc} {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+file mkdir build/ulrx/reports
+
+# EXTRACTED PARASITICS
+# The routed wires replace the global-route estimates, which missed the detours
+# and the antenna diodes that came after the last repair. Each corner has its own
+# extraction, with the kit's rules of that corner and its via resistances
+# (flow/extract.tcl, one session each: extraction here left non-orthogonal wires
+# on 89 nets, which stopped the detailed router).
+foreach {corner rc} {slow max typical nom fast min} {
+  read_spef -corner $corner $::env(ULRX_ECO_SPEF)$rc.spef
+}
+utl::report "Before the ECO"
+report_corners
+report_check_types -max_slew -max_capacitance -violators > build/ulrx/reports/eco${round}_electrical_before.rpt
+
+# MISSES BEFORE THE ECO
+# Route24g read +0.113 ns of setup at ss here with the platform's single rule file
+# and no via resistance, where sign-off read -0.218 ns; with the corner rules and
+# the kit's via resistances this session reads sign-off's -0.218 ns and 620 slew
+# pins. The stage goes on whatever it reads: a database without an edit or a clock
+# net to route again is written unchanged further down.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+utl::report [format "Misses before the ECO: %d slew, %d capacitance, setup WNS %.3f ns, hold WNS %.3f ns" \
+  $slew_misses $cap_misses [expr {$setup_wns * 1e9}] [expr {$hold_wns * 1e9}]]
+
+# Helpers: the timing pin of a database pin, and the middle of a pin's shapes.
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc is_diode {iterm} {
+  return [string match sky130_fd_sc_hd__diode* [[[$iterm getInst] getMaster] getName]]
+}
+# The loads of a net whose slew at the slowest corner is over a limit, as database
+# pins, with the net's driver and its worst load slew.
+proc slow_loads {net limit} {
+  set driver ""
+  set far {}
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {![$iterm isInputSignal] || [is_diode $iterm]} continue
+    set pin [sta_pin $iterm]
+    if {[llength $pin] != 1} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+    if {$slew > $limit} {
+      lappend far $iterm
+    }
+  }
+  return [list $driver $far $worst]
+}
+# A repeater halfway between a net's driver and the middle of the given loads.
+# Wire delay and slew grow with the square of length, so halving the longest
+# run quarters the wire's part of both.
+proc insert_repeater {driver loads cell name} {
+  lassign [pin_xy $driver] dx dy
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach iterm $loads {
+    lassign [pin_xy $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend pins [sta_pin $iterm]
+  }
+  set n [llength $loads]
+  set x [ord::dbu_to_microns [expr {($dx + $sx / $n) / 2}]]
+  set y [ord::dbu_to_microns [expr {($dy + $sy / $n) / 2}]]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  return [list $x $y]
+}
+
+# Pins and places of every net before the repairs, to find the nets to reroute.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The global router's layers and adjustments are set before its incremental start,
+# or the new nets are routed on its defaults. Signals keep met1 to met4 as at the
+# global route stage; a clock net that is routed again here takes met3 and met4
+# (see CLOCK NETS ON THE UPPER LAYERS below).
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1-met4 0.2
+global_route -start_incremental
