@@ -102,6 +102,83 @@ proc insert_repeater {driver loads cell name} {
   return [list $x $y]
 }
 
+# WEAK DRIVERS
+# The antenna rounds after each routing session route nets again and can double a
+# net's wire. Both slew misses that they left were nets from a u_dl_pipe/dl_out
+# flop into an output port's buffer at the die's south edge, whose nets crowd the
+# channel's mouth: on route24i-a a round took net17627 (an sdfxtp_1) from 27 to
+# 64 fF and to 1.029 ns at ss, and on trial t8b the rounds after the slew repair
+# took net17682 (an sdfxtp_2, under 0.60 ns before) to 0.771 ns. The ECO therefore
+# gives the driver of every net into an output port's buffer the largest drive of
+# its cell (strengthen_port_drivers; 199 drivers on route24i's routed database,
+# where only 6 of those nets span more than 400 um: the detours, not the nets'
+# own lengths, make the misses), and the driver of any other data net with a
+# load over a limit at ss likewise (strengthen_drivers: 0.60 ns in the ECO, 0.70 ns
+# after the antenna rounds). Clock nets are left to the tree's own repairs.
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc largest_drive {master} {
+  if {![regexp {^(sky130_fd_sc_hd__.+_)([0-9]+)$} $master -> base size]} {
+    return $master
+  }
+  foreach candidate {16 12 8 6 4 3 2} {
+    if {$candidate <= $size} break
+    set name $base$candidate
+    if {[[ord::get_db] findMaster $name] ne "NULL" && ![dont_use $name]} {
+      return $name
+    }
+  }
+  return $master
+}
+proc strengthen_drivers {limit} {
+  global block
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    lassign [slow_loads $net $limit] driver far worst
+    if {$driver eq "" || [llength $far] == 0} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set larger [largest_drive $master]
+    if {$larger eq $master} continue
+    replace_cell [get_cells [$inst getName]] $larger
+    lassign [slow_loads $net $limit] driver far after
+    utl::report [format "%s: %s %s -> %s, worst load %.3f -> %.3f ns at ss" [$net getName] [$inst getName] \
+      $master $larger $worst $after]
+    incr resized
+  }
+  utl::report "$resized drivers of data nets over $limit ns at ss resized"
+  return $resized
+}
+
+proc strengthen_port_drivers {} {
+  global block
+  set resized 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set buffer [[$bterm getNet] getFirstOutput]
+    if {$buffer eq "NULL" || [[$buffer getInst] findITerm A] eq "NULL"} continue
+    set net [[[$buffer getInst] findITerm A] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set larger [largest_drive $master]
+    if {$larger eq $master} continue
+    replace_cell [get_cells [$inst getName]] $larger
+    incr resized
+  }
+  utl::report "$resized drivers of nets into output port buffers resized"
+  return $resized
+}
+
 # Pins and places of every net before the repairs, to find the nets to reroute.
 proc net_signature {net} {
   set pins {}
