@@ -588,3 +588,40 @@ input and the two diodes at the die's south edge, and reads 1.029 ns at ss. The
 antenna rounds know no slew limit, so a net that they route again is not
 repaired for slew afterwards; a slew check and repair of the nets that the rounds
 touched is the next measure, and it was not written.
+
+Slew after the antenna rounds (trial t8b) and weak drivers
+----------------------------------------------------------
+
+Trial t8b took route24i-a's ``5_3_eco.odb`` (its antenna result, with
+``net17627`` at 1.029 ns at ss) through the slew repair of ``367b4ce``
+(``flow/eco_slew.tcl``, extraction at each corner first), one more antenna session,
+fill, final views, GDS and the antenna, slack, clocks, electrical and routing groups
+of sign-off (four threads, not recorded):
+
+* The slew repair found two nets over 0.70 ns at ss. ``net17627``'s ``sdfxtp_1``
+  became an ``sdfxtp_4`` (0.329 ns on the session's extraction); five nets were
+  rerouted and the incremental route ended with no violation (1,230 s, 9.2 GB).
+  The other net, ``clknet_6_32_0_clk_regs`` at 0.704 ns, is a clock net: a first
+  try gave it a ``buf_16`` inside the tree and was stopped before routing, and
+  clock nets are now listed and left.
+* The antenna session's rounds found 3, 3, 1, 2 and 0 nets: each rerouted its
+  neighbours at the south end of the macro channel, and ``net17682``
+  (``u_dl_pipe/dl_out[94]``) broke the rule first at its output buffer and, once
+  mended there, at its scan input.
+* Sign-off: antenna, slack (setup +0.064 ns, hold +0.010 ns) and routing pass.
+  Electrical fails on 5 pins at ss in both modes, all on ``net17682``: its
+  ``sdfxtp_2`` now drives the rerouted wire and its diodes at 0.771 ns
+  (``ANTENNA_10234/DIODE``, ``output17683/A``). Clocks is open on route24i's tree.
+
+So each antenna session can leave a slew miss where the one before it left none,
+and both misses seen were a ``u_dl_pipe/dl_out`` flop into an output port's buffer
+at the die's south edge, whose nets crowd the channel's mouth. ``net17682`` read
+under 0.60 ns before the rounds; its detour made the miss, not its length: only 6
+of the 199 nets into output port buffers span more than 400 um. The ECO stage
+(``f97618b``) therefore gives the driver of every net into an output port's buffer
+the largest drive of its cell, and the driver of any other data net with a load
+over 0.60 ns at ss too, before its own placement, route and hold repair; the slew
+repair after the antenna rounds resizes at 0.70 ns and adds a ``buf_16`` where a
+net is still over. A probe of the ECO session on route24i's routed database, run
+up to that step, resized 199 and 48 drivers. The next clean run (route24j) is the
+first to carry it; it has not been measured apart from that run.
