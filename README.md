@@ -30,6 +30,15 @@ with 28 groups passed: its antenna rounds also mend revision A's antenna net, an
 only revision A's clock-pin slew at tt is left (`runs/revb.rst`, "Route24i").
 Release 1.0 has not been made, because it needs SIGNOFF PASS.
 
+Since route24i the flow has three more changes, none of them yet signed off in a
+clean run: each SRAM clock pin gets a clock branch of its own at the tree step (no
+clock pin over 150 ps at tt on route24i's placement estimate, tree trial t8a,
+`runs/clock_tree.rst`); a slew repair runs after the antenna rounds, followed by
+one more antenna session; and the ECO gives the drivers of the nets into output
+port buffers, and of data nets over 0.60 ns at ss, the largest drive of their cell
+(`runs/electrical.rst`, "Slew after the antenna rounds (trial t8b) and weak
+drivers").
+
 ## Targets and results
 
 Revision A figures come from two runs. Route24h-t7d's ECO route is byte for byte
@@ -127,17 +136,24 @@ Open (each in `signoff/pending` with its figure and cause):
   their clkbuf_16 at one end, and three SRAM clock pins on leaves up to 530 um
   away. Three attempts on the routed database (reroute, drivers moved to the
   middle, a double-width rule) fell short, since the global router gives its clock
-  layers only to nets that drive no register (`runs/clock_tree.rst`). The leaf
-  split at the tree step (route24h-t7f, in `flow/cts.tcl` since this landing)
-  clears the registers on placement estimates and improved setup and hold at
-  global route; the three SRAM pins remain, and it has not been routed. One
-  antenna net (ratio 518.5 against 400) is left by the antenna stage's fifth
-  round; a sixth (now in the flow) clears it but reroutes `net17627` to 1.029 ns
-  of slew at ss (route24i-a), since the antenna rounds do no slew repair.
-- Clock tree, after three attempts (`runs/clock_tree.rst`): register skew 0.723 ns
+  layers only to nets that drive no register (`runs/clock_tree.rst`). Two changes
+  at the tree step now address both kinds: the leaf split (route24h-t7f) and a
+  clock branch for each SRAM clock pin (tree trial t8a); together they leave no
+  clock pin over 150 ps at tt on route24i's placement estimate (worst 117 ps), and
+  neither has been routed in a signed-off run. One antenna net (ratio 518.5
+  against 400) is left by the antenna stage's fifth round; a sixth clears it but
+  reroutes `net17627` to 1.029 ns of slew at ss (route24i-a). The slew repair after
+  the antenna rounds mends that net (trial t8b, antenna and slack pass), but the
+  antenna session after it took another such net, `net17682`, to 0.771 ns; the
+  weak-driver rule of the ECO stage aims at that class and has not been measured
+  apart from the next clean run.
+- Clock tree, after four attempts (`runs/clock_tree.rst`): register skew 0.723 ns
   and SRAM clock pins +0.344 ns from the register mean at ss on route24i, with the
   two upper clock nets on met3 and met4 (0.904 ns and +0.560 ns on route24h,
-  1.209 ns and +0.535 ns on route24g). Its other own checks (floorplan, scan shift through
+  1.209 ns and +0.535 ns on route24g). Routing every upper clock net again on met3
+  and met4 took 0.04 ns off the skew (trial t8c) and was not kept. The check now
+  fails on register skew over 0.4 ns at ss as well as on the SRAM offset; before
+  `a102f1f` it reported the skew without judging it. Its other own checks (floorplan, scan shift through
   all eight chains, four-state reset, utilization, SRAM pin slew) pass. The router
   puts 75 to 92% of the tree on met1 and met2 against the tree step's met3 estimate.
 - Revision B on route24i: SIGNOFF OPEN, on revision A's clock-pin slew at tt only
