@@ -788,3 +788,22 @@ same SPEF at every corner:
 It takes 0.04 ns off the skew, far from the 0.4 ns target, for 1,157 more nets in
 the incremental route and the antenna rounds after it, so it was not kept. The
 leaves, where the skew comes from, stay on the signal layers either way.
+
+Where route24i's skew comes from
+--------------------------------
+
+A copy of ``flow/check_clock_tree.tcl`` that also lists each register's arrival
+(func, ss, route24i's ``6_final.odb`` and ``6_final.spef``; a trial script, not in
+the flow) gives 7,954 ``clk`` registers from 4.904 to 5.627 ns, mean 5.268 ns. The
+spread is broad, not a few outliers: the 1st, 10th, 50th, 90th and 99th
+percentiles are 4.982, 5.044, 5.248, 5.488 and 5.561 ns, and 1,325 registers are
+more than 0.2 ns before the mean, 1,233 more than 0.2 ns after it. The earliest
+leaves are the lane-gated ones (``g_lane[14]``, ``g_lane[2]``, ``g_lane[4]``,
+``g_lane[1]``: 4.906 to 4.990 ns), which the tree step's leaf balancing leaves as
+the builder made them; the latest are leaves beside the macros
+(``clknet_leaf_443``, ``444``, ``436``, ``51``: 5.608 to 5.627 ns) and a cluster
+of leaves (``clknet_leaf_166`` to ``182``, ``216``: 5.553 to 5.569 ns). Meeting
+0.4 ns at ss needs both tails moved: the lane branches later, by a delay cell ahead
+of each lane clock gate or by balancing the gated leaves at the tree step, and the
+late leaves earlier, which the upper nets on met3 and met4 (trial t8c) did only by
+0.04 ns. Neither has been tried.
