@@ -806,4 +806,9 @@ of leaves (``clknet_leaf_166`` to ``182``, ``216``: 5.553 to 5.569 ns). Meeting
 0.4 ns at ss needs both tails moved: the lane branches later, by a delay cell ahead
 of each lane clock gate or by balancing the gated leaves at the tree step, and the
 late leaves earlier, which the upper nets on met3 and met4 (trial t8c) did only by
-0.04 ns. Neither has been tried.
+0.04 ns. Neither has been tried. Both tails fit one cause: the tree step times
+every clock wire on met3, while the router lays the leaves on met1 and met2, so
+long leaves come out late and compact gated branches early against the estimate
+that balanced them. Timing the tree step's balancing with the resistance of the
+layers that the router gives the leaves is the measure at the cause; it needs a
+full run to judge, and has not been made.
