@@ -115,6 +115,58 @@ proc insert_repeater {driver loads cell name} {
 # own lengths, make the misses), and the driver of any other data net with a
 # load over a limit at ss likewise (strengthen_drivers: 0.60 ns in the ECO, 0.70 ns
 # after the antenna rounds). Clock nets are left to the tree's own repairs.
+# A driver is resized only where its larger cell fits in its row without moving
+# onto another cell: on route24j's first ECO (f97618b) the 242 resizes, with
+# every other cell held in place, legalised 197 cells up to 65 um away (median
+# 22 um), and the incremental route stopped at 2,523 shorts and spacing
+# violations that 60 iterations did not reduce. A driver without room keeps its
+# cell; after the antenna rounds a buf_16 repeater then serves.
+proc row_index {} {
+  global block row_cells
+  set row_cells {}
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+# Resizes in place when the larger cell fits to the right of the cell's origin, or
+# to the left of its right edge; returns 0 and changes nothing otherwise.
+proc resize_in_place {inst master} {
+  global row_cells
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set core [[ord::get_db_block] getCoreArea]
+  set right_free [expr {[$box xMin] + $width <= [$core xMax]}]
+  set left_free [expr {[$box xMax] - $width >= [$core xMin]}]
+  foreach entry [dict get $row_cells $y] {
+    lassign $entry left right other
+    if {$other eq $inst} continue
+    if {$left < [$box xMin] + $width && $right > [$box xMin]} {
+      set right_free 0
+    }
+    if {$left < [$box xMax] && $right > [$box xMax] - $width} {
+      set left_free 0
+    }
+  }
+  if {!$right_free && !$left_free} {
+    return 0
+  }
+  set x [expr {$right_free ? [$box xMin] : [$box xMax] - $width}]
+  replace_cell [get_cells [$inst getName]] $master
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $old_y
+  set entries {}
+  foreach entry [dict get $row_cells $y] {
+    if {[lindex $entry 2] ne $inst} {
+      lappend entries $entry
+    }
+  }
+  lappend entries [list $x [expr {$x + $width}] $inst]
+  dict set row_cells $y $entries
+  return 1
+}
 proc dont_use {name} {
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
@@ -139,6 +191,7 @@ proc largest_drive {master} {
 proc strengthen_drivers {limit} {
   global block
   set resized 0
+  set no_room 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     lassign [slow_loads $net $limit] driver far worst
@@ -147,19 +200,23 @@ proc strengthen_drivers {limit} {
     set master [[$inst getMaster] getName]
     set larger [largest_drive $master]
     if {$larger eq $master} continue
-    replace_cell [get_cells [$inst getName]] $larger
+    if {![resize_in_place $inst $larger]} {
+      incr no_room
+      continue
+    }
     lassign [slow_loads $net $limit] driver far after
     utl::report [format "%s: %s %s -> %s, worst load %.3f -> %.3f ns at ss" [$net getName] [$inst getName] \
       $master $larger $worst $after]
     incr resized
   }
-  utl::report "$resized drivers of data nets over $limit ns at ss resized"
+  utl::report "$resized drivers of data nets over $limit ns at ss resized, $no_room without room left as they are"
   return $resized
 }
 
 proc strengthen_port_drivers {} {
   global block
   set resized 0
+  set no_room 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
     set buffer [[$bterm getNet] getFirstOutput]
@@ -172,10 +229,13 @@ proc strengthen_port_drivers {} {
     set master [[$inst getMaster] getName]
     set larger [largest_drive $master]
     if {$larger eq $master} continue
-    replace_cell [get_cells [$inst getName]] $larger
+    if {![resize_in_place $inst $larger]} {
+      incr no_room
+      continue
+    }
     incr resized
   }
-  utl::report "$resized drivers of nets into output port buffers resized"
+  utl::report "$resized drivers of nets into output port buffers resized, $no_room without room left as they are"
   return $resized
 }
 

@@ -17,6 +17,7 @@ source flow/eco_setup.tcl
 set clock_reroute {}
 set diodes_removed 0
 
+row_index
 strengthen_drivers 0.70
 
 set limit 0.70
