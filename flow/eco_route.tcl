@@ -237,9 +237,6 @@ foreach entry $long_data_nets {
   incr data_repeaters
 }
 utl::report "$data_repeaters data repeaters added"
-row_index
-strengthen_port_drivers
-strengthen_drivers 0.60
 report_check_types -max_slew -max_capacitance -violators > build/ulrx/reports/eco${round}_electrical_after.rpt
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 unset_dont_use $delay_cells

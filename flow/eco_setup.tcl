@@ -108,19 +108,22 @@ proc insert_repeater {driver loads cell name} {
 # flop into an output port's buffer at the die's south edge, whose nets crowd the
 # channel's mouth: on route24i-a a round took net17627 (an sdfxtp_1) from 27 to
 # 64 fF and to 1.029 ns at ss, and on trial t8b the rounds after the slew repair
-# took net17682 (an sdfxtp_2, under 0.60 ns before) to 0.771 ns. The ECO therefore
-# gives the driver of every net into an output port's buffer the largest drive of
-# its cell (strengthen_port_drivers; 199 drivers on route24i's routed database,
-# where only 6 of those nets span more than 400 um: the detours, not the nets'
-# own lengths, make the misses), and the driver of any other data net with a
-# load over a limit at ss likewise (strengthen_drivers: 0.60 ns in the ECO, 0.70 ns
-# after the antenna rounds). Clock nets are left to the tree's own repairs.
-# A driver is resized only where its larger cell fits in its row without moving
-# onto another cell: on route24j's first ECO (f97618b) the 242 resizes, with
-# every other cell held in place, legalised 197 cells up to 65 um away (median
-# 22 um), and the incremental route stopped at 2,523 shorts and spacing
-# violations that 60 iterations did not reduce. A driver without room keeps its
-# cell; after the antenna rounds a buf_16 repeater then serves.
+# took net17682 (an sdfxtp_2, under 0.60 ns before) to 0.771 ns. The slew repair
+# after the antenna rounds (flow/eco_slew.tcl) gives the driver of each data net
+# over 0.70 ns at ss the largest drive of its cell. Clock nets are left to the
+# tree's own repairs.
+#
+# Resizing before the antenna rounds was tried on route24j's routed database and
+# dropped. Every driver of a net into an output port's buffer and of a data net
+# over 0.60 ns at ss, 242 drivers with every other cell held in place (f97618b),
+# legalised 197 cells up to 65 um away (median 22 um), and the ECO's incremental
+# route stopped at 2,523 violations that 60 iterations did not reduce. Resized
+# only where the larger cell fits in place (7830743), 90 drivers, the route stopped
+# at 2,193, 1,319 of them within 200 um of the macro channel's south end, where
+# the dl_out flops and the port buffers sit: the resized flops' nets do not fit
+# there. A driver is therefore resized only where its larger cell fits in its row
+# in place, and a driver without room keeps its cell; a buf_16 repeater then
+# serves.
 proc row_index {} {
   global block row_cells
   set row_cells {}
@@ -210,32 +213,6 @@ proc strengthen_drivers {limit} {
     incr resized
   }
   utl::report "$resized drivers of data nets over $limit ns at ss resized, $no_room without room left as they are"
-  return $resized
-}
-
-proc strengthen_port_drivers {} {
-  global block
-  set resized 0
-  set no_room 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-    set buffer [[$bterm getNet] getFirstOutput]
-    if {$buffer eq "NULL" || [[$buffer getInst] findITerm A] eq "NULL"} continue
-    set net [[[$buffer getInst] findITerm A] getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set larger [largest_drive $master]
-    if {$larger eq $master} continue
-    if {![resize_in_place $inst $larger]} {
-      incr no_room
-      continue
-    }
-    incr resized
-  }
-  utl::report "$resized drivers of nets into output port buffers resized, $no_room without room left as they are"
   return $resized
 }
 
