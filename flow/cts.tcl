@@ -200,6 +200,15 @@ foreach port {clk apb_pclk} {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 set_propagated_clock [all_clocks]
+# CLOCK WIRES FOR BALANCING
+# The builder times its wires on met3 (the platform's set_wire_rc -clock), but the
+# router lays the leaves, and most of the tree, on met1 and met2 with 5.7 times
+# met3's resistance (runs/clock_tree.rst). Balanced on met3, long leaves came out
+# late and compact gated branches early: on route24j's global route the register
+# skew read 0.997 ns at ss. The leaves and the SRAM branches below are therefore
+# balanced with clock wires timed on met2, which took that skew to 0.556 ns at ss
+# and setup at global route from -0.244 to +0.046 ns (trials t8e and t8f).
+set_wire_rc -clock -layer met2
 estimate_parasitics -placement
 
 # Arrival of the rising edge at each register clock pin of the clock, midway between

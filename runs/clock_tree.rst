@@ -812,3 +812,50 @@ long leaves come out late and compact gated branches early against the estimate
 that balanced them. Timing the tree step's balancing with the resistance of the
 layers that the router gives the leaves is the measure at the cause; it needs a
 full run to judge, and has not been made.
+
+Balancing on met2 (trials t8e and t8f)
+--------------------------------------
+
+Both trials ran the tree step, ``flow/cts_repair.tcl`` and the global route stage
+(three threads each) on route24j's placement (``3_place.odb``, byte for byte
+route24i's). T8e is the tree step of ``7e58a51`` (leaf split and SRAM branches,
+the tree of route24j); t8f is the same with ``set_wire_rc -clock -layer met2``
+before the leaves and the SRAM branches are balanced, so that they are balanced
+with the resistance of the layers that the router gives the leaves. The builder
+itself still times its wires on met3. T8e's global route figures equal route24j's
+own. ``flow/check_clock_tree.sh`` read each stage's ``5_1_grt.odb`` with the global
+route's estimated parasitics (a trial copy of the check with
+``estimate_parasitics -global_routing`` in place of the placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ss / tt / ff where three)
+     - T8e (met3, as route24j)
+     - T8f (balanced on met2)
+   * - Register skew (ns)
+     - 0.997 / 0.597 / 0.434
+     - 0.556 / 0.468 / 0.393
+   * - Register mean arrival (ns)
+     - 5.393 / 3.118 / 2.166
+     - 5.358 / 3.099 / 2.153
+   * - SRAM offset (ns)
+     - +0.362 / +0.327 / +0.281
+     - +0.388 / +0.342 / +0.294
+   * - SRAM skew (ns)
+     - 0.439 / 0.332 / 0.280
+     - 0.481 / 0.369 / 0.300
+   * - Delay cells in the leaves
+     - 906
+     - 1,011
+   * - Tree step's log: setup WNS, hold WNS (ns)
+     - +0.074, -0.325
+     - +0.076, -0.210
+   * - Global route stage's end: setup WNS ss; hold WNS tt / ff (ns)
+     - -0.244; -0.017 / -0.055
+     - +0.046; +0.188 / +0.100
+
+Balancing on met2 takes the register skew on the global route's estimate from
+0.997 to 0.556 ns at ss and improves setup and hold at the global route; the SRAM
+offset gets slightly worse and stays over 0.1 ns. It goes into ``flow/cts.tcl``
+on these figures. Route24j was built before it, and it has not been detail-routed.
