@@ -617,11 +617,22 @@ So each antenna session can leave a slew miss where the one before it left none,
 and both misses seen were a ``u_dl_pipe/dl_out`` flop into an output port's buffer
 at the die's south edge, whose nets crowd the channel's mouth. ``net17682`` read
 under 0.60 ns before the rounds; its detour made the miss, not its length: only 6
-of the 199 nets into output port buffers span more than 400 um. The ECO stage
-(``f97618b``) therefore gives the driver of every net into an output port's buffer
-the largest drive of its cell, and the driver of any other data net with a load
-over 0.60 ns at ss too, before its own placement, route and hold repair; the slew
-repair after the antenna rounds resizes at 0.70 ns and adds a ``buf_16`` where a
-net is still over. A probe of the ECO session on route24i's routed database, run
-up to that step, resized 199 and 48 drivers. The next clean run (route24j) is the
-first to carry it; it has not been measured apart from that run.
+of the 199 nets into output port buffers span more than 400 um.
+
+Resizing those drivers before the antenna rounds was tried twice in route24j's
+ECO stage (route24j's own ``5_2_route.odb``, eight threads) and dropped:
+
+* ``f97618b``: the driver of every net into an output port's buffer and of every
+  other data net over 0.60 ns at ss took the largest drive of its cell, 242
+  drivers (200 and 42). With every other cell held in place, legalisation moved
+  197 cells up to 65 um (median 22 um), and the incremental route stopped at 2,523
+  violations (2,269 shorts) that 60 more iterations did not reduce.
+* ``7830743``: the same, but only where the larger cell fits in its row in place:
+  90 drivers (71 and 19; 160 without room), 36 cells moved (median 1.4 um). The
+  route still stopped, at 2,193 violations, 1,319 of them within the 200 um
+  square at the macro channel's south end, where the dl_out flops and the port
+  buffers sit.
+
+``fd5af54`` keeps the ECO as route24i ran it. The slew repair after the antenna
+rounds resizes a driver of a data net over 0.70 ns at ss only where its larger cell
+fits in place, and gives a net still over 0.70 ns a ``buf_16`` repeater halfway.
