@@ -30,14 +30,14 @@ with 28 groups passed: its antenna rounds also mend revision A's antenna net, an
 only revision A's clock-pin slew at tt is left (`runs/revb.rst`, "Route24i").
 Release 1.0 has not been made, because it needs SIGNOFF PASS.
 
-Since route24i the flow has three more changes, none of them yet signed off in a
-clean run: each SRAM clock pin gets a clock branch of its own at the tree step (no
-clock pin over 150 ps at tt on route24i's placement estimate, tree trial t8a,
-`runs/clock_tree.rst`); a slew repair runs after the antenna rounds, followed by
-one more antenna session; and the ECO gives the drivers of the nets into output
-port buffers, and of data nets over 0.60 ns at ss, the largest drive of their cell
-(`runs/electrical.rst`, "Slew after the antenna rounds (trial t8b) and weak
-drivers").
+Since route24i the flow has these changes, none of them yet signed off in a clean
+run: each SRAM clock pin gets a clock branch of its own at the tree step (no clock
+pin over 150 ps at tt on route24i's placement estimate, tree trial t8a), and the
+leaves and those branches are balanced with clock wires timed on met2, the
+router's leaf layers (register skew on the global route's estimate 0.997 -> 0.556
+ns at ss, trials t8e and t8f; `runs/clock_tree.rst`); and a slew repair runs after
+the antenna rounds, followed by one more antenna session (`runs/electrical.rst`,
+"Slew after the antenna rounds (trial t8b) and weak drivers").
 
 ## Targets and results
 
@@ -144,9 +144,10 @@ Open (each in `signoff/pending` with its figure and cause):
   against 400) is left by the antenna stage's fifth round; a sixth clears it but
   reroutes `net17627` to 1.029 ns of slew at ss (route24i-a). The slew repair after
   the antenna rounds mends that net (trial t8b, antenna and slack pass), but the
-  antenna session after it took another such net, `net17682`, to 0.771 ns; the
-  weak-driver rule of the ECO stage aims at that class and has not been measured
-  apart from the next clean run.
+  antenna session after it took another such net, `net17682`, to 0.771 ns.
+  Resizing those drivers before the antenna rounds stopped the ECO's incremental
+  route at over 2,000 violations at the macro channel's south end, and was
+  dropped.
 - Clock tree, after four attempts (`runs/clock_tree.rst`): register skew 0.723 ns
   and SRAM clock pins +0.344 ns from the register mean at ss on route24i, with the
   two upper clock nets on met3 and met4 (0.904 ns and +0.560 ns on route24h,
