@@ -636,3 +636,26 @@ ECO stage (route24j's own ``5_2_route.odb``, eight threads) and dropped:
 ``fd5af54`` keeps the ECO as route24i ran it. The slew repair after the antenna
 rounds resizes a driver of a data net over 0.70 ns at ss only where its larger cell
 fits in place, and gives a net still over 0.70 ns a ``buf_16`` repeater halfway.
+
+The ECO's incremental route on route24j, and the retry
+------------------------------------------------------
+
+With the resizing taken out (``fd5af54``), route24j's ECO made 39 edits (three
+upper clock nets routed again on met3 and met4, 489 diodes removed from 28 nets,
+111 nets rerouted, and 23 more cleared around a pin without an access point), and
+its incremental route still stopped: 5,017, 2,984 and 2,220 violations in the
+first iterations, then 1,691 (1,544 shorts, 141 spacing, 6 cut shorts) for 50
+iterations. 1,084 of them lie in the 200 um square at the macro channel's south end
+(x 800 to 1,000 um, y 0 to 200 um), among the port nets into the south edge's
+output buffers. That square holds 1,122 antenna diodes in route24j's routed
+database (1,238 in route24i's), 381 tap cells and 135 scan flops: it is the
+crowded mouth where the dl_out nets leave the channel. Route24i's ECO, with 95 nets
+rerouted there, converged in 11 iterations.
+
+A session of its own on that result (a trial script) marked the 465 nets named in
+the violations as changed for the global router, removed their wires, and ran
+the incremental global route and the detailed route again: 4,106, 1,654, 1,299,
+618 and so on to 0 violations in 14 iterations (eight threads). The nets had kept
+the guides that the first incremental global route gave them. ``2909b6a`` puts that
+retry into the ECO's own session, up to three times. Route24j goes on from the
+retry's result, by hand at ``fd5af54`` ("Route24j" below).
