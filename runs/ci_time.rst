@@ -172,6 +172,14 @@ After
        beside revision B's ECO and a sign-off run at six threads
      - 4 min 58 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``367b4ce``, 15 cores,
+       beside an antenna session at eight threads and a detailed route at six
+     - 5 min 30 s
+     - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``678edb7``, 15 cores,
+       beside an antenna session at nine threads and a detailed route at six
+     - 6 min 13 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven
