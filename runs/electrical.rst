@@ -659,3 +659,26 @@ the incremental global route and the detailed route again: 4,106, 1,654, 1,299,
 the guides that the first incremental global route gave them. ``2909b6a`` puts that
 retry into the ECO's own session, up to three times. Route24j goes on from the
 retry's result, by hand at ``fd5af54`` ("Route24j" below).
+
+Route24j (in progress at ``d192609``)
+-------------------------------------
+
+Route24j is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone with an empty
+``build/``, at eight threads, with two stops. Synthesis and placement ran at
+``04a12ab`` (``3_place.odb`` byte for byte route24i's); the tree step to detailed
+routing at ``7e58a51`` (leaf split and SRAM clock branches, balanced on met3): the
+global route stage ended at setup -0.244 ns at ss and hold -0.017 / -0.055 ns at
+tt / ff (route24i: +0.080, -0.037 / -0.071), and the detailed route at 0
+violations (5,199 s). Its ECO stage ran three times, at ``f97618b``, ``7830743`` and
+``fd5af54``, and each incremental route stopped (above). From the retry's result
+the ECO stage's remaining sessions of ``fd5af54`` then ran by hand at nine
+threads: the antenna rounds found 12, 6, 4, 1 and 0 nets. The slew repair's
+extraction read 10 slew pins and setup -1.084 ns at ss before it, where the ECO
+session's own repair had ended at +0.113 ns on the routes before the retry. The
+worst path, ``u_peak_unit/first_free[6]`` to ``u_peak_table/amp_q_q[292]``, has
+0.566 ns of clock skew against it (launch 5.690 ns, capture 5.124 ns) and a chain
+of eight ``clkbuf_2`` wire buffers (about 2.9 ns). Two clock nets read over 0.70 ns
+at ss there (``clknet_6_33_0_clk_regs`` 0.835 ns). Which of the retry's reroutes
+and the antenna rounds made the path this slow was not found before this record.
+Route24j's tree is the met3-balanced one, whose register skew read 0.997 ns at ss
+on its global route (trial t8e); the met2 balancing (``c182670``) came after it.

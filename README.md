@@ -148,6 +148,11 @@ Open (each in `signoff/pending` with its figure and cause):
   Resizing those drivers before the antenna rounds stopped the ECO's incremental
   route at over 2,000 violations at the macro channel's south end, and was
   dropped.
+- Route24j, the clean run with the SRAM clock branches (`runs/electrical.rst`,
+  "Route24j"), is not signed off at this landing. Its ECO's incremental route
+  stopped three times at the macro channel's south end and was cleared by a retry
+  from fresh global routes (now in the ECO stage); after its antenna rounds it
+  read setup -1.084 ns at ss on a path with 0.566 ns of clock skew against it.
 - Clock tree, after four attempts (`runs/clock_tree.rst`): register skew 0.723 ns
   and SRAM clock pins +0.344 ns from the register mean at ss on route24i, with the
   two upper clock nets on met3 and met4 (0.904 ns and +0.560 ns on route24h,
