@@ -859,3 +859,29 @@ Balancing on met2 takes the register skew on the global route's estimate from
 0.997 to 0.556 ns at ss and improves setup and hold at the global route; the SRAM
 offset gets slightly worse and stays over 0.1 ns. It goes into ``flow/cts.tcl``
 on these figures. Route24j was built before it, and it has not been detail-routed.
+
+After detailed routing (trial t8f against route24j):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``5_2_route.odb``, nominal extraction (ss / tt / ff)
+     - Route24j (balanced on met3)
+     - Trial t8f (balanced on met2, six threads)
+   * - Register skew (ns)
+     - 1.144 / 0.699 / 0.498
+     - 0.736 / 0.610 / 0.501
+   * - Register mean arrival (ns)
+     - 5.255 / 3.052 / 2.127
+     - 5.222 / 3.034 / 2.115
+   * - SRAM offset (ns)
+     - +0.395 / +0.374 / +0.323
+     - +0.451 / +0.409 / +0.351
+   * - Worst tree slew (ns)
+     - 0.916 / 0.813 / 0.767
+     - 0.931 / 0.828 / 0.781
+
+Detailed routing keeps most of the gain at ss (1.144 to 0.736 ns) and little at tt
+and ff, and the SRAM offset grows by about 0.05 ns. Both stay over their targets
+(0.4 ns at ss, 0.1 ns). T8f's detailed route reached 0 violations; it has not been
+taken through the ECO stage or sign-off.
