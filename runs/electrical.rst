@@ -660,8 +660,8 @@ the guides that the first incremental global route gave them. ``2909b6a`` puts t
 retry into the ECO's own session, up to three times. Route24j goes on from the
 retry's result, by hand at ``fd5af54`` ("Route24j" below).
 
-Route24j (in progress at ``d192609``)
--------------------------------------
+Route24j
+--------
 
 Route24j is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone with an empty
 ``build/``, at eight threads, with two stops. Synthesis and placement ran at
@@ -682,3 +682,26 @@ at ss there (``clknet_6_33_0_clk_regs`` 0.835 ns). Which of the retry's reroutes
 and the antenna rounds made the path this slow was not found before this record.
 Route24j's tree is the met3-balanced one, whose register skew read 0.997 ns at ss
 on its global route (trial t8e); the met2 balancing (``c182670``) came after it.
+
+Its sign-off (``runs/reports/signoff_route24j.txt``, recorded in
+``runs/signoff.csv``; 9 threads) is SIGNOFF FAIL with 25 groups passed:
+
+* Clocks: clock-pin slew at tt is 125.8 ps, 0 of 8,040 pins over 150 ps, the first
+  time it passes (199.1 ps on 15 pins in route24i); the port-register skew is
+  0.341 ns at ss. The group fails only because the pending row for clock-pin slew
+  has nothing left under it; the row is removed.
+* Slack: setup -0.751 ns at ss in func, 46 of 16,517 endpoints, all on the path
+  above; hold +0.052 ns.
+* Electrical: 6 pins over the slew limit at ss in both modes, all on the upper clock
+  net ``clknet_6_33_0_clk_regs`` (``clkbuf_leaf_8_clk_regs/A`` 0.835 ns and the SRAM
+  branch buffer ``sram_clock_buffer_10/A`` 0.835 ns), which the ECO had routed again
+  on met3 and met4 and the slew repair lists and leaves.
+* Antenna, routing, DRC, LVS, equivalence, IR, power, the bench, mutants, coverage
+  and the rest pass.
+
+The own checks (``runs/reports/own_checks_route24j.txt``) pass but the clock tree:
+register skew 0.743 / 0.466 / 0.339 ns at ss / tt / ff, SRAM clock pins up to
++0.252 / +0.219 / +0.187 ns from the register mean (route24i: 0.723 ns and +0.344 ns
+at ss). The failing setup path and the clock net both come from the tree's skew
+and its long upper nets; the met2 balancing, which takes the skew at ss of the
+detailed route from 1.144 to 0.736 ns (trial t8f), is for the next clean run.

@@ -7,37 +7,34 @@ lanes, sends soft symbols of the strongest users to the FEC decoder, and rebuild
 subtracts two users per pass with the decoder's decisions. It is one flat block in
 sky130hd at 80 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Routed ulrx, run route24i](runs/ulrx_route.png)
+![Routed ulrx, run route24j](runs/ulrx_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are
 in [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/),
 and the integration notes for the chip are in [doc/integration.rst](doc/integration.rst).
 
-**The design is not signed off.** Route24i, one `make signoff` from a clean
-checkout with the present ECO stage (started at `f1e6ed8`, continued after
-detailed routing at `31f5c87`; `runs/electrical.rst`, "Route24i"), ends at
-SIGNOFF FAIL for `ulrx` with 26 groups passed: one antenna net fails, and clocks
-is open on clock-pin slew at tt (199.1 ps on 15 of 8,040 pins of lane-gated
-leaves and SRAM clock pins). Electrical, setup, hold, DRC, LVS, routing,
-equivalence, IR, power and the bench pass (`runs/reports/signoff_route24i.txt`,
-recorded in `runs/signoff.csv`). One more antenna round (route24i-a, now in the
-flow) clears the antenna net but leaves one net over the slew limit. A split of
-the long lane leaves at the tree step, now in the flow, took the register clock
-pins over 150 ps at tt from 11 to 0 on placement estimates; it has not yet been
-routed. Revision B's ECO on route24i's layout, in the same run, is SIGNOFF OPEN
-with 28 groups passed: its antenna rounds also mend revision A's antenna net, and
-only revision A's clock-pin slew at tt is left (`runs/revb.rst`, "Route24i").
-Release 1.0 has not been made, because it needs SIGNOFF PASS.
+**The design is not signed off.** Route24j, one `make signoff` from a clean
+checkout with two stops (placement at `04a12ab`, tree to detailed route at
+`7e58a51`) and its ECO stage finished by hand at `fd5af54` after the ECO's
+incremental route stuck (`runs/electrical.rst`, "Route24j"), ends at SIGNOFF FAIL
+for `ulrx` with 25 groups passed (`runs/reports/signoff_route24j.txt`, recorded in
+`runs/signoff.csv`). Clock-pin slew at tt passes for the first time (125.8 ps, no
+pin over 150 ps), as do antenna, routing, DRC, LVS, equivalence, IR and the bench.
+Setup fails at -0.751 ns at ss on one path with 0.566 ns of clock skew against
+it, and electrical on one upper clock net at 0.835 ns at ss. Route24i, the run
+before, ended at SIGNOFF FAIL with 26 groups passed (one antenna net, clock-pin
+slew at tt; `runs/reports/signoff_route24i.txt`), and its revision B at SIGNOFF
+OPEN with 28 groups passed (`runs/revb.rst`, "Route24i"). Release 1.0 has not been
+made, because it needs SIGNOFF PASS.
 
-Since route24i the flow has these changes, none of them yet signed off in a clean
-run: each SRAM clock pin gets a clock branch of its own at the tree step (no clock
-pin over 150 ps at tt on route24i's placement estimate, tree trial t8a), and the
-leaves and those branches are balanced with clock wires timed on met2, the
-router's leaf layers (register skew on the global route's estimate 0.997 -> 0.556
-ns at ss, trials t8e and t8f; `runs/clock_tree.rst`); and a slew repair runs after
-the antenna rounds, followed by one more antenna session (`runs/electrical.rst`,
-"Slew after the antenna rounds (trial t8b) and weak drivers").
+Route24j carried the SRAM clock branches of the tree step (tree trial t8a) and the
+slew repair after the antenna rounds. Since route24j the flow has two changes that
+no clean run has signed off yet: the leaves and SRAM branches are balanced with
+clock wires timed on met2, the router's leaf layers (register skew of the detailed
+route at ss 1.144 -> 0.736 ns, trials t8e and t8f; `runs/clock_tree.rst`), and the
+ECO routes the nets of a stuck incremental route again from fresh global routes
+(`runs/electrical.rst`).
 
 ## Targets and results
 
@@ -56,17 +53,17 @@ typical-only view, so SRAM paths are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | +0.064 ns; met at tt and ff | `signoff run` slack, route24h-t7d |
+| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | +0.064 ns; met at tt and ff (route24j: -0.751 ns, one path) | `signoff run` slack, route24h-t7d |
 | Setup, `scan`, 40 ns | slack >= 0 | met at every corner | `signoff run` slack, route24h-t7d |
 | Hold at ss, tt and ff | slack >= 0 | met, worst +0.010 ns | `signoff run` slack, route24h-t7d |
-| Slew and capacitance | Liberty and SDC limits | met at every corner in both modes (36 slew and 4 capacitance pins on route24h, 620 slew pins on route24g before the ECO stage) | `signoff run` electrical, route24h-t7d |
-| Clock-pin slew at tt | 150 ps | 199.1 ps, 15 of 8,040 pins over, on lane-gated leaves | `signoff run` clocks, route24h-t7d |
+| Slew and capacitance | Liberty and SDC limits | met at every corner in both modes (route24j: 6 slew pins at ss on one upper clock net, 0.835 ns; 36 slew and 4 capacitance pins on route24h) | `signoff run` electrical, route24h-t7d |
+| Clock-pin slew at tt | 150 ps | 125.8 ps, no pin over (199.1 ps on 15 pins in route24h-t7d and route24i) | `signoff run` clocks, route24j |
 | Port-register skew | within 0.5 ns of the mean | 0.381 ns at ss | `signoff run` clocks, route24h-t7d |
 | Uncertainty, port delays, drivers, loads | locked limits | sdc, constrained and exceptions groups pass | `signoff run`, route24g-e1 |
 | Utilization | 46% at RTL freeze | 46.6% placed, 48.3% final (core 2,786.22 x 2,322.88 um) | route24g, `flow/utilization.py` |
 | Outline | die area at most 6,581,000 um2, aspect about 1.2 | 6,580,138 um2 (2,806.46 x 2,344.64 um), aspect 1.20 | `signoff run` goals, route24g-e1 |
 | Signal layers | met1 to met4 | met1 to met4; global route overflow 0 (23.3% usage); detailed route and the ECO's incremental route 0 violations; routing passes; antenna fails on one net (ratio 518.5 against 400 on met3) on route24h-t7d, and passed on route24g-e1, whose DRC and LVS pass | `signoff run`, route24h-t7d and route24g-e1 |
-| Register skew, SRAM clock pins | skew at most 0.4 ns at ss; SRAM pins within 0.1 ns of the register mean | skew 0.723 / 0.520 / 0.411 ns at ss / tt / ff; SRAM pins up to +0.344 ns at ss (0.904 ns and +0.560 ns on route24h) | `flow/check_clock_tree.sh`, route24i (`runs/reports/own_checks_route24i.txt`) |
+| Register skew, SRAM clock pins | skew at most 0.4 ns at ss; SRAM pins within 0.1 ns of the register mean | skew 0.743 / 0.466 / 0.339 ns at ss / tt / ff; SRAM pins up to +0.252 ns at ss (route24i 0.723 ns and +0.344 ns) | `flow/check_clock_tree.sh`, route24j (`runs/reports/own_checks_route24j.txt`) |
 | Static IR drop | 3% per rail | 0.38% (6.77 mV) worst rail | `signoff run` ir, route24g-e1 |
 | Power | none set | 168.2 mW at tt on the workload | `signoff run` power, route24g-e1 |
 | Stall-free pass | at most 2,064 cycles | 2,055 cycles | bench `test=workload`, `signoff run`, route24g-e1 |
@@ -131,30 +128,23 @@ Closed:
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- Not signed off. On route24i two sign-off items remain. Clock-pin slew at tt is
-  199.1 ps on 15 pins: registers on lane-gated leaves that span 450 to 880 um with
-  their clkbuf_16 at one end, and three SRAM clock pins on leaves up to 530 um
-  away. Three attempts on the routed database (reroute, drivers moved to the
-  middle, a double-width rule) fell short, since the global router gives its clock
-  layers only to nets that drive no register (`runs/clock_tree.rst`). Two changes
-  at the tree step now address both kinds: the leaf split (route24h-t7f) and a
-  clock branch for each SRAM clock pin (tree trial t8a); together they leave no
-  clock pin over 150 ps at tt on route24i's placement estimate (worst 117 ps), and
-  neither has been routed in a signed-off run. One antenna net (ratio 518.5
-  against 400) is left by the antenna stage's fifth round; a sixth clears it but
-  reroutes `net17627` to 1.029 ns of slew at ss (route24i-a). The slew repair after
-  the antenna rounds mends that net (trial t8b, antenna and slack pass), but the
-  antenna session after it took another such net, `net17682`, to 0.771 ns.
-  Resizing those drivers before the antenna rounds stopped the ECO's incremental
-  route at over 2,000 violations at the macro channel's south end, and was
-  dropped.
-- Route24j, the clean run with the SRAM clock branches (`runs/electrical.rst`,
-  "Route24j"), is not signed off at this landing. Its ECO's incremental route
-  stopped three times at the macro channel's south end and was cleared by a retry
-  from fresh global routes (now in the ECO stage); after its antenna rounds it
-  read setup -1.084 ns at ss on a path with 0.566 ns of clock skew against it.
-- Clock tree, after four attempts (`runs/clock_tree.rst`): register skew 0.723 ns
-  and SRAM clock pins +0.344 ns from the register mean at ss on route24i, with the
+- Not signed off. Route24j leaves two sign-off items. Setup misses by 0.751 ns at
+  ss on `u_peak_unit/first_free[6]` to `u_peak_table/amp_q_q[292]`, whose capture
+  clock arrives 0.566 ns before its launch clock and whose net runs through eight
+  `clkbuf_2` wire buffers of the global route stage's repair; the ECO's own
+  estimate had read +0.113 ns before its route retry. The upper clock net
+  `clknet_6_33_0_clk_regs` reads 0.835 ns of slew at ss although the ECO routed it
+  again on met3 and met4. Both follow the tree's skew and long upper nets; the
+  met2 balancing (after route24j) took the skew at ss of the detailed route from
+  1.144 to 0.736 ns (trial t8f) and has not been signed off. Route24j's ECO route
+  stuck at the macro channel's south end three times; the retry from fresh global
+  routes that cleared it is now in the ECO stage and has run only by hand. The
+  antenna and electrical misses of route24i (one antenna net; `net17627` at 1.029
+  ns after a sixth round) did not recur in route24j, which ran the slew repair and
+  a second antenna session after its antenna rounds.
+- Clock tree, after four attempts (`runs/clock_tree.rst`): register skew 0.743 ns
+  and SRAM clock pins +0.252 ns from the register mean at ss on route24j (0.723 ns
+  and +0.344 ns on route24i), with the
   two upper clock nets on met3 and met4 (0.904 ns and +0.560 ns on route24h,
   1.209 ns and +0.535 ns on route24g). Routing every upper clock net again on met3
   and met4 took 0.04 ns off the skew (trial t8c) and was not kept. The check now
