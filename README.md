@@ -22,7 +22,9 @@ for `ulrx` with 25 groups passed (`runs/reports/signoff_route24j.txt`, recorded 
 `runs/signoff.csv`). Clock-pin slew at tt passes for the first time (125.8 ps, no
 pin over 150 ps), as do antenna, routing, DRC, LVS, equivalence, IR and the bench.
 Setup fails at -0.751 ns at ss on one path with 0.566 ns of clock skew against
-it, and electrical on one upper clock net at 0.835 ns at ss. Route24i, the run
+it, and electrical on one upper clock net at 0.835 ns at ss. Its revision B, in the same
+run, is SIGNOFF FAIL with 26 groups passed on revision A's two misses
+(`runs/reports/signoff_revb_route24j.txt`). Route24i, the run
 before, ended at SIGNOFF FAIL with 26 groups passed (one antenna net, clock-pin
 slew at tt; `runs/reports/signoff_route24i.txt`), and its revision B at SIGNOFF
 OPEN with 28 groups passed (`runs/revb.rst`, "Route24i"). Release 1.0 has not been
@@ -71,8 +73,8 @@ typical-only view, so SRAM paths are estimates.
 | Cells | about 36,000 (estimate); 72,000 planned | 78,072 in the flow's mapping at synthesis; we read the 36,000 estimate as an ABC-mapped count (35,536 at 24 lanes), which is our reading, not the requirements' | `build/ulrx/synth_cells.txt`, runs/trial_synthesis.rst |
 | Mutants | 26 of 30, 14 of 20 control | 100% of mutants, 100% of control mutants | `signoff run` mutants, route24g |
 | Coverage | 90% lines and branches | 99.5% lines, 98.9% branches | `signoff run` coverage, route24g |
-| Revision B disturbance | at most 1% of revision A's cells | 21 cells (18 added, 3 removed, none moved or resized) | `signoff run` goals, `ulrx_revb` in route24i |
-| Revision B sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF OPEN: 28 groups pass, clocks open on revision A's clock-pin slew at tt only; setup +0.068 ns, hold +0.010 ns | `signoff run`, `ulrx_revb` in route24i, `runs/reports/signoff_revb_route24i.txt` |
+| Revision B disturbance | at most 1% of revision A's cells | 19 cells changed (route24j; 21 in route24i) | `signoff run` goals, `ulrx_revb` in route24j |
+| Revision B sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF FAIL: 26 groups pass; slack and electrical fail on revision A's path and clock net, and clocks only on its removed pending row; hold +0.052 ns (route24i: SIGNOFF OPEN with 28 groups) | `signoff run`, `ulrx_revb` in route24j, `runs/reports/signoff_revb_route24j.txt` |
 
 ## Status
 
