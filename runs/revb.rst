@@ -147,3 +147,15 @@ its pending row. Frozen, equivalence, RTL, electrical, slack (setup +0.068 ns,
 hold +0.010 ns), antenna, DRC, LVS, routing, goals and the bench pass. The scan
 shift check passed through every chain of revision B and failed on the copy of the
 chain that holds the STALL_THR flops.
+
+Route24j
+--------
+
+Revision B's ECO ran in route24j's ``make signoff`` on route24j's final layout
+(19 spare cells used, 1 cell removed; sign-off counts 19 cells changed). Its
+sign-off (``runs/reports/signoff_revb_route24j.txt``, recorded in
+``runs/signoff.csv``) is SIGNOFF FAIL with 26 groups passed. Slack and electrical
+fail on revision A's misses only (setup -0.751 ns at ss on the same path, six slew
+pins on ``clknet_6_33_0_clk_regs``). Clocks fails only because its pending row had
+nothing under it, so the row is removed. Hold is +0.052 ns, and goals pass. Revision
+B's scan shift check on this layout had not ended when this record was written.
