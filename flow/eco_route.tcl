@@ -144,10 +144,14 @@ foreach net $clock_reroute {
 
 # REPAIR ON EXTRACTED WIRES
 # Slew and capacitance first, with the margin that the router's changes ate, then
-# setup with 0.05 ns of margin, then hold at every corner in both modes, since the
-# flow SDC leaves the scan enable free. Hold takes no margin: this view, with the
-# scan enable free, read -0.046 ns at tt on route24g where sign-off's modes read
-# +0.021 ns, and each hold buffer is one more cell for the incremental route.
+# setup with 0.10 ns of margin by sizing cells up in place (SETUP BY SIZING IN
+# PLACE in flow/eco_setup.tcl: on route24j this stage's repair_timing, free to add
+# buffers and clones whose nets it could not time, read +0.113 ns at ss after it,
+# and the antenna rounds ended at -1.084 ns), then hold at every corner in both
+# modes, since the flow SDC leaves the scan enable free. Hold takes no margin:
+# this view, with the scan enable free, read -0.046 ns at tt on route24g where
+# sign-off's modes read +0.021 ns, and each hold buffer is one more cell for the
+# incremental route.
 #
 # Delay cells are kept out of the slew and setup repairs. On route24g, 25 of the 35
 # nets over the slew limit were driven by a clkdlybuf4s15_1 that repair had put in
@@ -238,7 +242,8 @@ foreach entry $long_data_nets {
 }
 utl::report "$data_repeaters data repeaters added"
 report_check_types -max_slew -max_capacitance -violators > build/ulrx/reports/eco${round}_electrical_after.rpt
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+row_index
+size_for_setup 0.10
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.0
 

@@ -216,6 +216,66 @@ proc strengthen_drivers {limit} {
   return $resized
 }
 
+# SETUP BY SIZING IN PLACE
+# The ECO's setup repair reads extracted wires, but the buffers and clones that it
+# adds drive new nets that it cannot time (EST-0027), and the antenna rounds after
+# it hang diodes on the nets that it rerouted. On route24j the ECO read -0.292 ns
+# at ss before its repair and +0.113 ns after it, and the antenna rounds ended at
+# -1.084 ns; sign-off read -0.751 ns on u_peak_unit/first_free[6] to
+# u_peak_table/amp_q_q[292], through a chain of eight clkbuf_2 repeaters of the
+# global route stage. Sizing alone keeps every net's extracted wire, so its
+# figures hold after the route. The repair here may only size cells up, and a
+# larger cell is kept only where it fits in its row in place (resize_in_place);
+# any other keeps its cell and is held for the next of up to four passes, so that
+# the repair looks for another cell on the path. On route24j's antenna rounds'
+# result (trial t9b) one pass took setup at ss from -1.084 ns to +0.121 ns with
+# 12 cells sized, and to -0.149 ns with the 8 of them that fit in place.
+proc size_for_setup {margin} {
+  global block
+  set kept 0
+  set held {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set old {}
+    foreach inst [$block getInsts] {
+      dict set old [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -skip_size_down
+    set sized {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $old $name]} {
+        utl::error FLW 44 "setup sizing added $name"
+      }
+      set master [[$inst getMaster] getName]
+      if {$master ne [dict get $old $name]} {
+        lappend sized $inst $master
+        replace_cell [get_cells $name] [dict get $old $name]
+      }
+    }
+    set pass_kept 0
+    set no_room 0
+    foreach {inst master} $sized {
+      if {[resize_in_place $inst $master]} {
+        incr pass_kept
+      } else {
+        # A cell without room is held, so that the next pass finds another.
+        set_dont_touch [get_cells [$inst getName]]
+        lappend held [$inst getName]
+        incr no_room
+      }
+    }
+    incr kept $pass_kept
+    utl::report [format "Setup sizing pass %d: %d cells sized up in place, %d without room; setup WNS %.3f ns" \
+      $pass $pass_kept $no_room [expr {[sta::worst_slack_cmd max] * 1e9}]]
+    if {$no_room == 0 || [sta::worst_slack_cmd max] * 1e9 >= $margin} break
+  }
+  foreach name $held {
+    unset_dont_touch [get_cells $name]
+  }
+  return $kept
+}
+
 # Pins and places of every net before the repairs, to find the nets to reroute.
 proc net_signature {net} {
   set pins {}

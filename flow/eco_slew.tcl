@@ -10,15 +10,18 @@
 # Clock nets are listed and left: a buffer there would move the arrival of every
 # register behind it, and the ECO has already routed clock nets over 0.70 ns again
 # on met3 and met4, which the antenna rounds keep (on route24i-a,
-# clknet_6_32_0_clk_regs read 0.704 ns at ss here). Nothing else is repaired. The
-# new and resized cells are placed and their nets routed as in the ECO
-# (flow/eco_finish.tcl), and the antenna session runs again on the result.
+# clknet_6_32_0_clk_regs read 0.704 ns at ss here). Setup at ss is then repaired
+# by sizing cells up in place, with a margin of 0.10 ns for the antenna session
+# that follows (SETUP BY SIZING IN PLACE in flow/eco_setup.tcl). Nothing else is
+# repaired. The new and resized cells are placed and their nets routed as in the
+# ECO (flow/eco_finish.tcl), and the antenna session runs again on the result.
 source flow/eco_setup.tcl
 set clock_reroute {}
 set diodes_removed 0
 
 row_index
 strengthen_drivers 0.70
+size_for_setup 0.10
 
 set limit 0.70
 set over {}

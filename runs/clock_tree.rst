@@ -885,3 +885,31 @@ Detailed routing keeps most of the gain at ss (1.144 to 0.736 ns) and little at 
 and ff, and the SRAM offset grows by about 0.05 ns. Both stay over their targets
 (0.4 ns at ss, 0.1 ns). T8f's detailed route reached 0 violations; it has not been
 taken through the ECO stage or sign-off.
+
+Leaves trimmed on extracted wires in the ECO stage (trial t9c), dropped
+------------------------------------------------------------------------
+
+On route24j's sign-off extraction at ss the registers spread from 5.154 to 5.977 ns
+about a mean of 5.499 ns: the early end compact lane-gated leaves, the late end
+leaves beside the macros whose balancing delay cells had been sized for shorter
+wires (``clknet_leaf_444_clk_regs`` behind a ``clkdlybuf4s25_1`` at +0.317 ns,
+``clknet_leaf_51_clk_regs`` behind a ``clkbuf_2`` at +0.358 ns). Trial t9c added a
+trim at the start of the ECO session (route24j's ``5_2_route.odb`` with its
+extraction, four threads): each leaf and SRAM clock pin more than 0.10 ns from
+the register mean at ss had the balancing delay cell ahead of its buffer resized
+along the tree step's ladder (``clkdlybuf4s50_1`` to ``clkbuf_2``) where it fit
+in place, and an early leaf without one got one.
+
+* The trim resized 371 delay cells and inserted 99; 105 had no room and 145
+  leaves were left (late, without a delay cell).
+* The session's figures (midway between early and late, no derates): registers
+  from 4.881 to 5.768 ns (mean 5.210) before, 4.930 to 5.768 ns (mean 5.185)
+  after. The late end did not move, since its leaves have no delay cell.
+* The incremental route of the 709 nets that changed reached 2,571 violations
+  and kept them; two retries from fresh global routes (806 nets each) did not
+  reduce them. 1,210 of them lay at the macro channel's south end (x 800 to 1,000,
+  y 0 to 200 um), the rest among the lanes where the trim had worked. The trial
+  was stopped there.
+
+The trim is not in the flow: it moves the early end by 0.05 ns and costs the
+routed database its convergence. Its code is not kept.

@@ -705,3 +705,53 @@ register skew 0.743 / 0.466 / 0.339 ns at ss / tt / ff, SRAM clock pins up to
 at ss). The failing setup path and the clock net both come from the tree's skew
 and its long upper nets; the met2 balancing, which takes the skew at ss of the
 detailed route from 1.144 to 0.736 ns (trial t8f), is for the next clean run.
+
+Setup by sizing in place (trials t9b and t9d)
+---------------------------------------------
+
+Route24j's failing setup path (above) runs through cells that the ECO stage could
+have sized: the eight ``clkbuf_2`` repeaters of the global route stage, each
+0.31 to 0.38 ns at ss. The ECO's ``repair_timing`` did not, since it reckons with
+buffers and clones whose new nets it cannot time (EST-0027): it read +0.113 ns
+at ss after its repair, and the antenna rounds ended at -1.084 ns.
+
+``size_for_setup`` (SETUP BY SIZING IN PLACE in ``flow/eco_setup.tcl``) runs
+``repair_timing -setup`` with buffering, cloning, pin swaps, buffer removal and
+downsizing all off, so every net keeps its extracted wire and the session's
+figures hold after the route. Each cell that it sizes is put back, and its larger
+cell is kept only where it fits in its row in place (``resize_in_place``); a cell
+without room is held (``set_dont_touch``) for the next of up to four passes, so
+that the repair looks for another cell on the path. It replaces the ECO's
+``repair_timing -setup`` (margin 0.10 ns) and runs in the slew repair after the
+antenna rounds (margin 0.10 ns, for the antenna session after it).
+
+Both trials read route24j's antenna rounds' result (``5_3_eco1_antenna.odb``)
+with its extraction at each corner, at four and three threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup WNS at ss in the slew repair's session
+     - Figure (ns)
+   * - Before the repair (route24j)
+     - -1.084
+   * - T9b: one pass, 12 cells sized; the 8 that fit kept
+     - -0.149
+   * - T9d: pass 2, 4 more kept, 4 without room held
+     - +0.022
+   * - T9d: pass 3, 2 more kept, none without room
+     - +0.121
+
+T9b went on through ``flow/eco_finish.tcl``: 10 cells added or resized, and the
+incremental detailed route ended at 0 violations. T9d stopped after the repair
+(``report_checks``: worst path +0.121 ns). Neither was extracted again or taken
+to sign-off; the next clean run carries the stage.
+
+A third change was tried and dropped. Kept out of the global route stage's slew
+and setup repairs (where it put a ``clkdlybuf4s15_1`` in as a fanout buffer,
+``fanout21006`` on the path above), with ``set_dont_use`` on the delay cells and
+``unset_dont_use`` ahead of each hold repair, the stage took 2,825 s in place of
+1,569 s (trial t9a against t8f, same placement and tree step but for the far
+subtrees in runs/clock_tree.rst); its first hold repair alone ran about 30
+minutes. The setup at its end was +0.067 ns at ss (t8f: +0.046 ns). Why the hold
+repair slowed was not found; sizing in the ECO serves the path instead.
