@@ -188,6 +188,130 @@ foreach entry $long_leaves {
 }
 utl::report "$split long leaves split"
 
+# FAR SUBTREES
+# The builder hangs a few subtrees on an upper net whose driver stands far away:
+# on route24j, clknet_6_33_0_clk_regs ran from its clkbuf_16 at (1807, 836) um to
+# three leaf buffers at x = 110 to 121 um, 1.9 mm of clock wire that read 0.835 ns
+# of slew at ss at sign-off (the limit is 0.75 ns) and put those leaves 0.3 ns
+# after the register mean, while other nets of the same depth had their drivers at
+# x = 500 to 775 um. A clock buffer more than 600 um from the driver of its net is
+# taken to the net of the same depth below the same port (counted in clock buffers
+# from the port, with no clock gate on the way) whose driver is nearest to it,
+# where that driver is less than half as far. Hung on that net itself, the five
+# leaves that moved on route24j's placement loaded one net with 16 leaves over
+# 600 by 1,000 um, and its far leaf read 0.977 ns at ss on the global route (trial
+# t9a). The buffers that go to one net are therefore grouped (within 300 um of a
+# group's first), and each group gets a clkbuf_16 of its own at its centre, fed
+# from the net above that net's driver: a sibling of the same depth, so that the
+# arrival stays that of the same depth over a shorter wire. The leaf balancing
+# below makes up what remains, and the SRAM branches, fed from the net above
+# their nearest leaf, follow.
+proc tree_depths {} {
+  global block
+  set depths {}
+  foreach port {clk apb_pclk} {
+    set pending [list [[$block findBTerm $port] getNet] 0]
+    while {[llength $pending]} {
+      set pending [lassign $pending net depth]
+      dict set depths [$net getName] [list $port $depth]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        lappend pending $output [expr {$depth + 1}]
+      }
+    }
+  }
+  return $depths
+}
+set depths [tree_depths]
+set by_level {}
+dict for {name entry} $depths {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+  dict lappend by_level $entry $net
+}
+set far_moves {}
+dict for {name entry} $depths {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found dx dy
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance <= 600000} continue
+    set best ""
+    set best_distance $distance
+    if {[dict exists $by_level $entry]} {
+      foreach other [dict get $by_level $entry] {
+        if {$other eq $net} continue
+        lassign [[$other getFirstOutput] getAvgXY] found ox oy
+        set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+    }
+    if {$best eq "" || $best_distance >= $distance / 2} {
+      utl::report [format "%s: %s %.0f um from its driver, no nearer net of depth %d" [$net getName] \
+        [$inst getName] [ord::dbu_to_microns $distance] [lindex $entry 1]]
+      continue
+    }
+    dict lappend far_moves [$best getName] [list $iterm $x $y]
+    utl::report [format "%s: %s %.0f um from its driver, to a sibling of %s (%.0f um)" [$net getName] \
+      [$inst getName] [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+}
+set far_buffers 0
+dict for {target moves} $far_moves {
+  set parent [[[[$block findNet $target] getFirstOutput] getInst] findITerm A]
+  set parent [$parent getNet]
+  set groups {}
+  foreach move $moves {
+    lassign $move iterm x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i 0] first fx fy
+      if {abs($x - $fx) + abs($y - $fy) <= 300000} {
+        lset groups $i end+1 $move
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $move]
+    }
+  }
+  foreach group $groups {
+    set cx [expr {[tcl::mathop::+ {*}[lmap move $group {lindex $move 1}]] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap move $group {lindex $move 2}]] / [llength $group]}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkbuf_far_$far_buffers]
+    $buffer setLocation [expr {$cx - 4000}] [expr {$cy - 1360}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set output [odb::dbNet_create $block clknet_far_$far_buffers]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach move $group {
+      set iterm [lindex $move 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    utl::report [format "clkbuf_far_%d: %d subtrees at (%.0f, %.0f) um, fed from %s" $far_buffers [llength $group] \
+      [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy] [$parent getName]]
+    incr far_buffers
+  }
+}
+utl::report "$far_buffers clock buffers for far subtrees"
+
 # ROOT BUFFERS
 # Each clock port drives one buffer beside its pin, so that the port's own net is
 # short and the trunk wire to the tree's root is driven by a clkbuf_16.

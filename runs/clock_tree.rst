@@ -913,3 +913,63 @@ in place, and an early leaf without one got one.
 
 The trim is not in the flow: it moves the early end by 0.05 ns and costs the
 routed database its convergence. Its code is not kept.
+
+Far subtrees (trials t9a and t9a2)
+----------------------------------
+
+Route24j's one electrical miss was the upper net ``clknet_6_33_0_clk_regs``: its
+clkbuf_16 at (1807, 836) um drove three leaf buffers at x = 110 to 121 um, 1.9 mm
+away (0.835 ns at ss at sign-off). On route24j's tree, 24 clock nets had a load
+more than 500 um from their driver. The tree step now takes each clock buffer
+more than 600 um from its net's driver to the net of the same depth (clock
+buffers from the port, no clock gate on the way) whose driver is nearest, where
+that driver is less than half as far (FAR SUBTREES in ``flow/cts.tcl``).
+
+* T9a hung the moved buffers on that net itself. Five leaves went to
+  ``clknet_6_12_0_clk_regs``, which then drove 16 leaves and two SRAM branches
+  over 600 by 1,000 um, and its far leaf read 0.977 ns at ss on the global
+  route's estimate.
+* T9a2, the version in the flow, groups the buffers that go to one net (within
+  300 um) and gives each group a clkbuf_16 of its own at its centre, fed from the
+  net above that net's driver, so that it is a sibling of the same depth: 15
+  buffers in five groups on route24j's placement, the three leaves of
+  ``clknet_6_33_0_clk_regs`` among them.
+
+Both trials ran the tree step, ``flow/cts_repair.tcl`` and the global route stage
+on route24j's placement (t9a at four threads with the delay-cell exclusion of
+runs/electrical.rst, t9a2 at eight without it). ``flow/check_clock_tree.sh`` on
+each ``5_1_grt.odb`` with the global route's estimated parasitics (written by
+``estimate_parasitics -global_routing -spef_file``, the slow corner's file at
+every corner), against t8f, the tree step at ``c182670``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route estimate (ss / tt / ff where three)
+     - T8f (``c182670``)
+     - T9a
+     - T9a2
+   * - Register skew (ns)
+     - 0.556 / 0.468 / 0.393
+     - 0.533 / 0.453 / 0.381
+     - 0.604 / 0.489 / 0.410
+   * - SRAM offset (ns)
+     - +0.388 / +0.342 / +0.294
+     - +0.351 / +0.318 / +0.276
+     - +0.413 / +0.359 / +0.307
+   * - Worst tree slew at ss (ns)
+     - 0.849
+     - 0.977
+     - 0.883
+   * - Setup WNS at ss at the stage's end (ns)
+     - +0.046
+     - +0.067
+     - +0.045
+
+T9a2's worst tree slews are on the two upper nets with no nearer net of their
+depth: ``clknet_6_15_0_clk_regs`` (0.883 ns at its far delay cells) and
+``clknet_6_32_0_clk_regs`` (0.727 ns), both of which passed sign-off on route24j
+after the ECO routed them again on met3 and met4; ``clknet_6_33_0_clk_regs`` no
+longer reaches across the die. The skew and the SRAM offset on the estimate are
+0.05 and 0.03 ns worse than t8f's, within what one tree step moves them, and both
+stay over their targets. It goes into the flow for the electrical miss.

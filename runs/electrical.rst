@@ -753,5 +753,8 @@ and setup repairs (where it put a ``clkdlybuf4s15_1`` in as a fanout buffer,
 ``unset_dont_use`` ahead of each hold repair, the stage took 2,825 s in place of
 1,569 s (trial t9a against t8f, same placement and tree step but for the far
 subtrees in runs/clock_tree.rst); its first hold repair alone ran about 30
-minutes. The setup at its end was +0.067 ns at ss (t8f: +0.046 ns). Why the hold
-repair slowed was not found; sizing in the ECO serves the path instead.
+minutes. The setup at its end was +0.067 ns at ss (t8f: +0.046 ns). T9a ran
+beside three other runs, 20 threads on 15 cores; the same stage without the
+exclusion, alone at eight threads (trial t9a2), took 1,467 s, so the load and
+the exclusion were not told apart. It was dropped for the time it may cost;
+sizing in the ECO serves the path instead.
