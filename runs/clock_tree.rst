@@ -973,3 +973,84 @@ after the ECO routed them again on met3 and met4; ``clknet_6_33_0_clk_regs`` no
 longer reaches across the die. The skew and the SRAM offset on the estimate are
 0.05 and 0.03 ns worse than t8f's, within what one tree step moves them, and both
 stay over their targets. It goes into the flow for the electrical miss.
+
+Leaves trimmed on the global route (trial t9g)
+----------------------------------------------
+
+The trim of trial t9c, moved ahead of the detailed route: a stage of its own,
+``4_3_trim`` (``flow/clock_trim.tcl``), between the tree's repair and the global
+route stage. It routes the tree's database globally with the global route stage's
+layers, reads the register arrivals of ``clk`` at ss on the global route's
+parasitics (midway between early and late), and in three rounds resizes or
+inserts balancing delay cells; each round's cells are legalised and routed again
+globally before the next. Since only leaves behind a delay cell can be made
+earlier, the target is the 95th percentile of the leaves' mean arrivals, not the
+mean. A first try inside the global route stage's own session stopped its
+repair_design on the estimator's invalid parasitics (EST-0104), hence the stage.
+
+Trial t9g ran it on t9a2's tree (the tree of ``942cab3`` on route24j's placement;
+six threads), then the global route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trim round (session's figures, ss)
+     - Register range (ns)
+     - Skew (ns)
+     - Target (ns)
+     - SRAM pins from the mean (ns)
+     - Cells resized / inserted
+   * - 1
+     - 4.926 to 5.461
+     - 0.536
+     - 5.223
+     - 0.351
+     - 499 / 80
+   * - 2
+     - 5.074 to 5.462
+     - 0.388
+     - 5.290
+     - 0.258
+     - 311 / 24
+   * - 3
+     - 5.096 to 5.462
+     - 0.366
+     - 5.356
+     - 0.198
+     - 402 / 6
+   * - After
+     - 5.161 to 5.480
+     - 0.319
+     - 
+     - 0.121
+     - 
+
+The stage took 350 s, and the global route stage after it 1,535 s, ending at setup
++0.057 ns at ss and hold +0.176 / +0.100 ns at tt / ff (t9a2: +0.045, +0.190 /
++0.100). ``flow/check_clock_tree.sh`` on its ``5_1_grt.odb`` with the global
+route's estimated parasitics, as for t9a2 above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route estimate (ss / tt / ff)
+     - T9a2 (no trim)
+     - T9g (trimmed)
+   * - Register mean arrival (ns)
+     - 5.309 / 3.072 / 2.135
+     - 5.549 / 3.204 / 2.222
+   * - Register skew (ns)
+     - 0.604 / 0.489 / 0.410
+     - 0.349 / 0.349 / 0.310
+   * - SRAM offset (ns)
+     - +0.413 / +0.359 / +0.307
+     - 0.148 / 0.205 / 0.200 (largest distance)
+   * - Worst tree slew at ss (ns)
+     - 0.883
+     - 0.838
+
+On the global route the skew at ss is within the 0.4 ns target for the first
+time; the SRAM pins are not, and being trimmed at ss they sit further off at tt
+and ff. The insertion delay at ss grows by 0.24 ns. After detailed routing the
+skew has grown by 0.15 to 0.2 ns in earlier runs (t8f: 0.556 to 0.736 ns), so the
+detailed route will tell whether the target holds; t9g has not been detail-routed.
