@@ -31,12 +31,29 @@ OPEN with 28 groups passed (`runs/revb.rst`, "Route24i"). Release 1.0 has not be
 made, because it needs SIGNOFF PASS.
 
 Route24j carried the SRAM clock branches of the tree step (tree trial t8a) and the
-slew repair after the antenna rounds. Since route24j the flow has two changes that
-no clean run has signed off yet: the leaves and SRAM branches are balanced with
-clock wires timed on met2, the router's leaf layers (register skew of the detailed
-route at ss 1.144 -> 0.736 ns, trials t8e and t8f; `runs/clock_tree.rst`), and the
-ECO routes the nets of a stuck incremental route again from fresh global routes
-(`runs/electrical.rst`).
+slew repair after the antenna rounds. Since route24j the flow has five changes
+that no clean run has signed off yet:
+
+- The leaves and SRAM branches are balanced with clock wires timed on met2, the
+  router's leaf layers (register skew of the detailed route at ss 1.144 -> 0.736
+  ns, trials t8e and t8f; `runs/clock_tree.rst`).
+- The ECO routes the nets of a stuck incremental route again from fresh global
+  routes (`runs/electrical.rst`).
+- Far subtrees (`942cab3`): a clock buffer more than 600 um from its net's driver
+  gets a sibling buffer of the same depth nearer to it; route24j's electrical miss,
+  a 1.9 mm upper clock net, is gone from the tree (trial t9a2; `runs/clock_tree.rst`).
+- Setup is repaired in the ECO and after the antenna rounds by sizing cells up in
+  place only, which keeps every extracted wire valid (`ef1b902`): on route24j's
+  antenna rounds' result setup at ss went from -1.084 to +0.121 ns in the session
+  (trials t9b and t9d; `runs/electrical.rst`).
+- Clock trim on the global route (`e21057a`), a stage of its own that resizes and
+  inserts balancing delay cells on the global route's parasitics: register skew at
+  ss on the global route 0.604 -> 0.349 ns, SRAM offset +0.413 -> 0.148 ns (trial
+  t9g; `runs/clock_tree.rst`).
+
+Two clean `make signoff` runs were under way when these figures were written:
+route24k (placement at `73aac09`, the tree step onwards at `942cab3`, with the
+first four changes) and route24l (all at `e21057a`). Neither had reached sign-off.
 
 ## Targets and results
 
@@ -128,49 +145,36 @@ Closed:
   `HOME` on this machine, beside two flow runs (4 minutes 58 seconds at `98eff36`),
   down from 48 minutes (`runs/ci_time.rst`).
 
-Open (each in `signoff/pending` with its figure and cause):
+Open (each in `signoff/pending` with its figure and cause, or named here):
 
 - Not signed off. Route24j leaves two sign-off items. Setup misses by 0.751 ns at
   ss on `u_peak_unit/first_free[6]` to `u_peak_table/amp_q_q[292]`, whose capture
   clock arrives 0.566 ns before its launch clock and whose net runs through eight
   `clkbuf_2` wire buffers of the global route stage's repair; the ECO's own
-  estimate had read +0.113 ns before its route retry. The upper clock net
-  `clknet_6_33_0_clk_regs` reads 0.835 ns of slew at ss although the ECO routed it
-  again on met3 and met4. Both follow the tree's skew and long upper nets; the
-  met2 balancing (after route24j) took the skew at ss of the detailed route from
-  1.144 to 0.736 ns (trial t8f) and has not been signed off. Route24j's ECO route
-  stuck at the macro channel's south end three times; the retry from fresh global
-  routes that cleared it is now in the ECO stage and has run only by hand. The
-  antenna and electrical misses of route24i (one antenna net; `net17627` at 1.029
-  ns after a sixth round) did not recur in route24j, which ran the slew repair and
-  a second antenna session after its antenna rounds.
-- Clock tree, after four attempts (`runs/clock_tree.rst`): register skew 0.743 ns
-  and SRAM clock pins +0.252 ns from the register mean at ss on route24j (0.723 ns
-  and +0.344 ns on route24i), with the
-  two upper clock nets on met3 and met4 (0.904 ns and +0.560 ns on route24h,
-  1.209 ns and +0.535 ns on route24g). Routing every upper clock net again on met3
-  and met4 took 0.04 ns off the skew (trial t8c) and was not kept. The check now
-  fails on register skew over 0.4 ns at ss as well as on the SRAM offset; before
-  `a102f1f` it reported the skew without judging it. Its other own checks (floorplan, scan shift through
-  all eight chains, four-state reset, utilization, SRAM pin slew) pass. The router
-  puts 75 to 92% of the tree on met1 and met2 against the tree step's met3 estimate.
-- Revision B on route24i: SIGNOFF OPEN, on revision A's clock-pin slew at tt only
-  (`runs/revb.rst`, "Route24i").
+  estimate had read +0.113 ns, since its repair counted on buffers and clones whose
+  nets it could not time. The upper clock net `clknet_6_33_0_clk_regs` reads 0.835
+  ns of slew at ss although the ECO routed it again on met3 and met4. The flow now
+  has a change against each (far subtrees; setup by sizing in place) and the clock
+  trim; route24k and route24l will show them signed off or not. Route24j's ECO
+  route stuck at the macro channel's south end three times; the retry from fresh
+  global routes that cleared it is in the ECO stage and has run only by hand.
+- Clock tree (`signoff/pending`), after six attempts (`runs/clock_tree.rst`):
+  register skew 0.743 ns and SRAM clock pins +0.252 ns from the register mean at ss
+  on route24j (0.723 ns and +0.344 ns on route24i). Balancing on met2 took the
+  detailed route's skew at ss from 1.144 to 0.736 ns (t8f); routing every upper
+  clock net again on met3 and met4 took 0.04 ns off (t8c, not kept); a trim in the
+  ECO on the routed database moved the early end by 0.05 ns and stuck the route
+  (t9c, dropped); the trim on the global route reads 0.349 ns at ss there and an
+  SRAM offset of 0.148 ns (t9g), not yet detail-routed; in earlier runs the skew
+  grew by 0.15 to 0.2 ns from the global route to the detailed route. The check fails on register
+  skew over 0.4 ns at ss as well as on the SRAM offset since `a102f1f`. The other
+  own checks (floorplan, scan shift through all eight chains, four-state reset,
+  utilization, SRAM pin slew) pass on route24j.
+- Revision B on route24j: SIGNOFF FAIL with 26 groups passed and 19 cells changed,
+  only on revision A's setup path and upper clock net (`runs/revb.rst`,
+  "Route24j"); its scan shift own check had not ended when it was recorded.
 - Release 1.0: `signoff run --release` needs SIGNOFF PASS for both levels, so no
   release has been made.
-- One `make signoff` from a clean checkout, route24h, ran at `fd8c18f` after a
-  start at `f4d66ad` whose stages before the ECO have the same inputs
-  (`runs/electrical.rst`). It reproduced route24g's detailed route violation for
-  violation, then ended at SIGNOFF FAIL on two antenna nets, with electrical and
-  clocks open. Of its changes against route24g-e1, the reroute of seven upper
-  clock nets was dropped again (`941e1bf`). The antenna stage now repairs 20%
-  under the limit in up to five rounds: run on route24h's ECO route (route24h-a),
-  it left no net that sign-off's antenna group fails. No clean run has yet been
-  made with the flow as it now stands: route24i ran the ECO stage of `31f5c87`
-  with five antenna rounds and the tree step before the leaf split. In route24h, revision B's ECO was killed
-  by the out-of-memory killer while other runs shared the machine, so revision B
-  has no sign-off run on route24h; its rebuilt ECO passed the scan shift check
-  (`runs/revb.rst`).
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
