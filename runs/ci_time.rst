@@ -180,6 +180,10 @@ After
        beside an antenna session at nine threads and a detailed route at six
      - 6 min 13 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``cc07b5e``, 15 cores,
+       beside a detailed route at eight threads and a synthesis
+     - 6 min 19 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven
