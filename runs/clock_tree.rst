@@ -1054,3 +1054,21 @@ time; the SRAM pins are not, and being trimmed at ss they sit further off at tt
 and ff. The insertion delay at ss grows by 0.24 ns. After detailed routing the
 skew has grown by 0.15 to 0.2 ns in earlier runs (t8f: 0.556 to 0.736 ns), so the
 detailed route will tell whether the target holds; t9g has not been detail-routed.
+
+Repeaters for far subtrees that stay (trial t9h), dropped
+---------------------------------------------------------
+
+The far subtrees with no nearer net of their depth stay on their nets; on t9a2's
+and t9g's global routes ``clknet_6_15_0_clk_regs`` (loads up to 1,530 um away)
+had the tree's worst slew (0.883 and 0.838 ns at ss), and its SRAM branch,
+``u_win3/u_macro/clk0``, stayed the latest SRAM pin after the trim (+0.148 ns at
+ss, +0.205 ns at tt, t9g). Trial t9h put each group of such subtrees whose middle
+lay more than 900 um from its net's driver behind a clkbuf_16 repeater halfway
+(seven repeaters on route24j's placement, on ``clknet_6_32_0``, ``6_15_0``,
+``6_13_0``, ``6_5_0``, ``6_1_0`` and ``6_0_0``), then ran the trim stage (four
+threads). The repeated subtrees became the late end, which the trim cannot move:
+before the trim the registers spread from 4.956 to 5.614 ns (t9g: 4.926 to 5.461),
+and after it the skew read 0.446 ns at ss and the SRAM pins up to 0.171 ns from
+the mean (t9g: 0.319 and 0.121 ns). The trial was stopped before its global route
+stage, and the repeaters are not in the flow; the ECO's reroute of clock nets over
+0.70 ns on met3 and met4 serves those two nets, as on route24j.
