@@ -129,16 +129,22 @@ eco_round = \
 	$(call eco_extract,$(1),$(2)); \
 	$(STAGE) 5_3_eco$(1) env ULRX_ECO_ROUND=$(1) ULRX_ECO_IN=$(2) ULRX_ECO_SPEF=$(BUILD)/5_3_eco$(1)_ \
 	  ULRX_ECO_OUT=$(BUILD)/5_3_eco$(1)_route.odb $(OPENROAD) flow/eco_route.tcl || exit 1; \
+	$(STAGE) 5_3_reroute$(1) env ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_route.odb \
+	  ULRX_DRC=$(BUILD)/reports/eco$(1)_route_drc.rpt ULRX_ECO_OUT=$(BUILD)/5_3_eco$(1)_route.odb \
+	  $(OPENROAD) flow/eco_reroute.tcl || exit 1; \
 	$(STAGE) 5_3_antenna$(1) env ULRX_ECO_ROUND=$(1) ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_route.odb \
 	  ULRX_ECO_OUT=$(BUILD)/5_3_eco$(1)_antenna.odb $(OPENROAD) flow/eco_antenna.tcl || exit 1; \
 	$(call eco_extract,$(1)_slew,$(BUILD)/5_3_eco$(1)_antenna.odb); \
 	$(STAGE) 5_3_slew$(1) env ULRX_ECO_ROUND=$(1)_slew ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_antenna.odb \
 	  ULRX_ECO_SPEF=$(BUILD)/5_3_eco$(1)_slew_ ULRX_ECO_OUT=$(BUILD)/5_3_eco$(1)_slew_route.odb \
 	  $(OPENROAD) flow/eco_slew.tcl || exit 1; \
+	$(STAGE) 5_3_reroute$(1)_slew env ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_slew_route.odb \
+	  ULRX_DRC=$(BUILD)/reports/eco$(1)_slew_route_drc.rpt ULRX_ECO_OUT=$(BUILD)/5_3_eco$(1)_slew_route.odb \
+	  $(OPENROAD) flow/eco_reroute.tcl || exit 1; \
 	$(STAGE) 5_3_antenna$(1)_slew env ULRX_ECO_ROUND=$(1)_slew ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_slew_route.odb \
 	  ULRX_ECO_OUT=$(3) $(OPENROAD) flow/eco_antenna.tcl || exit 1
 $(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_setup.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_finish.tcl \
-    flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
+    flow/eco_reroute.tcl flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
 	$(call eco_round,1,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb)
 
 $(BUILD)/5_4_fill.odb: $(call hashed,flow/fill.tcl $(COMMON_TCL) $(BUILD)/5_3_eco.odb)

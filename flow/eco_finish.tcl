@@ -131,55 +131,10 @@ if {$failed} {
 }
 
 # STUCK ROUTES
-# On route24j's routed database the ECO's incremental route stopped at 1,691
-# violations (1,544 shorts), 1,084 of them at the macro channel's south end among
-# the port nets and their diodes, and 50 more iterations did not reduce them: the
-# nets kept the guides that the incremental global route had given them. Routed
-# again from fresh global routes, in a session of its own on that result, the 465
-# nets named in the violations reached 0 violations in 14 iterations. Where the
-# route ends with violations, their nets are therefore marked as changed for the
-# global router (a diode_2 created on the net and removed at once, as for the clock
-# nets above), their wires removed, and the global and detailed routes run again,
-# up to three times.
-proc violation_nets {report} {
-  set nets {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {![regexp {srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        dict set nets $name 1
-      }
-    }
-  }
-  close $file
-  return [dict keys $nets]
-}
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-for {set retry 0} {$retry < 3} {incr retry} {
-  set names [violation_nets build/ulrx/reports/eco${round}_route_drc.rpt]
-  if {![llength $names]} break
-  global_route -start_incremental
-  set marked 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set marker [odb::dbInst_create $block $diode_master eco_reroute_mark]
-    [$marker findITerm DIODE] connect $net
-    odb::dbInst_destroy $marker
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr marked
-  }
-  utl::report "Route retry $retry: $marked nets in violation routed again from fresh global routes"
-  global_route -end_incremental
-  detailed_route \
-    -output_drc build/ulrx/reports/eco${round}_route_drc.rpt \
-    -drc_report_iter_step 2 \
-    -save_guide_updates \
-    -verbose 1
-}
+# Where the route ends with violations, the nets named in them are routed again
+# from fresh global routes in a session of their own (flow/eco_reroute.tcl, the
+# next stage): in this session three such retries left route24k's 620 violations
+# exactly as they were, where the session of its own took them to 0.
 
 # The antenna rounds run in a session of their own (flow/eco_antenna.tcl): in this
 # one, after the diodes above were removed, repair_antennas stopped with a
