@@ -758,3 +758,28 @@ beside three other runs, 20 threads on 15 cores; the same stage without the
 exclusion, alone at eight threads (trial t9a2), took 1,467 s, so the load and
 the exclusion were not told apart. It was dropped for the time it may cost;
 sizing in the ECO serves the path instead.
+
+Route24k's ECO route and a reroute in a session of its own (trial t9i)
+----------------------------------------------------------------------
+
+Route24k is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone at eight
+threads: synthesis and placement at ``73aac09`` (``3_place.odb`` byte for byte
+route24j's), then a stop, and the tree step onwards at ``942cab3`` (far subtrees,
+setup by sizing in place). Its ECO session read setup -0.390 ns at ss, 437 slew
+and 2 capacitance pins before its repairs; sizing in place took setup to
+-0.246, then -0.031 ns in two passes (15 cells kept, 11 without room), and a
+third pass found no move. Its incremental route ended at 620 violations (563
+shorts), spread over the die along long rerouted nets: the upper clock nets
+``clknet_6_32_0_clk_regs`` and ``clknet_6_15_0_clk_regs`` (routed again on met3
+and met4, with ``clknet_6_13_0_clk_regs``), the data repeater nets and
+``u_peak_table/net5818``. The three retries from fresh global routes in the same
+session each ended at exactly 620.
+
+Trial t9i read that result in a session of its own (``flow/eco_reroute.tcl``,
+four threads): the 277 nets named in the violations, with their wires removed and
+routed again from fresh global routes, reached 0 violations in 5 iterations.
+Route24k's own antenna session, which also reads the database in a session of its
+own, ended at 0 violations on the stuck route as well (its first round's detailed
+route went from 12 to 0), so route24k goes on unchanged. The reroute is now a
+stage after the ECO and after the slew repair (``5904bff``), and the in-session
+retries are gone.
