@@ -777,7 +777,8 @@ session each ended at exactly 620.
 
 Trial t9i read that result in a session of its own (``flow/eco_reroute.tcl``,
 four threads): the 277 nets named in the violations, with their wires removed and
-routed again from fresh global routes, reached 0 violations in 5 iterations.
+routed again from fresh global routes, reached 0 violations in 7 iterations
+(2,270 after the first).
 Route24k's own antenna session, which also reads the database in a session of its
 own, ended at 0 violations on the stuck route as well (its first round's detailed
 route went from 12 to 0), so route24k goes on unchanged. The reroute is now a
