@@ -51,9 +51,19 @@ that no clean run has signed off yet:
   ss on the global route 0.604 -> 0.349 ns, SRAM offset +0.413 -> 0.148 ns (trial
   t9g; `runs/clock_tree.rst`).
 
-Two clean `make signoff` runs were under way when these figures were written:
-route24k (placement at `73aac09`, the tree step onwards at `942cab3`, with the
-first four changes) and route24l (all at `e21057a`). Neither had reached sign-off.
+Two clean `make signoff` runs were under way when these figures were written, at
+eight threads each; neither had reached sign-off:
+
+- Route24k: placement at `73aac09`, the tree step onwards at `942cab3` (the first
+  four changes). Its ECO session read setup -0.390 ns at ss before its repairs and
+  -0.031 ns after sizing in place; its route stuck at 620 violations, which its
+  antenna session, a session of its own, took to 0 (as did the reroute stage now
+  in the flow, trial t9i; `runs/electrical.rst`). The slew repair after the antenna
+  rounds read 0 slew and 0 capacitance pins and setup -0.030 ns at ss, sized three
+  cells up in place to +0.084 ns, and routed clean.
+- Route24l: all at `e21057a` (with the clock trim stage, whose figures equal
+  t9g's), in its detailed route. The ECO's reroute stage (`5904bff`) comes in after
+  its detailed route.
 
 ## Targets and results
 
