@@ -7,28 +7,25 @@ lanes, sends soft symbols of the strongest users to the FEC decoder, and rebuild
 subtracts two users per pass with the decoder's decisions. It is one flat block in
 sky130hd at 80 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Routed ulrx, run route24j](runs/ulrx_route.png)
+![Routed ulrx, run route24k](runs/ulrx_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are
 in [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/),
 and the integration notes for the chip are in [doc/integration.rst](doc/integration.rst).
 
-**The design is not signed off.** Route24j, one `make signoff` from a clean
-checkout with two stops (placement at `04a12ab`, tree to detailed route at
-`7e58a51`) and its ECO stage finished by hand at `fd5af54` after the ECO's
-incremental route stuck (`runs/electrical.rst`, "Route24j"), ends at SIGNOFF FAIL
-for `ulrx` with 25 groups passed (`runs/reports/signoff_route24j.txt`, recorded in
-`runs/signoff.csv`). Clock-pin slew at tt passes for the first time (125.8 ps, no
-pin over 150 ps), as do antenna, routing, DRC, LVS, equivalence, IR and the bench.
-Setup fails at -0.751 ns at ss on one path with 0.566 ns of clock skew against
-it, and electrical on one upper clock net at 0.835 ns at ss. Its revision B, in the same
-run, is SIGNOFF FAIL with 26 groups passed on revision A's two misses
-(`runs/reports/signoff_revb_route24j.txt`). Route24i, the run
-before, ended at SIGNOFF FAIL with 26 groups passed (one antenna net, clock-pin
-slew at tt; `runs/reports/signoff_route24i.txt`), and its revision B at SIGNOFF
-OPEN with 28 groups passed (`runs/revb.rst`, "Route24i"). Release 1.0 has not been
-made, because it needs SIGNOFF PASS.
+**Revision A (`ulrx`) reaches SIGNOFF PASS in route24k; the design as a whole is
+not signed off.** Route24k is one `make signoff` from a clean checkout at eight
+threads with one stop (placement at `73aac09`, the tree step onwards at `942cab3`,
+far subtrees and setup by sizing in place): `SIGNOFF PASS ulrx: 28 passed`
+(`runs/reports/signoff_route24k.txt`, recorded in `runs/signoff.csv`), with setup
++0.123 ns at ss (`fe_valid` to `u_sample_writer/win_din0[18]`) and hold +0.0001 ns
+at ff (`fec_dec_data[7]` to `u_dec_fifo/in_data[7]`, a port path). Open: the own
+clock-tree check (`signoff/pending`), and revision B, whose ECO and sign-off on
+route24k's layout were still running when this was written. Release 1.0 needs
+SIGNOFF PASS for both levels and has not been made. Route24j, the run before,
+ended at SIGNOFF FAIL with 25 groups passed (setup -0.751 ns at ss, one upper clock
+net at 0.835 ns; `runs/reports/signoff_route24j.txt`).
 
 Route24j carried the SRAM clock branches of the tree step (tree trial t8a) and the
 slew repair after the antenna rounds. Since route24j the flow has five changes
@@ -82,10 +79,10 @@ typical-only view, so SRAM paths are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | +0.064 ns; met at tt and ff (route24j: -0.751 ns, one path) | `signoff run` slack, route24h-t7d |
+| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | +0.123 ns; met at tt and ff (route24j: -0.751 ns, one path) | `signoff run` slack, route24k |
 | Setup, `scan`, 40 ns | slack >= 0 | met at every corner | `signoff run` slack, route24h-t7d |
-| Hold at ss, tt and ff | slack >= 0 | met, worst +0.010 ns | `signoff run` slack, route24h-t7d |
-| Slew and capacitance | Liberty and SDC limits | met at every corner in both modes (route24j: 6 slew pins at ss on one upper clock net, 0.835 ns; 36 slew and 4 capacitance pins on route24h) | `signoff run` electrical, route24h-t7d |
+| Hold at ss, tt and ff | slack >= 0 | met, worst +0.0001 ns at ff on a port path (route24j: +0.052 ns) | `signoff run` slack, route24k |
+| Slew and capacitance | Liberty and SDC limits | met at every corner in both modes (route24j: 6 slew pins at ss on one upper clock net, 0.835 ns) | `signoff run` electrical, route24k |
 | Clock-pin slew at tt | 150 ps | 125.8 ps, no pin over (199.1 ps on 15 pins in route24h-t7d and route24i) | `signoff run` clocks, route24j |
 | Port-register skew | within 0.5 ns of the mean | 0.381 ns at ss | `signoff run` clocks, route24h-t7d |
 | Uncertainty, port delays, drivers, loads | locked limits | sdc, constrained and exceptions groups pass | `signoff run`, route24g-e1 |
