@@ -192,6 +192,28 @@ are named in each row.
      - not read
      - not routed
      - not recorded
+   * - route24j
+     - ``2d01710``, placement ``04a12ab``, tree onwards ``7e58a51``, ECO remainder
+       by hand at ``fd5af54``
+     - ``make signoff`` from a clean checkout at eight threads with stops; sign-off
+       recorded (``reports/signoff_route24j.txt``)
+     - -0.751 / met (extracted, ss)
+     - -22.25 (func, ss)
+     - +0.052
+     - 0
+     - SIGNOFF FAIL, 25 groups passed: setup and one upper clock net's slew
+     - 780,948 (cell area)
+   * - route24k
+     - ``2d01710``, placement ``73aac09``, tree onwards ``942cab3``
+     - ``make signoff`` from a clean checkout at eight threads, one stop; sign-off
+       recorded (``reports/signoff_route24k.txt``)
+     - +0.123 / met (extracted, ss)
+     - 0
+     - +0.0001 (ff, port path)
+     - 0
+     - SIGNOFF PASS for ``ulrx``, 28 groups passed; DRC, LVS, routing, antenna
+       and electrical pass
+     - 780,307 (cell area)
 
 Records:
 
@@ -210,8 +232,9 @@ Records:
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,
   ``reports/signoff_route24h_t7d.txt``, ``reports/signoff_route24i.txt``,
-  ``reports/signoff_revb_route24i.txt`` and
-  ``reports/signoff_route24i_a.txt``: the
+  ``reports/signoff_revb_route24i.txt``, ``reports/signoff_route24i_a.txt``,
+  ``reports/signoff_route24j.txt``, ``reports/signoff_revb_route24j.txt`` and
+  ``reports/signoff_route24k.txt``: the
   verdict lines of the whole sign-off runs.
   ``reports/own_checks_route24d.txt``, ``reports/own_checks_route24e.txt`` and
   ``reports/own_checks_route24g.txt``: the project's own checks (the fault runs are
