@@ -89,7 +89,7 @@ typical-only view, so SRAM paths are estimates.
 | Utilization | 46% at RTL freeze | 46.6% placed, 48.3% final (core 2,786.22 x 2,322.88 um) | route24g, `flow/utilization.py` |
 | Outline | die area at most 6,581,000 um2, aspect about 1.2 | 6,580,138 um2 (2,806.46 x 2,344.64 um), aspect 1.20 | `signoff run` goals, route24g-e1 |
 | Signal layers | met1 to met4 | met1 to met4; global route overflow 0 (23.3% usage); detailed route and the ECO's incremental route 0 violations; routing passes; antenna fails on one net (ratio 518.5 against 400 on met3) on route24h-t7d, and passed on route24g-e1, whose DRC and LVS pass | `signoff run`, route24h-t7d and route24g-e1 |
-| Register skew, SRAM clock pins | skew at most 0.4 ns at ss; SRAM pins within 0.1 ns of the register mean | skew 0.743 / 0.466 / 0.339 ns at ss / tt / ff; SRAM pins up to +0.252 ns at ss (route24i 0.723 ns and +0.344 ns) | `flow/check_clock_tree.sh`, route24j (`runs/reports/own_checks_route24j.txt`) |
+| Register skew, SRAM clock pins | skew at most 0.4 ns at ss; SRAM pins within 0.1 ns of the register mean | skew 0.719 / 0.492 / 0.398 ns at ss / tt / ff; SRAM pins up to +0.188 ns at ss (route24j 0.743 ns and +0.252 ns) | `flow/check_clock_tree.sh`, route24k (`runs/reports/own_checks_route24k.txt`) |
 | Static IR drop | 3% per rail | 0.38% (6.77 mV) worst rail | `signoff run` ir, route24g-e1 |
 | Power | none set | 168.2 mW at tt on the workload | `signoff run` power, route24g-e1 |
 | Stall-free pass | at most 2,064 cycles | 2,055 cycles | bench `test=workload`, `signoff run`, route24g-e1 |
@@ -166,8 +166,9 @@ Open (each in `signoff/pending` with its figure and cause, or named here):
   route stuck at the macro channel's south end three times; the retry from fresh
   global routes that cleared it is in the ECO stage and has run only by hand.
 - Clock tree (`signoff/pending`), after six attempts (`runs/clock_tree.rst`):
-  register skew 0.743 ns and SRAM clock pins +0.252 ns from the register mean at ss
-  on route24j (0.723 ns and +0.344 ns on route24i). Balancing on met2 took the
+  register skew 0.719 ns and SRAM clock pins +0.188 ns from the register mean at ss
+  on route24k, the run whose `ulrx` signs off; its other own checks pass
+  (`runs/reports/own_checks_route24k.txt`). Route24j read 0.743 ns and +0.252 ns. Balancing on met2 took the
   detailed route's skew at ss from 1.144 to 0.736 ns (t8f); routing every upper
   clock net again on met3 and met4 took 0.04 ns off (t8c, not kept); a trim in the
   ECO on the routed database moved the early end by 0.05 ns and stuck the route
