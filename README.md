@@ -48,19 +48,19 @@ that no clean run has signed off yet:
   ss on the global route 0.604 -> 0.349 ns, SRAM offset +0.413 -> 0.148 ns (trial
   t9g; `runs/clock_tree.rst`).
 
-Two clean `make signoff` runs were under way when these figures were written, at
-eight threads each; neither had reached sign-off:
+Two clean `make signoff` runs followed, at eight threads each:
 
 - Route24k: placement at `73aac09`, the tree step onwards at `942cab3` (the first
-  four changes). Its ECO session read setup -0.390 ns at ss before its repairs and
-  -0.031 ns after sizing in place; its route stuck at 620 violations, which its
-  antenna session, a session of its own, took to 0 (as did the reroute stage now
-  in the flow, trial t9i; `runs/electrical.rst`). The slew repair after the antenna
-  rounds read 0 slew and 0 capacitance pins and setup -0.030 ns at ss, sized three
-  cells up in place to +0.084 ns, and routed clean.
+  four changes), SIGNOFF PASS for `ulrx` (above). Its ECO session read setup
+  -0.390 ns at ss before its repairs and -0.031 ns after sizing in place; its route
+  stuck at 620 violations, which its antenna session, a session of its own, took
+  to 0 (as did the reroute stage now in the flow, trial t9i; `runs/electrical.rst`).
+  The slew repair after the antenna rounds read 0 slew and 0 capacitance pins and
+  setup -0.030 ns at ss, sized three cells up in place to +0.084 ns, and routed
+  clean. Its revision B was running when this was written.
 - Route24l: all at `e21057a` (with the clock trim stage, whose figures equal
-  t9g's), in its detailed route. The ECO's reroute stage (`5904bff`) comes in after
-  its detailed route.
+  t9g's), in its detailed route when this was written. The ECO's reroute stage
+  (`5904bff`) comes in after its detailed route.
 
 ## Targets and results
 
@@ -154,17 +154,14 @@ Closed:
 
 Open (each in `signoff/pending` with its figure and cause, or named here):
 
-- Not signed off. Route24j leaves two sign-off items. Setup misses by 0.751 ns at
-  ss on `u_peak_unit/first_free[6]` to `u_peak_table/amp_q_q[292]`, whose capture
-  clock arrives 0.566 ns before its launch clock and whose net runs through eight
-  `clkbuf_2` wire buffers of the global route stage's repair; the ECO's own
-  estimate had read +0.113 ns, since its repair counted on buffers and clones whose
-  nets it could not time. The upper clock net `clknet_6_33_0_clk_regs` reads 0.835
-  ns of slew at ss although the ECO routed it again on met3 and met4. The flow now
-  has a change against each (far subtrees; setup by sizing in place) and the clock
-  trim; route24k and route24l will show them signed off or not. Route24j's ECO
-  route stuck at the macro channel's south end three times; the retry from fresh
-  global routes that cleared it is in the ECO stage and has run only by hand.
+- Revision A signs off in route24k. Route24j's two sign-off items are gone there:
+  setup (-0.751 ns at ss on `u_peak_unit/first_free[6]` to
+  `u_peak_table/amp_q_q[292]`, through eight `clkbuf_2` wire buffers) now +0.123
+  ns after sizing in place, and the 1.9 mm upper clock net
+  `clknet_6_33_0_clk_regs` no longer exists (far subtrees). Hold at ff is met by
+  0.0001 ns on a port path, with no margin left. Route24k's ECO route stuck at 620
+  violations, which its antenna session cleared; the reroute stage (`5904bff`) now
+  does that in the flow.
 - Clock tree (`signoff/pending`), after six attempts (`runs/clock_tree.rst`):
   register skew 0.719 ns and SRAM clock pins +0.188 ns from the register mean at ss
   on route24k, the run whose `ulrx` signs off; its other own checks pass
