@@ -1072,3 +1072,47 @@ and after it the skew read 0.446 ns at ss and the SRAM pins up to 0.171 ns from
 the mean (t9g: 0.319 and 0.121 ns). The trial was stopped before its global route
 stage, and the repeaters are not in the flow; the ECO's reroute of clock nets over
 0.70 ns on met3 and met4 serves those two nets, as on route24j.
+
+The trim after detailed routing (route24l)
+------------------------------------------
+
+Route24l, the clean run at ``e21057a``, carries the trim stage; its figures up to
+the global route equal t9g's. ``flow/check_clock_tree.sh`` on its
+``5_2_route.odb`` with the nominal extraction of that database (the ECO stage's
+``5_3_eco1_nom.spef``, the same file at every corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ss / tt / ff)
+     - T9g's global route (estimate)
+     - Route24l's detailed route (extracted)
+   * - Register mean arrival (ns)
+     - 5.549 / 3.204 / 2.222
+     - 5.477 / 3.181 / 2.215
+   * - Register skew (ns)
+     - 0.349 / 0.349 / 0.310
+     - 0.724 / 0.513 / 0.424
+   * - SRAM offset (ns)
+     - 0.148 / 0.205 / 0.200
+     - 0.198 / 0.262 / 0.248
+   * - Worst tree slew at ss (ns)
+     - 0.838
+     - 0.892
+
+The trim's gain does not survive the detailed route: the skew at ss returns to
+route24k's (0.719 ns at sign-off, without the trim). A copy of the check that
+lists each register's arrival (func, ss; a trial script, not in the flow), run on
+both, shows a shift that is systematic, not scattered: against the mean, the
+lane-gated leaves moved up to 0.18 ns earlier from the global route to the
+detailed route (``g_lane[8]``, ``[11]``, ``[13]``, ``[18]``, ``[19]`` among them),
+and ungated leaves of ``clk_regs`` numbered 127 to 213 up to 0.27 ns later. The
+1st and 99th percentiles of the registers went from 5.377 and 5.699 ns (spread
+0.322) on the global route to 5.218 and 5.822 ns (0.604) after it. The detailed
+route lays the upper nets of ``clk_regs`` that feed those leaves differently from
+the global route's estimate; which nets and by how much has not been found. Two
+ways remain untried: the trim in the ECO on the extracted routes, now that stuck
+routes are routed again in a session of their own (t9c's trim stopped the route at
+2,571 violations before that stage existed), and the upper clock nets held to
+met3 and met4 from the global route onwards (trial t9e was stopped when the global
+route stage's first repair_design had not ended after 30 minutes).

@@ -169,9 +169,11 @@ Open (each in `signoff/pending` with its figure and cause, or named here):
   detailed route's skew at ss from 1.144 to 0.736 ns (t8f); routing every upper
   clock net again on met3 and met4 took 0.04 ns off (t8c, not kept); a trim in the
   ECO on the routed database moved the early end by 0.05 ns and stuck the route
-  (t9c, dropped); the trim on the global route reads 0.349 ns at ss there and an
-  SRAM offset of 0.148 ns (t9g), not yet detail-routed; in earlier runs the skew
-  grew by 0.15 to 0.2 ns from the global route to the detailed route. The check fails on register
+  (t9c, dropped); the trim on the global route read 0.349 ns at ss there and an
+  SRAM offset of 0.148 ns (t9g), but 0.724 ns and 0.198 ns after route24l's
+  detailed route, where the lane-gated leaves come out earlier and a group of
+  ungated leaves later than the global route estimated (`runs/clock_tree.rst`,
+  "The trim after detailed routing"). The check fails on register
   skew over 0.4 ns at ss as well as on the SRAM offset since `a102f1f`. The other
   own checks (floorplan, scan shift through all eight chains, four-state reset,
   utilization, SRAM pin slew) pass on route24j.
