@@ -102,11 +102,8 @@ $(BUILD)/4_1_tree.odb: $(call hashed,flow/cts.tcl $(COMMON_TCL) $(FLOW_SDC) $(BU
 $(BUILD)/4_cts.odb: $(call hashed,flow/cts_repair.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/4_1_tree.odb)
 	$(STAGE) 4_2_repair $(OPENROAD) flow/cts_repair.tcl
 
-$(BUILD)/4_3_trim.odb: $(call hashed,flow/clock_trim.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/4_cts.odb)
-	$(STAGE) 4_3_trim $(OPENROAD) flow/clock_trim.tcl
-
 # ROUTING
-$(BUILD)/5_1_grt.odb: $(call hashed,flow/global_route.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/4_3_trim.odb)
+$(BUILD)/5_1_grt.odb: $(call hashed,flow/global_route.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/4_cts.odb)
 	$(STAGE) 5_1_grt $(OPENROAD) flow/global_route.tcl
 
 $(BUILD)/5_2_route.odb: $(call hashed,flow/detail_route.tcl $(COMMON_TCL) $(BUILD)/5_1_grt.odb)

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db build/ulrx/4_3_trim.odb
+read_db build/ulrx/4_cts.odb
 set ::clock_tree_built 1
 foreach file {constraints/ulrx_flow.sdc constraints/ulrx_common.sdc} {
   read_sdc $file

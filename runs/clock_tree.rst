@@ -1116,3 +1116,10 @@ routes are routed again in a session of their own (t9c's trim stopped the route 
 2,571 violations before that stage existed), and the upper clock nets held to
 met3 and met4 from the global route onwards (trial t9e was stopped when the global
 route stage's first repair_design had not ended after 30 minutes).
+
+The trim stage is therefore taken out of the flow again (after ``62df368``): it
+gains nothing after the detailed route, where route24l's skew and SRAM offset at
+ss (0.724 and 0.198 ns) equal route24k's without it (0.719 and 0.188 ns at
+sign-off), and it adds about 0.29 ns of insertion delay at ss (register mean
+5.477 against 5.190 ns) and some 1,000 resized or inserted delay cells. Its
+script stays in the history at ``e21057a``.

@@ -28,8 +28,7 @@ ended at SIGNOFF FAIL with 25 groups passed (setup -0.751 ns at ss, one upper cl
 net at 0.835 ns; `runs/reports/signoff_route24j.txt`).
 
 Route24j carried the SRAM clock branches of the tree step (tree trial t8a) and the
-slew repair after the antenna rounds. Since route24j the flow has five changes
-that no clean run has signed off yet:
+slew repair after the antenna rounds. Since route24j the flow has had five changes:
 
 - The leaves and SRAM branches are balanced with clock wires timed on met2, the
   router's leaf layers (register skew of the detailed route at ss 1.144 -> 0.736
@@ -43,10 +42,11 @@ that no clean run has signed off yet:
   place only, which keeps every extracted wire valid (`ef1b902`): on route24j's
   antenna rounds' result setup at ss went from -1.084 to +0.121 ns in the session
   (trials t9b and t9d; `runs/electrical.rst`).
-- Clock trim on the global route (`e21057a`), a stage of its own that resizes and
-  inserts balancing delay cells on the global route's parasitics: register skew at
-  ss on the global route 0.604 -> 0.349 ns, SRAM offset +0.413 -> 0.148 ns (trial
-  t9g; `runs/clock_tree.rst`).
+- Clock trim on the global route (`e21057a`), a stage of its own that resized and
+  inserted balancing delay cells on the global route's parasitics: register skew
+  at ss on the global route 0.604 -> 0.349 ns (trial t9g), but 0.724 ns after
+  route24l's detailed route, no better than without it; taken out again
+  (`runs/clock_tree.rst`).
 
 Two clean `make signoff` runs followed, at eight threads each:
 
