@@ -159,3 +159,21 @@ fail on revision A's misses only (setup -0.751 ns at ss on the same path, six sl
 pins on ``clknet_6_33_0_clk_regs``). Clocks fails only because its pending row had
 nothing under it, so the row is removed. Hold is +0.052 ns, and goals pass. Revision
 B's scan shift check on this layout had not ended when this record was written.
+
+Route24k
+--------
+
+Revision B's ECO ran in route24k's ``make signoff`` on route24k's final layout.
+Its sign-off (``runs/reports/signoff_revb_route24k.txt``, recorded in
+``runs/signoff.csv``) is SIGNOFF PASS with 29 groups passed: setup +0.122 ns at
+ss, hold +0.00004 ns, electrical, antenna, routing, DRC, LVS, equivalence with the
+patched RTL, and the bench all pass. Frozen passes with 0 changes to ports, pins,
+pin order, outline, placement and clock tree (its listed exceptions allow 3
+placement and 4 clock-tree changes). The goals group counts 21 cells changed
+against at most 1,046 (18 added, 3 removed, none resized or moved), and 126 nets
+were routed again. The ECO's own session read setup +0.241 ns and hold
++0.334 / +0.086 / +0.010 ns at ss / tt / ff, and its route ended at 0 violations.
+
+Revision B's scan shift check (``make own-checks-revb``) passes through all eight
+chains of ``7_revb.odb``, chain 5 with the two STALL_THR flops at 1,138 flops, and
+fails on the copy whose chain 5 leaves one flop out (the fault run).

@@ -14,16 +14,20 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 in [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/),
 and the integration notes for the chip are in [doc/integration.rst](doc/integration.rst).
 
-**Revision A (`ulrx`) reaches SIGNOFF PASS in route24k; the design as a whole is
-not signed off.** Route24k is one `make signoff` from a clean checkout at eight
+**Both levels reach SIGNOFF PASS in route24k (`ulrx` and `ulrx_revb`); the
+project's own clock-tree check fails, so the design is not signed off as a whole
+and no release is made.** Route24k is one `make signoff` from a clean checkout at eight
 threads with one stop (placement at `73aac09`, the tree step onwards at `942cab3`,
 far subtrees and setup by sizing in place): `SIGNOFF PASS ulrx: 28 passed`
 (`runs/reports/signoff_route24k.txt`, recorded in `runs/signoff.csv`), with setup
 +0.123 ns at ss (`fe_valid` to `u_sample_writer/win_din0[18]`) and hold +0.0001 ns
-at ff (`fec_dec_data[7]` to `u_dec_fifo/in_data[7]`, a port path). Open: the own
-clock-tree check (`signoff/pending`), and revision B, whose ECO and sign-off on
-route24k's layout were still running when this was written. Release 1.0 needs
-SIGNOFF PASS for both levels and has not been made. Route24j, the run before,
+at ff (`fec_dec_data[7]` to `u_dec_fifo/in_data[7]`, a port path). Revision B's
+ECO on route24k's layout changes 21 cells and signs off too: `SIGNOFF PASS
+ulrx_revb: 29 passed` (`runs/reports/signoff_revb_route24k.txt`, `runs/revb.rst`).
+Open: the own clock-tree check (`signoff/pending`), which fails on register skew
+(0.719 ns at ss against 0.4 ns) and the SRAM clock pins (+0.188 ns against
+0.1 ns); every other own check passes. Release 1.0 is held for it, and for a clean
+run at the flow's last commit, which adds the ECO's reroute stage to route24k's. Route24j, the run before,
 ended at SIGNOFF FAIL with 25 groups passed (setup -0.751 ns at ss, one upper clock
 net at 0.835 ns; `runs/reports/signoff_route24j.txt`).
 
@@ -57,7 +61,7 @@ Two clean `make signoff` runs followed, at eight threads each:
   to 0 (as did the reroute stage now in the flow, trial t9i; `runs/electrical.rst`).
   The slew repair after the antenna rounds read 0 slew and 0 capacitance pins and
   setup -0.030 ns at ss, sized three cells up in place to +0.084 ns, and routed
-  clean. Its revision B was running when this was written.
+  clean. Its revision B signs off as well.
 - Route24l: all at `e21057a` (with the clock trim stage, whose figures equal
   t9g's), in its detailed route when this was written. The ECO's reroute stage
   (`5904bff`) comes in after its detailed route.
@@ -97,8 +101,8 @@ typical-only view, so SRAM paths are estimates.
 | Cells | about 36,000 (estimate); 72,000 planned | 78,072 in the flow's mapping at synthesis; we read the 36,000 estimate as an ABC-mapped count (35,536 at 24 lanes), which is our reading, not the requirements' | `build/ulrx/synth_cells.txt`, runs/trial_synthesis.rst |
 | Mutants | 26 of 30, 14 of 20 control | 100% of mutants, 100% of control mutants | `signoff run` mutants, route24g |
 | Coverage | 90% lines and branches | 99.5% lines, 98.9% branches | `signoff run` coverage, route24g |
-| Revision B disturbance | at most 1% of revision A's cells | 19 cells changed (route24j; 21 in route24i) | `signoff run` goals, `ulrx_revb` in route24j |
-| Revision B sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF FAIL: 26 groups pass; slack and electrical fail on revision A's path and clock net, and clocks only on its removed pending row; hold +0.052 ns (route24i: SIGNOFF OPEN with 28 groups) | `signoff run`, `ulrx_revb` in route24j, `runs/reports/signoff_revb_route24j.txt` |
+| Revision B disturbance | at most 1% of revision A's cells | 21 cells changed, of at most 1,046 (route24j: 19) | `signoff run` goals, `ulrx_revb` in route24k |
+| Revision B sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 29 groups passed; setup +0.122 ns at ss, hold +0.00004 ns; its scan shift check passes (route24j: SIGNOFF FAIL on revision A's two misses) | `signoff run`, `ulrx_revb` in route24k, `runs/reports/signoff_revb_route24k.txt` |
 
 ## Status
 
@@ -177,11 +181,10 @@ Open (each in `signoff/pending` with its figure and cause, or named here):
   skew over 0.4 ns at ss as well as on the SRAM offset since `a102f1f`. The other
   own checks (floorplan, scan shift through all eight chains, four-state reset,
   utilization, SRAM pin slew) pass on route24j.
-- Revision B on route24j: SIGNOFF FAIL with 26 groups passed and 19 cells changed,
-  only on revision A's setup path and upper clock net (`runs/revb.rst`,
-  "Route24j"); its scan shift own check had not ended when it was recorded.
-- Release 1.0: `signoff run --release` needs SIGNOFF PASS for both levels, so no
-  release has been made.
+- Release 1.0: both levels pass sign-off in route24k, but the own clock-tree check
+  fails, and route24k's flow (`942cab3`) lacks the reroute stage of the last
+  commit. No release has been made; `signoff run --release` and `make handoff`
+  wait for a clean run at the release commit.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
