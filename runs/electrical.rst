@@ -784,3 +784,20 @@ own, ended at 0 violations on the stuck route as well (its first round's detaile
 route went from 12 to 0), so route24k goes on unchanged. The reroute is now a
 stage after the ECO and after the slew repair (``5904bff``), and the in-session
 retries are gone.
+
+Route24l's ECO stopped on a padding check
+-----------------------------------------
+
+Route24l (the clean run at ``e21057a`` with the clock trim, which pulled the reroute
+stage of ``5904bff`` after its detailed route) stopped in its ECO session:
+``check_placement -verbose`` in ``flow/eco_finish.tcl`` failed its padding check
+(DPL-0011, DPL-0033) at ``sram_tie_14``, a ``conb_1`` that the flow pads by one
+site on each side. In route24l's ``5_2_route.odb``, before the ECO, the antenna
+diode ``ANTENNA_9760`` already abuts the tie cell's right edge (x 1,123.32 um,
+row y 1,224.0 um); the ECO locks every cell that it did not change, so its
+legalisation cannot move the diode, and the check stops the stage. How the diode
+came to abut the tie cell at the global route stage was not found. Route24k, whose
+placement differs from route24l's only after the trim stage, passed the same
+check. The run was not taken further, since the trim it tests is out of the flow
+again. The weakness stays: an ECO on a routed database with such a pair stops
+there.

@@ -52,7 +52,7 @@ slew repair after the antenna rounds. Since route24j the flow has had five chang
   route24l's detailed route, no better than without it; taken out again
   (`runs/clock_tree.rst`).
 
-Two clean `make signoff` runs followed, at eight threads each:
+Three clean `make signoff` runs followed, at eight threads each:
 
 - Route24k: placement at `73aac09`, the tree step onwards at `942cab3` (the first
   four changes), SIGNOFF PASS for `ulrx` (above). Its ECO session read setup
@@ -63,8 +63,13 @@ Two clean `make signoff` runs followed, at eight threads each:
   setup -0.030 ns at ss, sized three cells up in place to +0.084 ns, and routed
   clean. Its revision B signs off as well.
 - Route24l: all at `e21057a` (with the clock trim stage, whose figures equal
-  t9g's), in its detailed route when this was written. The ECO's reroute stage
-  (`5904bff`) comes in after its detailed route.
+  t9g's), then the reroute stage (`5904bff`) after its detailed route. Its
+  detailed route shows that the trim does not hold (`runs/clock_tree.rst`), and
+  its ECO stopped on a padding check: an antenna diode of the global route stage
+  abuts a padded tie cell, which the ECO's locked legalisation cannot move
+  (`runs/electrical.rst`, "Route24l's ECO stopped on a padding check").
+- Route24m: a clean `make signoff` at `b695ff5` (the flow of `8055a41`), started
+  at the end of this session.
 
 ## Targets and results
 
