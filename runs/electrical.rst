@@ -795,9 +795,12 @@ stage of ``5904bff`` after its detailed route) stopped in its ECO session:
 site on each side. In route24l's ``5_2_route.odb``, before the ECO, the antenna
 diode ``ANTENNA_9760`` already abuts the tie cell's right edge (x 1,123.32 um,
 row y 1,224.0 um); the ECO locks every cell that it did not change, so its
-legalisation cannot move the diode, and the check stops the stage. How the diode
-came to abut the tie cell at the global route stage was not found. Route24k, whose
+legalisation cannot move the diode, and the check stops the stage. The diode is
+not in route24l's ``5_1_grt.odb``: the detailed route stage's own antenna repair
+after routing (``flow/detail_route.tcl``, 154 and 27 diodes in two rounds) put it
+there, in a session that sets no padding for ``conb_1``. Route24k, whose
 placement differs from route24l's only after the trim stage, passed the same
 check. The run was not taken further, since the trim it tests is out of the flow
-again. The weakness stays: an ECO on a routed database with such a pair stops
-there.
+again. The weakness stays until that stage pads ``conb_1`` and legalises its
+diodes, which has not been written or tried: an ECO on a routed database with
+such a pair stops there.

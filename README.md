@@ -65,8 +65,9 @@ Three clean `make signoff` runs followed, at eight threads each:
 - Route24l: all at `e21057a` (with the clock trim stage, whose figures equal
   t9g's), then the reroute stage (`5904bff`) after its detailed route. Its
   detailed route shows that the trim does not hold (`runs/clock_tree.rst`), and
-  its ECO stopped on a padding check: an antenna diode of the global route stage
-  abuts a padded tie cell, which the ECO's locked legalisation cannot move
+  its ECO stopped on a padding check: an antenna diode that the detailed route
+  stage added after routing abuts a padded tie cell, which the ECO's locked
+  legalisation cannot move
   (`runs/electrical.rst`, "Route24l's ECO stopped on a padding check").
 - Route24m: a clean `make signoff` at `b695ff5` (the flow of `8055a41`), started
   at the end of this session.
