@@ -801,6 +801,11 @@ after routing (``flow/detail_route.tcl``, 154 and 27 diodes in two rounds) put i
 there, in a session that sets no padding for ``conb_1``. Route24k, whose
 placement differs from route24l's only after the trim stage, passed the same
 check. The run was not taken further, since the trim it tests is out of the flow
-again. The weakness stays until that stage pads ``conb_1`` and legalises its
-diodes, which has not been written or tried: an ECO on a routed database with
-such a pair stops there.
+again. One fix was tried on route24l's ``5_2_route.odb`` and not kept: with the
+padding set, ``detailed_placement`` moved 21 diodes (that one among them) and the
+padding check passed, but the detailed route that followed, with the moved
+cells' wires removed, stopped at once on a pin without an access point
+(DRT-1231, ``u_peak_table/mags[416]$_DFFE_PN0P_/RESET_B``) beside a moved diode.
+The weakness stays: an ECO on a routed database with such a pair stops there.
+Setting the padding before the detailed route stage's ``repair_antennas``, so that
+its own diode placement might keep clear of ``conb_1``, has not been tried.
