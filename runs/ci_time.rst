@@ -184,6 +184,10 @@ After
        beside a detailed route at eight threads and a synthesis
      - 6 min 19 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``01c00fd``, 15 cores,
+       beside a global placement at eight threads
+     - 5 min 11 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven

@@ -158,9 +158,9 @@ Closed:
   LEF abstract, netlists, SPEF at three corners, the SDC of each mode and Liberty
   models at ss, tt and ff, each written in a session of its own), and
   `doc/integration.rst` gives route24g's figures.
-- `make ci` in 6 minutes 19 seconds from a clean clone of `cc07b5e` with an empty
-  `HOME` on this machine, exit 0, beside a detailed route and a synthesis (4 minutes
-  58 seconds at `98eff36`), down from 48 minutes (`runs/ci_time.rst`).
+- `make ci` in 5 minutes 11 seconds from a clean clone of `01c00fd` with an empty
+  `HOME` on this machine, exit 0, beside a global placement (6 minutes 19 seconds
+  at `cc07b5e`), down from 48 minutes (`runs/ci_time.rst`).
 
 Open (each in `signoff/pending` with its figure and cause, or named here):
 
