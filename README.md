@@ -27,8 +27,8 @@ ulrx_revb: 29 passed` (`runs/reports/signoff_revb_route24k.txt`, `runs/revb.rst`
 Open: the own clock-tree check (`signoff/pending`), which fails on register skew
 (0.719 ns at ss against 0.4 ns) and the SRAM clock pins (+0.188 ns against
 0.1 ns); every other own check passes. Release 1.0 is held for it, and for a clean
-run at the flow's last commit, which adds the ECO's reroute stage to route24k's. Route24j, the run before,
-ended at SIGNOFF FAIL with 25 groups passed (setup -0.751 ns at ss, one upper clock
+run at the flow's last commit, which adds the ECO's reroute stage to route24k's.
+Route24j, the run before, ended at SIGNOFF FAIL with 25 groups passed (setup -0.751 ns at ss, one upper clock
 net at 0.835 ns; `runs/reports/signoff_route24j.txt`).
 
 Route24j carried the SRAM clock branches of the tree step (tree trial t8a) and the
@@ -37,8 +37,10 @@ slew repair after the antenna rounds. Since route24j the flow has had five chang
 - The leaves and SRAM branches are balanced with clock wires timed on met2, the
   router's leaf layers (register skew of the detailed route at ss 1.144 -> 0.736
   ns, trials t8e and t8f; `runs/clock_tree.rst`).
-- The ECO routes the nets of a stuck incremental route again from fresh global
-  routes (`runs/electrical.rst`).
+- The nets of a stuck ECO route are routed again from fresh global routes, since
+  `5904bff` in a stage of its own after the ECO and after the slew repair; the
+  first version, three retries in the ECO's own session (`2909b6a`), left
+  route24k's 620 violations as they were (`runs/electrical.rst`).
 - Far subtrees (`942cab3`): a clock buffer more than 600 um from its net's driver
   gets a sibling buffer of the same depth nearer to it; route24j's electrical miss,
   a 1.9 mm upper clock net, is gone from the tree (trial t9a2; `runs/clock_tree.rst`).
