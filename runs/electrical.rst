@@ -807,5 +807,13 @@ padding check passed, but the detailed route that followed, with the moved
 cells' wires removed, stopped at once on a pin without an access point
 (DRT-1231, ``u_peak_table/mags[416]$_DFFE_PN0P_/RESET_B``) beside a moved diode.
 The weakness stays: an ECO on a routed database with such a pair stops there.
-Setting the padding before the detailed route stage's ``repair_antennas``, so that
-its own diode placement might keep clear of ``conb_1``, has not been tried.
+Trial t10a set the padding before the detailed route stage's ``repair_antennas``,
+so that its diode placement might keep clear of ``conb_1``. It ran
+``flow/detail_route.tcl`` with that one line added on route24l's ``5_1_grt.odb`` at
+six threads, followed by ``check_placement -verbose`` with the padding set. The
+repair inserted 154 and 27 diodes in its two rounds, as in route24l, and the check
+failed in the same way (DPL-0011 at ``sram_tie_14``), with ``ANTENNA_9760`` again
+abutting the tie cell's right edge. The antenna repair places its diodes without
+regard to the padding, so the line was not kept. A remedy not yet tried is a
+placement blockage of one site on each side of every ``conb_1``, set at
+placement, which the legaliser should treat as an obstacle in every later session.
