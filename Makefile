@@ -362,6 +362,18 @@ signoff-a: $(FINAL_VIEWS)
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff-a: failed:$$failed" >&2; exit 1; fi
 
+# RELEASE
+# The release bars compare each level's figures with runs/signoff.csv and refuse
+# --record, so a release follows the recorded make signoff and writes to folders of
+# its own.
+release: $(FINAL_VIEWS) $(REVB)/7_revb.gds
+	@failed=""; \
+	signoff run signoff/ulrx.toml -j $(NUM_CORES) --out build/signoff/ulrx_release --release \
+	  || failed="$$failed ulrx"; \
+	signoff run signoff/ulrx_revb.toml -j $(NUM_CORES) --out build/signoff/ulrx_revb_release --release \
+	  || failed="$$failed ulrx_revb"; \
+	if [ -n "$$failed" ]; then echo "make release: failed:$$failed" >&2; exit 1; fi
+
 own-checks: $(FINAL_VIEWS)
 	@failed=""; \
 	for check in check-floorplan check-scan-final ci-four-state check-utilization check-clock-tree \
@@ -413,5 +425,5 @@ check-utilization: $(BUILD)/6_final.odb
 .PHONY: ci ci-model ci-function ci-trace ci-formal ci-formal-pass-stall ci-formal-table-clear ci-formal-peak-select
 .PHONY: ci-four-state check-scan check-scan-clean check-scan-broken
 .PHONY: synth floorplan place report picture power-sources check-floorplan check-floorplan-fault early ci-flow ci-early cts route gds signoff
-.PHONY: signoff-a own-checks-revb revb signoff-revb check-scan-revb ci-function-revb ci-trace-revb handoff handoff-a handoff-b
+.PHONY: signoff-a release own-checks-revb revb signoff-revb check-scan-revb ci-function-revb ci-trace-revb handoff handoff-a handoff-b
 .PHONY: own-checks check-scan-final check-utilization check-clock-tree check-clock-tree-fault check-sram-slew check-sram-slew-fault

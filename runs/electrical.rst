@@ -814,6 +814,14 @@ six threads, followed by ``check_placement -verbose`` with the padding set. The
 repair inserted 154 and 27 diodes in its two rounds, as in route24l, and the check
 failed in the same way (DPL-0011 at ``sram_tie_14``), with ``ANTENNA_9760`` again
 abutting the tie cell's right edge. The antenna repair places its diodes without
-regard to the padding, so the line was not kept. A remedy not yet tried is a
-placement blockage of one site on each side of every ``conb_1``, set at
-placement, which the legaliser should treat as an obstacle in every later session.
+regard to the padding, so the line was not kept.
+
+Trial t10b repeated t10a with a hard placement blockage (``odb::dbBlockage_create``)
+of one site on each side of each of the 43 ``conb_1`` cells, 86 in all, created
+after reading the global route's database. ``check_placement`` passed before
+routing, the antenna repair again inserted 154 and 27 diodes, and the check with
+the padding passed after it: no diode abuts a tie cell. The legaliser that places
+the diodes treats the blockages as obstacles, where it ignores the padding. The
+blockages are not yet in the flow. They must be removed again before fill, since
+the filler would leave the blocked sites empty, and the ECO's own antenna rounds
+need them as well.
