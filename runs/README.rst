@@ -214,6 +214,18 @@ are named in each row.
      - SIGNOFF PASS for ``ulrx``, 28 groups passed; DRC, LVS, routing, antenna
        and electrical pass
      - 780,307 (cell area)
+   * - route24m
+     - ``2d01710``, all at ``0f1be7e`` (release 1.0)
+     - ``make signoff`` from a clean checkout at eight threads; sign-off recorded
+       and run with the release bars (``release.rst``,
+       ``reports/signoff_route24m.txt``)
+     - +0.120 / met (extracted, ss)
+     - 0
+     - +0.0005 (ff, port path)
+     - 0
+     - SIGNOFF PASS for ``ulrx``, 28 groups passed; DRC, LVS, routing, antenna
+       and electrical pass
+     - 780,350 (cell area)
 
 Records:
 
@@ -228,17 +240,20 @@ Records:
 * ``revb.rst``: revision B's ECO on route24e and route24g.
 * ``ci_time.rst``: the time of each CI step, and placement with and without the
   timing-driven reweighting.
+* ``release.rst``: the release 1.0 run, route24m, with both levels' verdicts.
 * ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,
   ``reports/signoff_route24h_t7d.txt``, ``reports/signoff_route24i.txt``,
   ``reports/signoff_revb_route24i.txt``, ``reports/signoff_route24i_a.txt``,
   ``reports/signoff_route24j.txt``, ``reports/signoff_revb_route24j.txt`` and
-  ``reports/signoff_route24k.txt``: the
+  ``reports/signoff_route24k.txt``, ``reports/signoff_revb_route24k.txt``,
+  ``reports/signoff_route24m.txt`` and ``reports/signoff_revb_route24m.txt``: the
   verdict lines of the whole sign-off runs.
   ``reports/own_checks_route24d.txt``, ``reports/own_checks_route24e.txt`` and
   ``reports/own_checks_route24g.txt``: the project's own checks (the fault runs are
-  named in each). ``reports/worst_paths_route24e.txt`` and
-  ``reports/worst_paths_route24g.txt`` (made by ``flow/worst_paths.py``): the worst
+  named in each), and the same for route24g to route24k and route24m.
+  ``reports/worst_paths_route24e.txt``, ``reports/worst_paths_route24g.txt`` and
+  ``reports/worst_paths_route24m.txt`` (made by ``flow/worst_paths.py``): the worst
   setup and hold paths of each mode.
 * ``reports/``: short excerpts of the tools' reports that these records quote.

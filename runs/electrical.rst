@@ -785,6 +785,25 @@ route went from 12 to 0), so route24k goes on unchanged. The reroute is now a
 stage after the ECO and after the slew repair (``5904bff``), and the in-session
 retries are gone.
 
+Route24m's ECO, the release run
+-------------------------------
+
+Route24m (``make signoff`` in a clean clone of ``0f1be7e`` at eight threads) built
+a detailed route byte for byte route24k's, so its ECO session read the same
+figures: setup -0.390 ns at ss, 437 slew and 2 capacitance pins before its
+repairs, and -0.031 ns after two passes of sizing in place. Without the in-session
+retries the session took 841 s against route24k's 1,918 s. Its incremental route
+again ended at 620 violations, and the reroute stage, in a session of its own,
+routed the 277 nets named in them again and ended at 0 (385 s).
+
+The antenna session then ran three rounds: 12 nets over the ratio took 189 diodes
+(route back to 0 violations), 8 nets took 40, and 1 net took 7, after which no
+net was over. The slew stage read 0 slew and 0 capacitance pins and setup
++0.015 ns at ss, sized one cell up in place (+0.109 ns), put one repeater on
+``u_regs/net21324`` (0.721 ns at ss), and routed to 0 violations, so its reroute
+stage had nothing to do. Its antenna rounds took 2 nets and 8 diodes and ended
+clean. Sign-off figures are in ``runs/release.rst``.
+
 Route24l's ECO stopped on a padding check
 -----------------------------------------
 
