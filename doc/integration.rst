@@ -8,10 +8,13 @@ bus from north to south through a two-stage pipe. Revisions A and B share the
 outline, the pins, the pin order, the supply pins and the clock tree, and differ in
 one register field and the stall rule that it sets (last section).
 
-The figures below come from run route24g (RTL ``2d01710``, flow ``5e74bee``) and, for
-revision B, from its ECO on route24g's final layout. Neither is signed off. Their
-misses are listed in the sign-off pending list, and the run table in ``runs/`` gives
-each run's state. Every figure that rests on the SRAM's typical-only view is an
+The figures below come from run route24m, the release 1.0 run (commit ``0f1be7e``),
+and for revision B from its ECO on route24m's final layout. Both revisions pass
+sign-off there. The block's clock tree misses two of the specification's own
+targets (register skew and SRAM clock balance), which the clock section gives and
+the sign-off pending list holds. The tables of insertion delay, port arcs, scan
+chains and power are printed from the run's build folder by
+``flow/integration_figures.py``. Every figure that rests on the SRAM's typical-only view is an
 estimate (see the section on the SRAM view). Ports and registers are specified in
 the interface notes, which this note does not repeat.
 
@@ -75,7 +78,7 @@ in the channel between the two macro columns, and ``dl_in[k]`` lies directly abo
 
    * - Edge
      - Order
-     - Span on route24g (um)
+     - Span (um)
    * - west, south to north
      - ``scan_out[7:0]``, ``scan_in[7:0]``, ``scan_en``, ``test_mode``,
        ``fe_ready``, ``fe_q[7:0]``, ``fe_i[7:0]``, ``fe_first``, ``fe_valid``,
@@ -127,7 +130,7 @@ with the insertion delay below, so that the block's registers are balanced with 
 chip's. The Liberty models give the same delay as their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, measured without the port's driver.
 
-.. list-table:: Insertion delay on route24g (ns)
+.. list-table:: Insertion delay on route24m (ns)
    :header-rows: 1
 
    * - Corner
@@ -138,29 +141,30 @@ chip's. The Liberty models give the same delay as their ``min_clock_tree_path`` 
      - ``apb_pclk`` mean
    * - ss_100C_1v60
      - max
-     - 5.181
-     - 1.209
-     - up to +0.535
-     - 1.242
+     - 5.173
+     - 0.719
+     - up to +0.189
+     - 1.241
    * - tt_025C_1v80
      - nom
-     - 2.893
-     - 0.763
-     - up to +0.465
-     - 0.705
+     - 2.888
+     - 0.493
+     - up to +0.156
+     - 0.704
    * - ff_n40C_1v95
      - min
-     - 1.917
-     - 0.566
-     - up to +0.394
-     - 0.476
+     - 1.913
+     - 0.398
+     - up to +0.131
+     - 0.475
 
 The means are the sign-off run's figures, midway between the early and the late
 arrival over the registers, with the SPEF of each corner, and they are the arrivals
 that the port budgets count from. The skew and the SRAM offsets are late arrivals
 with the 5% derate, measured by ``flow/check_clock_tree.sh`` with the flow's
 nominal SPEF at every corner. Both miss the specification (0.4 ns of skew at ss,
-100 ps for the SRAM pins), which is one of the run's open items.
+100 ps for the SRAM pins), which is open in the sign-off pending list. The chip sees
+these figures only through the block's own paths, which sign-off times with them.
 
 Port timing
 -----------
@@ -206,7 +210,7 @@ interfaces come from the insertion delay and are met when the chip balances the
 block as above. The table gives the worst bit of each interface in the ``func``
 models, with clock to output at 10 fF.
 
-.. list-table:: Port arcs of the route24g models (ns)
+.. list-table:: Port arcs of the route24m models (ns)
    :header-rows: 1
 
    * - Interface
@@ -217,47 +221,47 @@ models, with clock to output at 10 fF.
      - Hold ff
      - Clock to output ff
    * - ``fe_``
-     - 0.309
-     - 3.662
-     - 8.293 to 8.421
-     - 0.028
-     - 1.419
-     - 2.972 to 3.048
+     - 0.289
+     - 3.604
+     - 8.276 to 8.400
+     - 0.047
+     - 1.406
+     - 2.957 to 3.038
    * - ``fec_``
-     - -1.282
-     - 4.075
-     - 6.290 to 7.419
-     - -0.673
-     - 1.539
-     - 2.278 to 2.640
+     - -1.340
+     - 4.291
+     - 6.293 to 7.439
+     - -0.724
+     - 1.647
+     - 2.282 to 2.650
    * - ``dl_``
-     - -2.196
-     - 4.231
-     - 6.051 to 7.087
-     - -1.015
-     - 1.598
-     - 2.205 to 2.518
+     - -3.092
+     - 4.059
+     - 5.995 to 6.865
+     - -1.285
+     - 1.533
+     - 2.204 to 2.458
    * - ``apb_``
-     - 1.621
-     - 0.606
-     - 2.176 to 3.255
+     - 1.608
+     - 0.599
+     - 2.195 to 3.174
      - 0.458
-     - 0.286
-     - 0.778 to 1.102
+     - 0.284
+     - 0.784 to 1.079
    * - ``scan_`` on ``clk``
-     - -2.666
-     - 3.532
-     - 6.577 to 7.895
-     - -1.090
-     - 1.347
-     - 2.410 to 2.845
+     - -2.682
+     - 4.294
+     - 6.335 to 7.705
+     - -1.076
+     - 1.615
+     - 2.319 to 2.784
    * - ``scan_`` on ``apb_pclk``
-     - -0.288
-     - 0.575
-     - 2.800 to 3.002
-     - -0.171
-     - 0.246
-     - 1.018 to 1.044
+     - -0.303
+     - 0.589
+     - 2.798 to 2.992
+     - -0.175
+     - 0.254
+     - 1.018 to 1.040
 
 Resets
 ------
@@ -305,7 +309,7 @@ and ``scan_en`` opens every clock gate. In functional use both pins must be held
 low. The constraints time shift only, so capture at the functional clock is not a
 signed-off mode.
 
-.. list-table:: Scan chains on route24g
+.. list-table:: Scan chains on route24m
    :header-rows: 1
 
    * - Chains
@@ -326,7 +330,7 @@ the last flop of its chain in every mode, although the RTL ties it low. The 256
 flops of the downlink pipe are in the clk chains, so ``dl_out`` carries chain data
 during shift. The chain lengths of a layout are recorded in ``scan_chains.txt`` of
 its build folder, and the scan shift simulation passes through all eight chains of
-route24g's final netlist.
+route24m's final netlist.
 
 Power
 -----
@@ -340,9 +344,9 @@ nothing over the block.
 
 The supply pins are the met5 strap ends on the west and east edges, 1.6 by 1.6 um.
 Each net has 85 pins on each of the two edges, one at every strap, at the same y on
-both edges (route24g, from ``flow/grid.tcl``).
+both edges (``flow/grid.tcl``).
 
-.. list-table:: Supply pins on route24g
+.. list-table:: Supply pins
    :header-rows: 1
 
    * - Net
@@ -358,17 +362,17 @@ both edges (route24g, from ``flow/grid.tcl``).
 The chip's grid must reach every pin on both edges, since the static drop below was
 found with the supplies ideal at all 170 pins of each net.
 
-.. list-table:: Power and static drop on route24g
+.. list-table:: Power and static drop on route24m
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the sustained workload, ``func``, tt_025C_1v80
-     - 168.4 mW, of which the macros take 67.5 mW and the clock 38.7 mW (estimate)
+     - 169.1 mW, of which the macros take 67.5 mW and the clock 39.7 mW (estimate)
    * - Static drop, VDD
-     - 0.38% (6.77 mV)
+     - 0.38% (6.80 mV)
    * - Static drop, VSS
-     - 0.36% (6.44 mV)
+     - 0.36% (6.46 mV)
 
 The macro power is the Liberty's clock-pin power with 4 mW added on each of the
 eight macros, which overstates the three that are active at a time. The activity
@@ -428,11 +432,11 @@ With STALL_THR at 0 the two revisions behave alike at every port.
    * - Netlist
      - As synthesized
      - Two spare flops become the STALL_THR register, 17 spare gates decode, write
-       and read it back, and one tie cell is removed
+       and read it back, 16 repeaters carry two APB address bits about 2 mm to the
+       spares, and one tie cell is removed
    * - Cells added, removed, moved or resized
      -
-     - 5 (2 added, 3 removed), against at most 1,046, 1% of revision A's 104,694
-       cells
+     - 21 (18 added, 3 removed, 0 moved, 0 resized), against at most 1,046
    * - Outline, pins, pin order, supply pins, placement, clock tree
      - As in the views
      - Unchanged from revision A
@@ -445,6 +449,5 @@ With STALL_THR at 0 the two revisions behave alike at every port.
      - ``build/handoff/ulrx_revb``
 
 Software can tell the revisions apart by writing a nonzero STALL_THR and reading
-CTRL back. Revision B's layout comes from the ECO on route24g. Its address wires to
-the spare cells run about 2 mm from the APB decode and miss the slew limit at ss
-(742 pins against revision A's 620), which is open in the pending list.
+CTRL back. Revision B's layout comes from the ECO on route24m, and both revisions
+pass sign-off there.

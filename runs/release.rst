@@ -65,12 +65,49 @@ stage. Times are wall-clock seconds from the flow's stage log.
      - 58
      -
 
-Revision B's ECO ran on a copy of route24m's ``6_final.odb`` in the same make.
+Revision B's ECO ran on a copy of route24m's ``6_final.odb`` in the same make. Its
+first build, in make's ``signoff-revb`` step, was killed by the kernel's
+out-of-memory killer (11.8 GB resident) while revision A's two sign-off runs and
+its hand-off shared the machine. Make's next step, ``own-checks-revb``, built it
+again from the same inputs, and that build is the one signed off. Its GDS was then
+written by the recipe of ``build/revb/7_revb.gds`` (``flow/gds_revb.py``), run by
+hand in the same clone, since make had stopped before reaching it again.
 
 Verdicts
 --------
 
-Revision A (`runs/reports/signoff_route24m.txt`, `runs/reports/release_route24m.txt`): `SIGNOFF PASS ulrx: 28 passed` in the record run, and `SIGNOFF PASS ulrx: 29 passed` with the release bars, whose extra group compares 17 figures with the record. Revision B: its runs had not ended at this commit.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``ulrx``
+     - ``--record`` (``reports/signoff_route24m.txt``)
+     - ``SIGNOFF PASS ulrx: 28 passed``
+   * - ``ulrx``
+     - ``--release`` (``reports/release_route24m.txt``)
+     - ``SIGNOFF PASS ulrx: 29 passed``
+   * - ``ulrx_revb``
+     - ``--release`` (``reports/signoff_revb_route24m.txt``)
+     - ``SIGNOFF PASS ulrx_revb: 30 passed``
+   * - ``ulrx_revb``
+     - ``--record``, beside the release run
+     - SIGNOFF FAIL, 28 groups passed, routing not run to its end
+   * - ``ulrx_revb``
+     - ``--record``, alone
+     - running when this record was written
+
+Under the release bars the record group of each level compares the run's figures
+with ``runs/signoff.csv``, and passes. Revision A has setup +0.120 ns at ss
+(``u_peak_unit/near[23]`` to ``u_peak_table/amp_q_q[292]``) and hold +0.0005 ns at
+ff on the port path ``fec_dec_data[7]`` to ``u_dec_fifo/in_data[7]``
+(``reports/worst_paths_route24m.txt``). Revision B has setup +0.120 ns and hold
++0.0005 ns, and changes 21 cells against at most 1,046.
+
+Revision B's first record run failed only because the kernel's out-of-memory
+killer stopped its routing checker (exit -9) while it ran beside the release run.
+It was started again alone.
 
 Own checks
 ----------
@@ -81,14 +118,27 @@ SRAM pin slew checks, each of which fails on its fault run. The clock-tree check
 fails, with the same figures as route24k: register skew 0.719 / 0.493 / 0.398 ns
 at ss / tt / ff against 0.4 ns at ss, and SRAM clock pins up to +0.189 / +0.156 /
 +0.131 ns from the register mean against 0.1 ns. It stays in ``signoff/pending``.
-@REVB_SCAN
+Revision B's scan shift check (``make own-checks-revb``) passes through all eight
+chains of ``7_revb.odb``, chain 5 with the two STALL_THR flops at 1,138 flops, and
+fails on the copy whose chain 5 leaves one flop out.
 
 Hand-off
 --------
 
-@HANDOFF
+``make handoff-a`` and ``make handoff-b`` ran at one thread each on route24m's
+layouts and wrote the 15 views of each revision (GDS, LEF abstract, the netlists
+without and with supply pins, SPEF at the three extraction corners, the SDC of each
+mode, and Liberty models of each mode at ss, tt and ff). None is committed. The
+integration notes' tables come from them and from the sign-off reports, through
+``flow/integration_figures.py build route24m``.
 
 What was not run
 ----------------
 
-@NOTRUN
+* ``make release`` as a target: its two command lines were run by hand, as above,
+  before the target existed.
+* A second clean ``make signoff`` at the release commit. Its build inputs equal
+  ``0f1be7e``'s, so none was needed to repeat the figures.
+* CI at the release commit itself. It passed at ``cb63b2d`` (5 minutes 29
+  seconds, ``runs/ci_time.rst``), whose flow, tests and configurations equal the
+  release commit's.

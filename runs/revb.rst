@@ -177,3 +177,23 @@ were routed again. The ECO's own session read setup +0.241 ns and hold
 Revision B's scan shift check (``make own-checks-revb``) passes through all eight
 chains of ``7_revb.odb``, chain 5 with the two STALL_THR flops at 1,138 flops, and
 fails on the copy whose chain 5 leaves one flop out (the fault run).
+
+Route24m, the release run
+-------------------------
+
+Revision B's ECO ran on route24m's final layout (19 spare cells used, the tie cell
+removed, 16 repeaters for two APB address bits, 55 nets routed again). The ECO's
+own session read setup +0.609 ns and hold +0.268 / +0.121 / +0.051 ns at ss /
+tt / ff. Its first build was killed by the out-of-memory killer and built again
+from the same inputs (``runs/release.rst``).
+
+With the release bars (``runs/reports/signoff_revb_route24m.txt``) it is
+``SIGNOFF PASS ulrx_revb: 30 passed``: setup +0.120 ns at ss, hold +0.0005 ns at
+ff, frozen with its listed exceptions, equivalence with the patched RTL,
+electrical, antenna, routing, DRC, LVS and the bench pass, and the record group
+compares its figures with ``runs/signoff.csv``. The goals group counts 21 cells
+changed against at most 1,046 (18 added, 3 removed, none moved or resized). The
+record run beside it failed only because the kernel killed its routing checker
+for memory, and it was started again alone. Revision B's scan shift check passes
+through all eight chains, chain 5 with the two STALL_THR flops at 1,138 flops, and
+fails on the copy whose chain 5 leaves one flop out.
