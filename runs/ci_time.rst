@@ -192,6 +192,10 @@ After
        beside two detailed routes at eight and six threads
      - 5 min 29 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``2894d31`` (release
+       1.0), 15 cores, beside a sign-off run at eight threads
+     - 5 min 21 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven

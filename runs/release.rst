@@ -139,6 +139,6 @@ What was not run
   before the target existed.
 * A second clean ``make signoff`` at the release commit. Its build inputs equal
   ``0f1be7e``'s, so none was needed to repeat the figures.
-* CI at the release commit itself. It passed at ``cb63b2d`` (5 minutes 29
-  seconds, ``runs/ci_time.rst``), whose flow, tests and configurations equal the
-  release commit's.
+* CI before the release commit landed. It passed at ``cb63b2d`` (5 minutes 29
+  seconds), and then at the release commit ``2894d31`` itself (5 minutes 21
+  seconds, ``runs/ci_time.rst``).

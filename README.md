@@ -99,8 +99,8 @@ Closed:
   is built from the spare cells of revision A's placement (`runs/revb.rst`).
 - Hand-off views of both revisions (`make handoff`), and the integration notes with
   route24m's figures.
-- `make ci` in 5 minutes 29 seconds from a clean clone of `cb63b2d` with an empty
-  `HOME`, exit 0 (`runs/ci_time.rst`).
+- `make ci` in 5 minutes 21 seconds from a clean clone of `2894d31`, the release
+  commit, with an empty `HOME`, exit 0 (`runs/ci_time.rst`).
 
 Open:
 
