@@ -96,7 +96,7 @@ Verdicts
      - SIGNOFF FAIL, 28 groups passed, routing not run to its end
    * - ``ulrx_revb``
      - ``--record``, alone
-     - running when this record was written
+     - ``SIGNOFF PASS ulrx_revb: 29 passed``
 
 Under the release bars the record group of each level compares the run's figures
 with ``runs/signoff.csv``, and passes. Revision A has setup +0.120 ns at ss
@@ -107,7 +107,7 @@ ff on the port path ``fec_dec_data[7]`` to ``u_dec_fifo/in_data[7]``
 
 Revision B's first record run failed only because the kernel's out-of-memory
 killer stopped its routing checker (exit -9) while it ran beside the release run.
-It was started again alone.
+It was started again alone and passed, with the same figures.
 
 Own checks
 ----------

@@ -194,6 +194,7 @@ electrical, antenna, routing, DRC, LVS and the bench pass, and the record group
 compares its figures with ``runs/signoff.csv``. The goals group counts 21 cells
 changed against at most 1,046 (18 added, 3 removed, none moved or resized). The
 record run beside it failed only because the kernel killed its routing checker
-for memory, and it was started again alone. Revision B's scan shift check passes
+for memory. Run again alone, it is ``SIGNOFF PASS ulrx_revb: 29 passed``, recorded
+in ``runs/signoff.csv``. Revision B's scan shift check passes
 through all eight chains, chain 5 with the two STALL_THR flops at 1,138 flops, and
 fails on the copy whose chain 5 leaves one flop out.

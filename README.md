@@ -31,8 +31,9 @@ recorded and with the release bars, made on the same build (`runs/release.rst`).
   (`runs/reports/release_route24m.txt`).
 - `ulrx_revb`: `SIGNOFF PASS ulrx_revb: 30 passed` with the release bars, with 21
   cells changed against at most 1,046 (`runs/reports/signoff_revb_route24m.txt`).
-  Its record run, beside the release run, failed only because the kernel's
-  out-of-memory killer stopped its routing checker, and was started again alone
+  Its record run alone is `SIGNOFF PASS ulrx_revb: 29 passed`, recorded in
+  `runs/signoff.csv`. A first record run beside the release run had failed only
+  because the kernel's out-of-memory killer stopped its routing checker
   (`runs/release.rst`).
 - Own checks: every one passes except the clock tree, which misses its register
   skew and SRAM balance targets (`runs/reports/own_checks_route24m.txt`). It is in
@@ -113,8 +114,6 @@ Open:
   which the tree is balanced. Delaying the whole gated branch alone would take the
   skew at ss only to 0.58 ns (analysis of route24k, whose tree is route24m's,
   `runs/clock_tree.rst`, "Where route24k's skew sits").
-- Revision B's record run alone, started again after its first one lost its
-  routing checker to the out-of-memory killer, had not ended at this commit.
 - Hold at ff on the port path `fec_dec_data[7]` to `u_dec_fifo/in_data[7]` is met
   by 0.0005 ns, with no margin left.
 - A latent padding hazard: the detailed route stage's own antenna repair places
