@@ -140,7 +140,7 @@ eco_round = \
 	  $(OPENROAD) flow/eco_reroute.tcl || exit 1; \
 	$(STAGE) 5_3_antenna$(1)_slew env ULRX_ECO_ROUND=$(1)_slew ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_slew_route.odb \
 	  ULRX_ECO_OUT=$(3) $(OPENROAD) flow/eco_antenna.tcl || exit 1
-$(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_setup.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_finish.tcl \
+$(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_setup.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/clock_trim.tcl flow/eco_finish.tcl \
     flow/eco_reroute.tcl flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
 	$(call eco_round,1,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb)
 
