@@ -114,9 +114,6 @@ $(BUILD)/5_2_route.odb: $(call hashed,flow/detail_route.tcl $(COMMON_TCL) $(BUIL
 # runs once. A second round, reading the first one's extraction, was tried on
 # route24g and made the slew misses worse (41 pins at ss against 25): its repair
 # again put long-wire buffers on nets that it could not time (runs/electrical.rst).
-# The antenna rounds' result is extracted again, and a net that their reroutes took
-# over 0.70 ns at ss gets a stronger driver or a repeater, and nothing else
-# (flow/eco_slew.tcl); the antenna rounds then run on what that changed.
 eco_extract = \
 	for rc in max nom min; do \
 	  $(STAGE) 5_3_extract$(1)_$$rc env ULRX_ODB=$(2) ULRX_RC=$$rc ULRX_SPEF=$(BUILD)/5_3_eco$(1)_$$rc.spef \
@@ -130,9 +127,20 @@ eco_round = \
 	  ULRX_DRC=$(BUILD)/reports/eco$(1)_route_drc.rpt ULRX_ECO_OUT=$(BUILD)/5_3_eco$(1)_route.odb \
 	  $(OPENROAD) flow/eco_reroute.tcl || exit 1; \
 	$(STAGE) 5_3_antenna$(1) env ULRX_ECO_ROUND=$(1) ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_route.odb \
-	  ULRX_ECO_OUT=$(BUILD)/5_3_eco$(1)_antenna.odb $(OPENROAD) flow/eco_antenna.tcl || exit 1; \
-	$(call eco_extract,$(1)_slew,$(BUILD)/5_3_eco$(1)_antenna.odb); \
-	$(STAGE) 5_3_slew$(1) env ULRX_ECO_ROUND=$(1)_slew ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_antenna.odb \
+	  ULRX_ECO_OUT=$(3) $(OPENROAD) flow/eco_antenna.tcl || exit 1
+$(BUILD)/5_3_eco1_antenna.odb: $(call hashed,flow/eco_setup.tcl flow/eco_route.tcl flow/eco_finish.tcl \
+    flow/eco_reroute.tcl flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
+	$(call eco_round,1,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco1_antenna.odb)
+
+# The antenna rounds' result is extracted again, the clock tree is trimmed on that
+# extraction, and a net that the reroutes took over 0.70 ns at ss gets a stronger
+# driver or a repeater (flow/eco_slew.tcl); the antenna rounds then run on what
+# that changed. This pass runs twice: the route of the nets that the first trim
+# changed moved registers by up to 0.12 ns against the mean (trials t11a and
+# t11b), and the second trim reads that route.
+eco_slew = \
+	$(call eco_extract,$(1)_slew,$(2)); \
+	$(STAGE) 5_3_slew$(1) env ULRX_ECO_ROUND=$(1)_slew ULRX_ECO_IN=$(2) \
 	  ULRX_ECO_SPEF=$(BUILD)/5_3_eco$(1)_slew_ ULRX_ECO_OUT=$(BUILD)/5_3_eco$(1)_slew_route.odb \
 	  $(OPENROAD) flow/eco_slew.tcl || exit 1; \
 	$(STAGE) 5_3_reroute$(1)_slew env ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_slew_route.odb \
@@ -140,9 +148,11 @@ eco_round = \
 	  $(OPENROAD) flow/eco_reroute.tcl || exit 1; \
 	$(STAGE) 5_3_antenna$(1)_slew env ULRX_ECO_ROUND=$(1)_slew ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_slew_route.odb \
 	  ULRX_ECO_OUT=$(3) $(OPENROAD) flow/eco_antenna.tcl || exit 1
-$(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_setup.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/clock_trim.tcl flow/eco_finish.tcl \
-    flow/eco_reroute.tcl flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
-	$(call eco_round,1,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb)
+$(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_setup.tcl flow/eco_slew.tcl flow/clock_trim.tcl flow/eco_finish.tcl \
+    flow/eco_reroute.tcl flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) \
+    $(BUILD)/5_3_eco1_antenna.odb)
+	$(call eco_slew,1,$(BUILD)/5_3_eco1_antenna.odb,$(BUILD)/5_3_eco1_slew_antenna.odb)
+	$(call eco_slew,2,$(BUILD)/5_3_eco1_slew_antenna.odb,$(BUILD)/5_3_eco.odb)
 
 $(BUILD)/5_4_fill.odb: $(call hashed,flow/fill.tcl $(COMMON_TCL) $(BUILD)/5_3_eco.odb)
 	$(STAGE) 5_4_fill $(OPENROAD) flow/fill.tcl

@@ -145,7 +145,7 @@ proc trim_latency {iterm} {
 # register mean.
 proc trim_measure {} {
   global trim_parent trim_sinks trim_cells trim_center trim_window trim_sram trim_arrival trim_kind
-  global trim_below trim_above trim_scenes
+  global trim_below trim_above trim_scenes trim_means
   array unset trim_arrival
   array unset trim_kind
   # The worst slack brings every arrival up to date after the resizes.
@@ -179,6 +179,7 @@ proc trim_measure {} {
     dict set means $scene [expr {$sum / [llength $registers]}]
   }
   set mean [dict get $means slow]
+  set trim_means $means
   if {$trim_center eq ""} {
     # The centre that leaves the fewest registers outside the window, found once.
     set sorted [lsort -real $registers]
@@ -487,5 +488,14 @@ proc trim_rounds {} {
   lassign [trim_measure] low high mean outside
   utl::report [format "Clock trim after: %d cells resized, %d of them to be legalised; registers %.3f to %.3f ns at ss (spread %.3f), mean %.3f, %d sinks outside" \
     $changed [dict size $trim_forced] $low $high [expr {$high - $low}] $mean $outside]
+  global trim_means
+  foreach key [lsort [array names trim_arrival]] {
+    if {$trim_kind($key) ne "sram"} continue
+    set text "  SRAM clock pin $key from the register mean:"
+    dict for {scene time} [lindex $trim_arrival($key) 2] {
+      append text [format " %s %+.3f" $scene [expr {$time - [dict get $trim_means $scene]}]]
+    }
+    utl::report "$text ns"
+  }
   return $changed
 }
