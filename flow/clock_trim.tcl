@@ -21,16 +21,22 @@
 # * a step that takes any sink of the cell past the other side of the window,
 #   moves it the wrong way, or takes a tree pin over its slew guard is taken back,
 #   and the cell does not take that size for that move again;
-# * late registers that no cell can make earlier set the window's top.
+# * late registers that no cell can make earlier set the window's top;
+# * the rounds end in the best state they reached (trim_score), since a step also
+#   moves the sinks of the cells beside it, which no check of the step sees; a
+#   second pass on route24m's layout ended 0.04 ns worse at ss without this.
 # Registers aim for a window TRIM_WINDOW wide at ss, first centred where the fewest
 # of them lie outside it; SRAM clock pins aim within TRIM_SRAM of the register mean
-# at ss, tt and ff. The margins against the targets of flow/check_clock_tree.sh
+# at ss, tt and ff. A pin on a long branch sits up to 0.15 ns later against the
+# mean at ff than at ss (u_win0/u_macro/clk0 on route24m's layout after a first
+# pass: -0.116 ns at ss, +0.035 ns at ff), so the SRAM window is not narrower than
+# 0.08 ns, or such a pin cannot move. The margins against the targets of flow/check_clock_tree.sh
 # (0.4 ns at ss and 0.1 ns at every corner) are left for the route of the nets that
 # the trim changes, which the router lays anew: on route24m's antenna rounds'
 # result that route moved registers against the mean by -0.04 to +0.03 ns (1st to
 # 99th percentile), and by up to 0.12 ns on a few rerouted leaves (trial t11a).
 set trim_window 0.30
-set trim_sram 0.05
+set trim_sram 0.08
 set trim_rounds 40
 # A register clock pin keeps under 0.22 ns of slew at ss (about 0.13 ns at tt,
 # against sign-off's 150 ps), and any other tree pin under 0.50 ns or what it had.
@@ -240,6 +246,25 @@ proc trim_measure {} {
   return [list [lindex $sorted 0] [lindex $sorted end] $mean $outside]
 }
 
+# The state's figure of merit, as the targets of flow/check_clock_tree.sh weigh it:
+# the register spread at ss against 0.4 ns, or the SRAM clock pin furthest from the
+# register mean at any corner against 0.1 ns, whichever is further over.
+proc trim_score {low high} {
+  global trim_arrival trim_kind trim_means
+  set sram 0
+  foreach key [array names trim_arrival] {
+    if {$trim_kind($key) ne "sram"} continue
+    dict for {scene time} [lindex $trim_arrival($key) 2] {
+      set offset [expr {abs($time - [dict get $trim_means $scene])}]
+      if {$offset > $sram} {
+        set sram $offset
+      }
+    }
+  }
+  set spread [expr {$high - $low}]
+  return [list [expr {max($spread / 0.4, $sram / 0.1)}] $spread $sram]
+}
+
 # Worst slew at ss on the pins of a cell's input and output nets against the guard.
 proc trim_slew_ok {inst} {
   global trim_register_slew trim_tree_slew trim_slew_before trim_parent
@@ -351,6 +376,11 @@ proc trim_rounds {} {
   set blocked {}
   set first_master {}
   lassign [trim_measure] low high mean outside
+  # The best state so far: its score and the size of each cell moved until then.
+  lassign [trim_score $low $high] best_score spread sram
+  set best_masters {}
+  utl::report [format "Clock trim before: score %.3f (register spread %.3f ns at ss, SRAM clock pins up to %.3f ns from the mean)" \
+    $best_score $spread $sram]
   utl::report [format "Clock trim before: registers %.3f to %.3f ns at ss (spread %.3f), mean %.3f, window %.3f to %.3f, %d sinks outside" \
     $low $high [expr {$high - $low}] $mean [expr {$trim_center - $trim_window / 2}] [expr {$trim_center + $trim_window / 2}] $outside]
   for {set round 1} {$round <= $trim_rounds} {incr round} {
@@ -466,9 +496,27 @@ proc trim_rounds {} {
     if {$undone} {
       lassign [trim_measure] low high mean outside
     }
-    utl::report [format "Clock trim round %d: %d cells stepped, %d taken back; registers %.3f to %.3f ns (spread %.3f), mean %.3f, %d sinks outside" \
-      $round [expr {[llength $applied] / 6}] $undone $low $high [expr {$high - $low}] $mean $outside]
+    lassign [trim_score $low $high] score spread sram
+    utl::report [format "Clock trim round %d: %d cells stepped, %d taken back; registers %.3f to %.3f ns (spread %.3f), mean %.3f, %d sinks outside, SRAM up to %.3f, score %.3f" \
+      $round [expr {[llength $applied] / 6}] $undone $low $high [expr {$high - $low}] $mean $outside $sram $score]
+    if {$score < $best_score} {
+      set best_score $score
+      set best_masters {}
+      foreach cell [dict keys $first_master] {
+        dict set best_masters $cell [[[$block findInst $cell] getMaster] getName]
+      }
+    }
   }
+  # The rounds can end worse than they began (a step moves its siblings too, which
+  # no check above sees), so the best state is restored.
+  dict for {cell first} $first_master {
+    set inst [$block findInst $cell]
+    set master [expr {[dict exists $best_masters $cell] ? [dict get $best_masters $cell] : [lindex $first 0]}]
+    if {[[$inst getMaster] getName] ne $master} {
+      trim_resize $inst $master
+    }
+  }
+  utl::report [format "Clock trim: best score %.3f restored" $best_score]
   set trim_blocked $blocked
   # Cells whose size came back to where it started return to their first place, so
   # that their nets are not routed again.
@@ -486,8 +534,9 @@ proc trim_rounds {} {
   }
   row_index
   lassign [trim_measure] low high mean outside
-  utl::report [format "Clock trim after: %d cells resized, %d of them to be legalised; registers %.3f to %.3f ns at ss (spread %.3f), mean %.3f, %d sinks outside" \
-    $changed [dict size $trim_forced] $low $high [expr {$high - $low}] $mean $outside]
+  lassign [trim_score $low $high] score spread sram
+  utl::report [format "Clock trim after: %d cells resized, %d of them to be legalised; registers %.3f to %.3f ns at ss (spread %.3f), mean %.3f, %d sinks outside, SRAM up to %.3f, score %.3f" \
+    $changed [dict size $trim_forced] $low $high [expr {$high - $low}] $mean $outside $sram $score]
   global trim_means
   foreach key [lsort [array names trim_arrival]] {
     if {$trim_kind($key) ne "sram"} continue
