@@ -226,6 +226,18 @@ are named in each row.
      - SIGNOFF PASS for ``ulrx``, 28 groups passed; DRC, LVS, routing, antenna
        and electrical pass
      - 780,350 (cell area)
+   * - route24n
+     - ``2d01710``, flow at ``8e1209c``
+     - ``make signoff`` at eight threads on a copy of route24m's build, rebuilt by
+       make from the ECO's slew passes on (``route24n.rst``,
+       ``reports/signoff_route24n.txt``); sign-off recorded
+     - +0.058 / met (extracted, ss)
+     - 0
+     - +0.033 (ff, port path)
+     - 0
+     - SIGNOFF PASS for ``ulrx``, 28 groups passed; every own check passes, the
+       clock tree included
+     - 779,692 (cell area)
 
 Records:
 
@@ -241,6 +253,7 @@ Records:
 * ``ci_time.rst``: the time of each CI step, and placement with and without the
   timing-driven reweighting.
 * ``release.rst``: the release 1.0 run, route24m, with both levels' verdicts.
+* ``route24n.rst``: the first run with the clock trim, with its verdicts.
 * ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,
@@ -248,12 +261,14 @@ Records:
   ``reports/signoff_revb_route24i.txt``, ``reports/signoff_route24i_a.txt``,
   ``reports/signoff_route24j.txt``, ``reports/signoff_revb_route24j.txt`` and
   ``reports/signoff_route24k.txt``, ``reports/signoff_revb_route24k.txt``,
-  ``reports/signoff_route24m.txt`` and ``reports/signoff_revb_route24m.txt``: the
+  ``reports/signoff_route24m.txt`` and ``reports/signoff_revb_route24m.txt``,
+  ``reports/signoff_route24n.txt``: the
   verdict lines of the whole sign-off runs.
   ``reports/own_checks_route24d.txt``, ``reports/own_checks_route24e.txt`` and
   ``reports/own_checks_route24g.txt``: the project's own checks (the fault runs are
-  named in each), and the same for route24g to route24k and route24m.
-  ``reports/worst_paths_route24e.txt``, ``reports/worst_paths_route24g.txt`` and
-  ``reports/worst_paths_route24m.txt`` (made by ``flow/worst_paths.py``): the worst
+  named in each), and the same for route24g to route24k, route24m and route24n.
+  ``reports/worst_paths_route24e.txt``, ``reports/worst_paths_route24g.txt``,
+  ``reports/worst_paths_route24m.txt`` and ``reports/worst_paths_route24n.txt``
+  (made by ``flow/worst_paths.py``): the worst
   setup and hold paths of each mode.
 * ``reports/``: short excerpts of the tools' reports that these records quote.

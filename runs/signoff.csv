@@ -1,19 +1,19 @@
 name,figure,value
 ulrx,bench_pass_cycles,2055
 ulrx,bench_symbol_cycles,127707
-ulrx,cell_area_um2,780350
+ulrx,cell_area_um2,779692
 ulrx,core_area_um2,6.47205e+06
 ulrx,die_area_um2,6.58014e+06
 ulrx,excepted_endpoints,5344
 ulrx,exceptions,16
-ulrx,hold_slack_ns,0.000512
+ulrx,hold_slack_ns,0.032873
 ulrx,max_delays_ns,57.5
 ulrx,period_ns,12.5
-ulrx,power_mw,169.074
-ulrx,setup_slack_ns,0.120025
+ulrx,power_mw,168.706
+ulrx,setup_slack_ns,0.058304
 ulrx,synth_cells,78072
 ulrx,timed_endpoints,38085
-ulrx,wire_length_um,4.98148e+06
+ulrx,wire_length_um,4.9818e+06
 ulrx_revb,bench_pass_cycles,2055
 ulrx_revb,bench_symbol_cycles,127707
 ulrx_revb,cell_area_um2,780586
