@@ -235,8 +235,8 @@ are named in each row.
      - 0
      - +0.033 (ff, port path)
      - 0
-     - SIGNOFF PASS for ``ulrx``, 28 groups passed; every own check passes, the
-       clock tree included
+     - SIGNOFF PASS for ``ulrx``, 28 groups passed, and for ``ulrx_revb``, 29;
+       every own check passes, the clock tree included
      - 779,692 (cell area)
 
 Records:
@@ -253,7 +253,7 @@ Records:
 * ``ci_time.rst``: the time of each CI step, and placement with and without the
   timing-driven reweighting.
 * ``release.rst``: the release 1.0 run, route24m, with both levels' verdicts.
-* ``route24n.rst``: the first run with the clock trim, with its verdicts.
+* ``route24n.rst``: the first run with the clock trim, with both levels' verdicts.
 * ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,
@@ -262,7 +262,7 @@ Records:
   ``reports/signoff_route24j.txt``, ``reports/signoff_revb_route24j.txt`` and
   ``reports/signoff_route24k.txt``, ``reports/signoff_revb_route24k.txt``,
   ``reports/signoff_route24m.txt`` and ``reports/signoff_revb_route24m.txt``,
-  ``reports/signoff_route24n.txt``: the
+  ``reports/signoff_route24n.txt`` and ``reports/signoff_revb_route24n.txt``: the
   verdict lines of the whole sign-off runs.
   ``reports/own_checks_route24d.txt``, ``reports/own_checks_route24e.txt`` and
   ``reports/own_checks_route24g.txt``: the project's own checks (the fault runs are

@@ -129,3 +129,18 @@ sign-off's report the launching flop ``u_peak_unit/slot_taken[1]`` is clocked at
 5.731 ns (route24m 5.666) and the stall flop at 5.189 ns (route24m 5.374): the
 stall flop sat at the late end of the registers behind its useful-skew delay cell,
 and the trim made that cell faster.
+
+Revision B
+----------
+
+Make's next steps built revision B's ECO on a copy of route24n's ``6_final.odb``
+(19 spare cells used, 1 cell removed in the ECO's own count) and ran
+``signoff run signoff/ulrx_revb.toml -j 8 --out build/signoff/ulrx_revb --record``:
+``SIGNOFF PASS ulrx_revb: 29 passed`` (``reports/signoff_revb_route24n.txt``),
+recorded in ``runs/signoff.csv``. The disturbance goal counts 21 cells changed, 18
+added and 3 removed, against at most 1,046, as on route24m. Setup at ss is +0.058 ns
+and hold at ff +0.033 ns, on the same paths as revision A. ``make own-checks-revb``
+passes: the scan shift simulation passes through every chain of revision B and
+fails on the copy with a broken chain.
+
+Nothing in make's run failed, and every step ran once from the last start.

@@ -16,17 +16,17 @@ ulrx,timed_endpoints,38085
 ulrx,wire_length_um,4.9818e+06
 ulrx_revb,bench_pass_cycles,2055
 ulrx_revb,bench_symbol_cycles,127707
-ulrx_revb,cell_area_um2,780586
+ulrx_revb,cell_area_um2,779923
 ulrx_revb,core_area_um2,6.47205e+06
 ulrx_revb,die_area_um2,6.58014e+06
 ulrx_revb,eco_cells_changed,21
 ulrx_revb,excepted_endpoints,5356
 ulrx_revb,exceptions,16
-ulrx_revb,hold_slack_ns,0.000466
+ulrx_revb,hold_slack_ns,0.032882
 ulrx_revb,max_delays_ns,57.5
 ulrx_revb,period_ns,12.5
-ulrx_revb,power_mw,169.079
-ulrx_revb,setup_slack_ns,0.119801
+ulrx_revb,power_mw,168.711
+ulrx_revb,setup_slack_ns,0.058305
 ulrx_revb,synth_cells,78111
 ulrx_revb,timed_endpoints,38097
-ulrx_revb,wire_length_um,4.98986e+06
+ulrx_revb,wire_length_um,4.99016e+06

@@ -27,13 +27,15 @@ earlier stages have the same inputs.
 
 - `ulrx`: `SIGNOFF PASS ulrx: 28 passed`, recorded in `runs/signoff.csv`
   (`runs/reports/signoff_route24n.txt`).
-- `ulrx_revb`: its sign-off run on route24n was still running at this commit; on route24m it passed (release 1.0 below).
+- `ulrx_revb`: `SIGNOFF PASS ulrx_revb: 29 passed`, recorded in `runs/signoff.csv`
+  (`runs/reports/signoff_revb_route24n.txt`), with 21 cells changed (18 added, 3
+  removed) against at most 1,046. Its scan shift check passes, and fails on the
+  broken copy.
 - Own checks: every one passes, the clock tree included
   (`runs/reports/own_checks_route24n.txt`). `signoff/pending` is empty.
 
-Route24n has not been run with the release bars, and its hand-off views are not
-built, so release 1.0 below remains the released state; `doc/integration.rst` still
-gives route24m's figures.
+Route24n is not a release: its build reused route24m's stages up to the ECO's first
+target, so release 1.0 below remains the released state.
 
 ## Release 1.0
 
@@ -61,27 +63,27 @@ Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | +0.058 ns (`u_peak_unit/slot_taken[1]` to `u_pass_seq/pass_stall`) | route24n run not ended at this commit | `signoff run` slack |
-| Setup, `scan`, 40 ns | slack >= 0 | +4.783 ns at ss | route24n run not ended at this commit | `signoff run` slack |
-| Hold at ss, tt and ff | slack >= 0 | +0.033 ns at ff, on the port path `fec_dec_data[7]` to `u_dec_fifo/in_data[7]` | route24n run not ended at this commit | `signoff run` slack |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner in both modes | route24n run not ended at this commit | `signoff run` electrical |
-| Clock-pin slew at tt | 150 ps | 137.9 ps | route24n run not ended at this commit | `signoff run` clocks |
-| Port-register skew | within 0.5 ns of the mean | 0.205 ns at ss | route24n run not ended at this commit | `signoff run` clocks |
+| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | +0.058 ns (`u_peak_unit/slot_taken[1]` to `u_pass_seq/pass_stall`) | +0.058 ns, same path | `signoff run` slack |
+| Setup, `scan`, 40 ns | slack >= 0 | +4.783 ns at ss | +4.787 ns at ss | `signoff run` slack |
+| Hold at ss, tt and ff | slack >= 0 | +0.033 ns at ff, on the port path `fec_dec_data[7]` to `u_dec_fifo/in_data[7]` | +0.033 ns at ff, same path | `signoff run` slack |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over | `signoff run` electrical |
+| Clock-pin slew at tt | 150 ps | 137.9 ps | 137.9 ps | `signoff run` clocks |
+| Port-register skew | within 0.5 ns of the mean | 0.205 ns at ss | 0.204 ns at ss | `signoff run` clocks |
 | Register skew | at most 0.4 ns at ss | 0.349 ns (tt 0.328, ff 0.289) | the tree is revision A's | `flow/check_clock_tree.sh` |
 | SRAM clock pins | within 0.1 ns of the register mean | up to +0.100 ns at tt, `u_res0/u_macro/clk0` (ss -0.086, ff +0.095) | the tree is revision A's | `flow/check_clock_tree.sh` |
 | SRAM address pin slew | 0.04 ns at tt | all 144 within, worst 0.0381 ns | not run on revision B | `flow/check_sram_slew.tcl` |
-| Routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets | route24n run not ended at this commit | `signoff run` |
+| Routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets | clean, as revision A | `signoff run` |
 | Outline | die area at most 6,581,000 um2 | 6,580,138 um2 (2,806.46 x 2,344.64 um) | unchanged | `signoff run` goals |
 | Utilization | 46% at RTL freeze | 46.6% placed, 48.3% final | unchanged | `flow/utilization.py` |
-| Static IR drop | 3% per rail | 0.38% (6.78 mV) VDD, 0.36% (6.45 mV) VSS | route24n run not ended at this commit | `signoff run` ir |
-| Power | none set | 168.7 mW at tt on the workload (estimate), clock 39.4 mW | route24n run not ended at this commit | `signoff run` power |
+| Static IR drop | 3% per rail | 0.38% (6.78 mV) VDD, 0.36% (6.45 mV) VSS | 0.38% VDD, 0.36% VSS | `signoff run` ir |
+| Power | none set | 168.7 mW at tt on the workload (estimate), clock 39.4 mW | 168.7 mW (estimate) | `signoff run` power |
 | Stall-free pass | at most 2,064 cycles | 2,055 cycles | 2,055 cycles at STALL_THR 0 | bench `test=workload` |
 | Full symbol (S = 22, 40 cancellation passes) | within 163,840 cycles | 127,707 cycles | 127,707 cycles | bench `test=budget` |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control | 30 of 30, 20 of 20 control | `signoff run` mutants |
 | Coverage | 90% lines and branches | 99.5% lines, 98.9% branches | 99.5% lines, 98.9% branches | `signoff run` coverage |
 | Cells | about 36,000 (estimate); 72,000 planned | 78,072 in the flow's mapping at synthesis; we read the 36,000 estimate as an ABC-mapped count (35,536 at 24 lanes), which is our reading, not the requirements' | | `signoff run` size, `runs/trial_synthesis.rst` |
-| Revision B disturbance | at most 1% of revision A's cells | | route24n run not ended at this commit | `signoff run` goals |
-| Scan shift, all eight chains | passes, fails on a broken chain | passes; the broken copy fails | route24n run not ended at this commit | `make own-checks`, `make own-checks-revb` |
+| Revision B disturbance | at most 1% of revision A's cells | | 21 cells changed (18 added, 3 removed), of at most 1,046 | `signoff run` goals |
+| Scan shift, all eight chains | passes, fails on a broken chain | passes; the broken copy fails | +4.787 ns at ssSHIFT | `make own-checks`, `make own-checks-revb` |
 
 ## Status
 
