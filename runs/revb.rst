@@ -198,3 +198,10 @@ for memory. Run again alone, it is ``SIGNOFF PASS ulrx_revb: 29 passed``, record
 in ``runs/signoff.csv``. Revision B's scan shift check passes
 through all eight chains, chain 5 with the two STALL_THR flops at 1,138 flops, and
 fails on the copy whose chain 5 leaves one flop out.
+
+Route24n
+--------
+
+Revision B's ECO on route24n's final layout, the first with the clock trim, is in
+``route24n.rst``: SIGNOFF PASS ``ulrx_revb``, 29 passed, recorded, with the same
+21 cells changed (18 added, 3 removed) as on route24m.

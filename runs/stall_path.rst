@@ -153,3 +153,14 @@ was fed by a tie cell through a buffer. The ECO drives that buffer from the new
 STALL_THR flops instead, so the compare logic and the stall path keep their cells and
 wires, and the slack into the decision does not change. Revision B has no placement
 of its own: its cells are revision A's spares, placed with route24g's placement.
+
+Route24n
+--------
+
+In route24n the stall decision's input path is the block's worst setup path at ss
+in both revisions: ``u_peak_unit/slot_taken[1]`` to ``u_pass_seq/pass_stall``,
++0.058 ns in sign-off's report of each level (route24m: +0.120 ns, on another
+path). The clock trim made the stall flop's useful-skew delay cell faster: sign-off
+clocks the flop at 5.189 ns and the launching flop at 5.731 ns at ss (route24m 5.374
+and 5.666 ns). The paths out of the stall flop were not measured in route24n;
+``flow/report_stall.tcl`` was not run on it.
