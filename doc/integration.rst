@@ -8,11 +8,11 @@ bus from north to south through a two-stage pipe. Revisions A and B share the
 outline, the pins, the pin order, the supply pins and the clock tree, and differ in
 one register field and the stall rule that it sets (last section).
 
-The figures below come from run route24m, the release 1.0 run (commit ``0f1be7e``),
-and for revision B from its ECO on route24m's final layout. Both revisions pass
-sign-off there. The block's clock tree misses two of the specification's own
-targets (register skew and SRAM clock balance), which the clock section gives and
-the sign-off pending list holds. The tables of insertion delay, port arcs, scan
+The figures below come from run route24n (commit ``8e1209c``), and for revision B
+from its ECO on route24n's final layout. Both revisions pass sign-off there, and the
+block meets every target of its specification, the clock tree's included. Release
+1.0 (run route24m) had the same pins, outline and supplies, and a clock tree that
+missed its register skew and SRAM balance targets. The tables of insertion delay, port arcs, scan
 chains and power are printed from the run's build folder by
 ``flow/integration_figures.py``. Every figure that rests on the SRAM's typical-only view is an
 estimate (see the section on the SRAM view). Ports and registers are specified in
@@ -130,7 +130,7 @@ with the insertion delay below, so that the block's registers are balanced with 
 chip's. The Liberty models give the same delay as their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, measured without the port's driver.
 
-.. list-table:: Insertion delay on route24m (ns)
+.. list-table:: Insertion delay on route24n (ns)
    :header-rows: 1
 
    * - Corner
@@ -141,29 +141,30 @@ chip's. The Liberty models give the same delay as their ``min_clock_tree_path`` 
      - ``apb_pclk`` mean
    * - ss_100C_1v60
      - max
-     - 5.173
-     - 0.719
-     - up to +0.189
+     - 5.332
+     - 0.349
+     - up to -0.086
      - 1.241
    * - tt_025C_1v80
      - nom
-     - 2.888
-     - 0.493
-     - up to +0.156
+     - 2.980
+     - 0.328
+     - up to +0.100
      - 0.704
    * - ff_n40C_1v95
      - min
-     - 1.913
-     - 0.398
-     - up to +0.131
+     - 1.960
+     - 0.289
+     - up to +0.095
      - 0.475
 
 The means are the sign-off run's figures, midway between the early and the late
 arrival over the registers, with the SPEF of each corner, and they are the arrivals
 that the port budgets count from. The skew and the SRAM offsets are late arrivals
 with the 5% derate, measured by ``flow/check_clock_tree.sh`` with the flow's
-nominal SPEF at every corner. Both miss the specification (0.4 ns of skew at ss,
-100 ps for the SRAM pins), which is open in the sign-off pending list. The chip sees
+nominal SPEF at every corner. Both meet the specification (0.4 ns of skew at ss,
+100 ps for the SRAM pins at every corner); the SRAM pin at tt does so with under
+half a picosecond to spare. The chip sees
 these figures only through the block's own paths, which sign-off times with them.
 
 Port timing
@@ -210,7 +211,7 @@ interfaces come from the insertion delay and are met when the chip balances the
 block as above. The table gives the worst bit of each interface in the ``func``
 models, with clock to output at 10 fF.
 
-.. list-table:: Port arcs of the route24m models (ns)
+.. list-table:: Port arcs of the route24n models (ns)
    :header-rows: 1
 
    * - Interface
@@ -221,40 +222,40 @@ models, with clock to output at 10 fF.
      - Hold ff
      - Clock to output ff
    * - ``fe_``
-     - 0.289
-     - 3.604
-     - 8.276 to 8.400
-     - 0.047
-     - 1.406
-     - 2.957 to 3.038
+     - 0.178
+     - 3.735
+     - 8.313 to 8.437
+     - 0.024
+     - 1.437
+     - 2.966 to 3.046
    * - ``fec_``
-     - -1.340
-     - 4.291
-     - 6.293 to 7.439
-     - -0.724
-     - 1.647
-     - 2.282 to 2.650
+     - -1.390
+     - 4.347
+     - 6.331 to 7.492
+     - -0.728
+     - 1.658
+     - 2.286 to 2.663
    * - ``dl_``
-     - -3.092
-     - 4.059
-     - 5.995 to 6.865
-     - -1.285
-     - 1.533
-     - 2.204 to 2.458
+     - -3.199
+     - 4.026
+     - 6.137 to 6.959
+     - -1.313
+     - 1.535
+     - 2.243 to 2.486
    * - ``apb_``
-     - 1.608
+     - 1.607
      - 0.599
      - 2.195 to 3.174
      - 0.458
      - 0.284
      - 0.784 to 1.079
    * - ``scan_`` on ``clk``
-     - -2.682
-     - 4.294
-     - 6.335 to 7.705
-     - -1.076
-     - 1.615
-     - 2.319 to 2.784
+     - -2.907
+     - 4.384
+     - 6.456 to 7.900
+     - -1.091
+     - 1.637
+     - 2.351 to 2.866
    * - ``scan_`` on ``apb_pclk``
      - -0.303
      - 0.589
@@ -309,7 +310,7 @@ and ``scan_en`` opens every clock gate. In functional use both pins must be held
 low. The constraints time shift only, so capture at the functional clock is not a
 signed-off mode.
 
-.. list-table:: Scan chains on route24m
+.. list-table:: Scan chains on route24n
    :header-rows: 1
 
    * - Chains
@@ -330,7 +331,7 @@ the last flop of its chain in every mode, although the RTL ties it low. The 256
 flops of the downlink pipe are in the clk chains, so ``dl_out`` carries chain data
 during shift. The chain lengths of a layout are recorded in ``scan_chains.txt`` of
 its build folder, and the scan shift simulation passes through all eight chains of
-route24m's final netlist.
+route24n's final netlist.
 
 Power
 -----
@@ -362,17 +363,17 @@ both edges (``flow/grid.tcl``).
 The chip's grid must reach every pin on both edges, since the static drop below was
 found with the supplies ideal at all 170 pins of each net.
 
-.. list-table:: Power and static drop on route24m
+.. list-table:: Power and static drop on route24n
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the sustained workload, ``func``, tt_025C_1v80
-     - 169.1 mW, of which the macros take 67.5 mW and the clock 39.7 mW (estimate)
+     - 168.7 mW, of which the macros take 67.5 mW and the clock 39.4 mW (estimate)
    * - Static drop, VDD
-     - 0.38% (6.80 mV)
+     - 0.38% (6.78 mV)
    * - Static drop, VSS
-     - 0.36% (6.46 mV)
+     - 0.36% (6.45 mV)
 
 The macro power is the Liberty's clock-pin power with 4 mW added on each of the
 eight macros, which overstates the three that are active at a time. The activity
@@ -449,5 +450,5 @@ With STALL_THR at 0 the two revisions behave alike at every port.
      - ``build/handoff/ulrx_revb``
 
 Software can tell the revisions apart by writing a nonzero STALL_THR and reading
-CTRL back. Revision B's layout comes from the ECO on route24m, and both revisions
+CTRL back. Revision B's layout comes from the ECO on route24n, and both revisions
 pass sign-off there.

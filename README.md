@@ -115,23 +115,23 @@ Closed:
 - Revision B's bench (STALL_THR 0 to 3 against a decoder in bursts, checked cycle by
   cycle), its mutants, and its trace match with revision A at STALL_THR 0. Its ECO
   is built from the spare cells of revision A's placement (`runs/revb.rst`).
-- Hand-off views of both revisions (`make handoff`) and the integration notes, with
-  route24m's figures.
+- Hand-off views of both revisions, built by `make handoff` from route24n's
+  layouts (15 files each), and the integration notes with route24n's figures
+  (`flow/integration_figures.py build route24n`).
 - `make ci` in 5 minutes 21 seconds from a clean clone of `2894d31`, the release
   commit, with an empty `HOME`, exit 0 (`runs/ci_time.rst`).
 
 Open:
 
-- Route24n is not released: its release-bar runs and hand-off views are not made,
-  and `doc/integration.rst` gives route24m's insertion delay (route24n's mean clock
-  arrival at ss is 5.332 ns in sign-off's report, against 5.173 ns).
+- Route24n is not a release. Its build reused route24m's stages up to the ECO's
+  first target by make's content hashes, and no clean run from an empty build
+  folder has been made at `8e1209c`; release 1.0 stays the released state. The
+  clock trim adds 0.16 ns of mean insertion delay at ss (5.332 ns in sign-off's
+  report, against 5.173 ns), which the integration notes give.
 - Margins in route24n that are thin: the SRAM clock pin `u_res0/u_macro/clk0` sits
   +0.100 ns from the register mean at tt, under half a picosecond inside the
   target; setup at ss is +0.058 ns on the stall decision's input path, since the
   trim made the stall flop's useful-skew delay cell faster.
-- Route24n's build reused route24m's stages up to the ECO's first target by make's
-  content hashes; no clean run from an empty build folder has been made at
-  `8e1209c`.
 - A latent padding hazard: the detailed route stage's own antenna repair places
   its diodes without regard to the tie cells' padding, so a diode can abut a
   padded `conb_1`, which stopped route24l's ECO on its placement check
