@@ -196,6 +196,10 @@ After
        1.0), 15 cores, beside a sign-off run at eight threads
      - 5 min 21 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``2932b41``
+       (route24n's records), 15 cores, beside a sign-off run at eight threads
+     - 4 min 38 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven

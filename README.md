@@ -118,8 +118,9 @@ Closed:
 - Hand-off views of both revisions, built by `make handoff` from route24n's
   layouts (15 files each), and the integration notes with route24n's figures
   (`flow/integration_figures.py build route24n`).
-- `make ci` in 5 minutes 21 seconds from a clean clone of `2894d31`, the release
-  commit, with an empty `HOME`, exit 0 (`runs/ci_time.rst`).
+- `make ci` in 4 minutes 38 seconds from a clean clone of `2932b41` with an empty
+  `HOME`, exit 0, beside a sign-off run; 5 minutes 21 seconds at `2894d31`, the
+  release 1.0 commit (`runs/ci_time.rst`).
 
 Open:
 
