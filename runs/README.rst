@@ -230,7 +230,8 @@ are named in each row.
      - ``2d01710``, flow at ``8e1209c``
      - ``make signoff`` at eight threads on a copy of route24m's build, rebuilt by
        make from the ECO's slew passes on (``route24n.rst``,
-       ``reports/signoff_route24n.txt``); sign-off recorded
+       ``reports/signoff_route24n.txt``); sign-off recorded, then run with the
+       release bars
      - +0.058 / met (extracted, ss)
      - 0
      - +0.033 (ff, port path)

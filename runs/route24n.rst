@@ -144,3 +144,16 @@ passes: the scan shift simulation passes through every chain of revision B and
 fails on the copy with a broken chain.
 
 Nothing in make's run failed, and every step ran once from the last start.
+
+Release bars and hand-off
+-------------------------
+
+After the recorded run, ``make release`` ran both levels with the release bars on
+the same build, one after the other at eight threads: ``SIGNOFF PASS ulrx: 29
+passed`` (``reports/release_route24n.txt``) and ``SIGNOFF PASS ulrx_revb: 30
+passed`` (``reports/release_revb_route24n.txt``); their extra group compares the
+figures with the record. ``make handoff`` ran beside the first of them at four
+threads and wrote 15 views for each revision, and
+``flow/integration_figures.py build route24n`` printed the tables now in
+``doc/integration.rst``. Route24n is not a release: its build reused route24m's
+stages up to the ECO's first target rather than starting from an empty folder.

@@ -33,6 +33,11 @@ earlier stages have the same inputs.
   broken copy.
 - Own checks: every one passes, the clock tree included
   (`runs/reports/own_checks_route24n.txt`). `signoff/pending` is empty.
+- With the release bars (`make release`, after the recorded run, on the same
+  build): `SIGNOFF PASS ulrx: 29 passed` and `SIGNOFF PASS ulrx_revb: 30 passed`
+  (`runs/reports/release_route24n.txt`, `runs/reports/release_revb_route24n.txt`).
+- `make handoff` built the views of both revisions from route24n's layouts, and
+  `doc/integration.rst` gives route24n's figures.
 
 Route24n is not a release: its build reused route24m's stages up to the ECO's first
 target, so release 1.0 below remains the released state.
