@@ -88,7 +88,7 @@ Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 | Coverage | 90% lines and branches | 99.5% lines, 98.9% branches | 99.5% lines, 98.9% branches | `signoff run` coverage |
 | Cells | about 36,000 (estimate); 72,000 planned | 78,072 in the flow's mapping at synthesis; we read the 36,000 estimate as an ABC-mapped count (35,536 at 24 lanes), which is our reading, not the requirements' | | `signoff run` size, `runs/trial_synthesis.rst` |
 | Revision B disturbance | at most 1% of revision A's cells | | 21 cells changed (18 added, 3 removed), of at most 1,046 | `signoff run` goals |
-| Scan shift, all eight chains | passes, fails on a broken chain | passes; the broken copy fails | +4.787 ns at ssSHIFT | `make own-checks`, `make own-checks-revb` |
+| Scan shift, all eight chains | passes, fails on a broken chain | passes; the broken copy fails | passes with the STALL_THR flops in chain 5; the broken copy fails | `make own-checks`, `make own-checks-revb` |
 
 ## Status
 
@@ -114,8 +114,8 @@ Closed:
   extracted wires (`runs/clock_tree.rst`). Fill, extraction and GDS follow.
 - The clock tree's targets, in route24n: register skew 0.349 ns at ss against
   0.4 ns, SRAM clock pins within 0.100 ns of the register mean at every corner.
-- Revision A and revision B at SIGNOFF PASS on route24n's build, recorded
-  (`runs/route24n.rst`), and on route24m's build with the release bars
+- Revision A and revision B at SIGNOFF PASS on route24n's build, recorded and with
+  the release bars (`runs/route24n.rst`), as on route24m's build before the trim
   (`runs/release.rst`).
 - Revision B's bench (STALL_THR 0 to 3 against a decoder in bursts, checked cycle by
   cycle), its mutants, and its trace match with revision A at STALL_THR 0. Its ECO
