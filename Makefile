@@ -292,6 +292,23 @@ own-checks-revb: check-scan-revb
 HANDOFF = build/handoff
 
 handoff: handoff-a handoff-b
+	$(MAKE) check-models-fault
+
+# The models' corner check fails on a set whose fast model is the slow one.
+check-models-fault:
+	@set -e; for name in ulrx ulrx_revb; do \
+	  dir=$(HANDOFF)/$$name; \
+	  if python3 flow/check_models.py $$dir/ulrx_func_ss_100C_1v60.lib $$dir/ulrx_func_tt_025C_1v80.lib \
+	      $$dir/ulrx_func_ss_100C_1v60.lib > $(HANDOFF)/check_models_fault_$$name.log 2>&1; then \
+	    echo "check_models passed $$name's set with the ss model in the ff place" >&2; exit 1; \
+	  fi; \
+	  if ! grep -q "^check_models: FAIL" $(HANDOFF)/check_models_fault_$$name.log; then \
+	    cat $(HANDOFF)/check_models_fault_$$name.log >&2; \
+	    echo "check_models did not judge $$name's set" >&2; exit 1; \
+	  fi; \
+	  tail -1 $(HANDOFF)/check_models_fault_$$name.log; \
+	done
+	@echo "the models' corner check fails on a set with the ss model in the ff place"
 
 handoff-a:
 	flow/handoff.sh $(BUILD)/6_final $(HANDOFF)/ulrx gds

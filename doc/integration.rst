@@ -54,7 +54,14 @@ views have been written. In both folders the cell is ``ulrx``.
 Each Liberty model is written in an OpenROAD session of its own with one corner
 loaded, from the SPEF of its extraction corner. The models are written from a copy
 of the constraints without ``set_driving_cell``, so their arcs start at the port and
-the chip's own drivers add to them. The SDC files keep the block's drivers
+the chip's own drivers add to them. ``make handoff`` then runs
+``flow/check_models.py`` on the three models of each mode: it fails the hand-off
+unless every clock-to-output and clock-tree arc, at every table entry, is slower
+at ss than at tt and slower at tt than at ff, which a fast model written with a
+slow corner loaded would not be. Its fault run (``make check-models-fault``) puts
+the ss model in the ff place and must fail. On route24n's views it read 416 arcs
+in each set and passed for both modes and both revisions, and the fault run failed
+with 2,864 entries out of order. The SDC files keep the block's drivers
 (``sky130_fd_sc_hd__buf_4`` on every input) and loads (10 fF on every output).
 The reasons for each exception stand in the constraint sources under
 ``constraints/``.

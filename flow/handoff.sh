@@ -105,6 +105,18 @@ for mode in func scan; do
     run_view "liberty_${mode}_$corner" "$package/ulrx_${mode}_$corner_name.lib" ULRX_HANDOFF_STEP=liberty \
       ULRX_MODE=$mode ULRX_CORNER=$corner ULRX_HANDOFF_SDC="${model_sdc# }"
   done
+  # Each model comes from a session with its one corner loaded. The check fails the
+  # hand-off if a model's clock-to-output or clock-tree arcs are not slower at ss
+  # than at tt, and at tt than at ff, as they would be if a faster model had been
+  # written with a slower corner's delays.
+  python3 flow/check_models.py "$package/ulrx_${mode}_ss_100C_1v60.lib" \
+    "$package/ulrx_${mode}_tt_025C_1v80.lib" "$package/ulrx_${mode}_ff_n40C_1v95.lib" \
+    > "$work/check_models_$mode.log" 2>&1
+  status=$?
+  cat "$work/check_models_$mode.log"
+  if [ "$status" -ne 0 ]; then
+    fail "the $mode models are out of corner order (see $work/check_models_$mode.log)"
+  fi
 done
 
 rm -rf "$out"

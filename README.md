@@ -209,8 +209,9 @@ both levels with the release bars, which compare the figures with
 `make handoff` writes the hand-off views of both revisions from their layouts into
 `build/handoff/ulrx` and `build/handoff/ulrx_revb`: GDS, LEF abstract, netlists,
 SPEF at the three extraction corners, the SDC of each mode, and Liberty models of
-each mode at ss, tt and ff, each written in a session of its own. None of them is
-committed. `flow/pin_order.cfg` is the pin order, and
+each mode at ss, tt and ff, each written in a session of its own and checked to
+be slower at ss than at tt than at ff (`flow/check_models.py`, whose fault run puts
+the ss model in the ff place and must fail). None of them is committed. `flow/pin_order.cfg` is the pin order, and
 `flow/integration_figures.py build RUN` prints the tables of the integration notes
 from a run's build folder. Build results go to `build/`, which is kept out of the
 repository.
