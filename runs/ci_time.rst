@@ -200,6 +200,11 @@ After
        (route24n's records), 15 cores, beside a sign-off run at eight threads
      - 4 min 38 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``f51f94b`` (the
+       hand-off models' corner check), 15 cores, beside the global placement of
+       route24o at eight threads
+     - 4 min 28 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven

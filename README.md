@@ -167,7 +167,7 @@ review table:
 
 ## Runs
 
-The run table, from the first placement to route24m, is in
+The run table, from the first placement to route24n, is in
 [runs/README.rst](runs/README.rst), and each closure step has its record there:
 the clock tree, slew and the ECO stage, routing, revision B, the stall path, and CI
 time. Route24k, the run before route24m, signed off both levels with the flow
