@@ -239,6 +239,19 @@ are named in each row.
      - SIGNOFF PASS for ``ulrx``, 28 groups passed, and for ``ulrx_revb``, 29;
        every own check passes, the clock tree included
      - 779,692 (cell area)
+   * - route24o
+     - ``2d01710``, flow at ``8e1209c``, all at ``dfc0101``
+     - ``make signoff`` from a clean checkout with an empty build folder at eight
+       threads; revision A's sign-off recorded (``route24o.rst``,
+       ``reports/signoff_route24o.txt``); every database from the detailed route
+       on byte for byte route24n's
+     - +0.058 / met (extracted, ss)
+     - 0
+     - +0.033 (ff, port path)
+     - 0
+     - SIGNOFF PASS for ``ulrx``, 28 groups passed; every own check passes, the
+       clock tree included; revision B's run still running
+     - 779,692 (cell area)
 
 Records:
 
@@ -255,6 +268,7 @@ Records:
   timing-driven reweighting.
 * ``release.rst``: the release 1.0 run, route24m, with both levels' verdicts.
 * ``route24n.rst``: the first run with the clock trim, with both levels' verdicts.
+* ``route24o.rst``: route24n's flow from an empty build folder.
 * ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,
@@ -263,13 +277,15 @@ Records:
   ``reports/signoff_route24j.txt``, ``reports/signoff_revb_route24j.txt`` and
   ``reports/signoff_route24k.txt``, ``reports/signoff_revb_route24k.txt``,
   ``reports/signoff_route24m.txt`` and ``reports/signoff_revb_route24m.txt``,
-  ``reports/signoff_route24n.txt`` and ``reports/signoff_revb_route24n.txt``: the
+  ``reports/signoff_route24n.txt`` and ``reports/signoff_revb_route24n.txt``,
+  ``reports/signoff_route24o.txt``: the
   verdict lines of the whole sign-off runs.
   ``reports/own_checks_route24d.txt``, ``reports/own_checks_route24e.txt`` and
   ``reports/own_checks_route24g.txt``: the project's own checks (the fault runs are
-  named in each), and the same for route24g to route24k, route24m and route24n.
+  named in each), and the same for route24g to route24k and route24m to route24o.
   ``reports/worst_paths_route24e.txt``, ``reports/worst_paths_route24g.txt``,
-  ``reports/worst_paths_route24m.txt`` and ``reports/worst_paths_route24n.txt``
+  ``reports/worst_paths_route24m.txt``, ``reports/worst_paths_route24n.txt`` and
+  ``reports/worst_paths_route24o.txt``
   (made by ``flow/worst_paths.py``): the worst
   setup and hold paths of each mode.
 * ``reports/``: short excerpts of the tools' reports that these records quote.

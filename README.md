@@ -9,7 +9,7 @@ sky130hd at 80 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros. Revisi
 moves the pass stall threshold into a register field and is built as a functional
 ECO on revision A's routed database.
 
-![Routed ulrx, run route24n](runs/ulrx_route.png)
+![Routed ulrx, run route24o (release 1.1)](runs/ulrx_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
@@ -18,29 +18,22 @@ are in [doc/integration.rst](doc/integration.rst). Run records are in [runs/](ru
 
 ## Where it stands
 
-Run route24n, `make signoff SIGNOFF_ARGS=--record` at commit `8e1209c`, meets every
-target of the specification on both revisions (`runs/route24n.rst`). It is the
-first run with the clock trim on the routed database (`flow/clock_trim.tcl`, the
-seventh attempt at the clock tree, `runs/clock_tree.rst`). Make rebuilt the ECO's
-slew passes and everything after them on a copy of route24m's build folder, whose
-earlier stages have the same inputs.
+Run route24o, one `make signoff SIGNOFF_ARGS=--record` at eight threads in a clean
+clone of `dfc0101` with an empty build folder, has signed off revision A
+(`runs/route24o.rst`). Its flow is route24n's (`8e1209c`, the clock trim in the
+slew stage), and every database from the detailed route on is byte for byte
+route24n's, so route24o's figures are route24n's.
 
-- `ulrx`: `SIGNOFF PASS ulrx: 28 passed`, recorded in `runs/signoff.csv`
-  (`runs/reports/signoff_route24n.txt`).
-- `ulrx_revb`: `SIGNOFF PASS ulrx_revb: 29 passed`, recorded in `runs/signoff.csv`
-  (`runs/reports/signoff_revb_route24n.txt`), with 21 cells changed (18 added, 3
-  removed) against at most 1,046. Its scan shift check passes, and fails on the
-  broken copy.
+- `ulrx`: `SIGNOFF PASS ulrx: 28 passed`, recorded (`runs/reports/signoff_route24o.txt`).
 - Own checks: every one passes, the clock tree included
-  (`runs/reports/own_checks_route24n.txt`). `signoff/pending` is empty.
-- With the release bars (`make release`, after the recorded run, on the same
-  build): `SIGNOFF PASS ulrx: 29 passed` and `SIGNOFF PASS ulrx_revb: 30 passed`
-  (`runs/reports/release_route24n.txt`, `runs/reports/release_revb_route24n.txt`).
-- `make handoff` built the views of both revisions from route24n's layouts, and
-  `doc/integration.rst` gives route24n's figures.
+  (`runs/reports/own_checks_route24o.txt`). `signoff/pending` is empty.
+- Revision B's recorded run, both levels' runs with the release bars and the
+  hand-off views of route24o were still running at this commit. Until they end,
+  revision B's figures are route24n's (`runs/route24n.rst`): `SIGNOFF PASS
+  ulrx_revb: 29 passed`, recorded, and 30 passed with the release bars, with 21
+  cells changed against at most 1,046.
 
-Route24n is not a release: its build reused route24m's stages up to the ECO's first
-target, so release 1.0 below remains the released state.
+Release 1.0 below remains the released state until route24o's runs end.
 
 ## Release 1.0
 
