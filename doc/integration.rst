@@ -8,10 +8,11 @@ bus from north to south through a two-stage pipe. Revisions A and B share the
 outline, the pins, the pin order, the supply pins and the clock tree, and differ in
 one register field and the stall rule that it sets (last section).
 
-The figures below come from run route24n (commit ``8e1209c``), and for revision B
-from its ECO on route24n's final layout. Both revisions pass sign-off there, and the
-block meets every target of its specification, the clock tree's included. Release
-1.0 (run route24m) had the same pins, outline and supplies, and a clock tree that
+The figures below come from run route24o, release 1.1 (commit ``dfc0101``), and
+for revision B from its ECO on route24o's final layout. Both revisions pass
+sign-off there, and the block meets every target of its specification, the clock
+tree's included. Route24n (commit ``8e1209c``, the same flow) built the same
+databases and gave the same tables. Release 1.0 (run route24m) had the same pins, outline and supplies, and a clock tree that
 missed its register skew and SRAM balance targets. The tables of insertion delay, port arcs, scan
 chains and power are printed from the run's build folder by
 ``flow/integration_figures.py``. Every figure that rests on the SRAM's typical-only view is an
@@ -59,7 +60,7 @@ the chip's own drivers add to them. ``make handoff`` then runs
 unless every clock-to-output and clock-tree arc, at every table entry, is slower
 at ss than at tt and slower at tt than at ff, which a fast model written with a
 slow corner loaded would not be. Its fault run (``make check-models-fault``) puts
-the ss model in the ff place and must fail. On route24n's views it read 416 arcs
+the ss model in the ff place and must fail. On route24n's and route24o's views it read 416 arcs
 in each set and passed for both modes and both revisions, and the fault run failed
 with 2,864 entries out of order. The SDC files keep the block's drivers
 (``sky130_fd_sc_hd__buf_4`` on every input) and loads (10 fF on every output).
@@ -137,7 +138,7 @@ with the insertion delay below, so that the block's registers are balanced with 
 chip's. The Liberty models give the same delay as their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, measured without the port's driver.
 
-.. list-table:: Insertion delay on route24n (ns)
+.. list-table:: Insertion delay on route24o (ns)
    :header-rows: 1
 
    * - Corner
@@ -218,7 +219,7 @@ interfaces come from the insertion delay and are met when the chip balances the
 block as above. The table gives the worst bit of each interface in the ``func``
 models, with clock to output at 10 fF.
 
-.. list-table:: Port arcs of the route24n models (ns)
+.. list-table:: Port arcs of the route24o models (ns)
    :header-rows: 1
 
    * - Interface
@@ -317,7 +318,7 @@ and ``scan_en`` opens every clock gate. In functional use both pins must be held
 low. The constraints time shift only, so capture at the functional clock is not a
 signed-off mode.
 
-.. list-table:: Scan chains on route24n
+.. list-table:: Scan chains on route24o
    :header-rows: 1
 
    * - Chains
@@ -338,7 +339,7 @@ the last flop of its chain in every mode, although the RTL ties it low. The 256
 flops of the downlink pipe are in the clk chains, so ``dl_out`` carries chain data
 during shift. The chain lengths of a layout are recorded in ``scan_chains.txt`` of
 its build folder, and the scan shift simulation passes through all eight chains of
-route24n's final netlist.
+route24o's final netlist.
 
 Power
 -----
@@ -370,7 +371,7 @@ both edges (``flow/grid.tcl``).
 The chip's grid must reach every pin on both edges, since the static drop below was
 found with the supplies ideal at all 170 pins of each net.
 
-.. list-table:: Power and static drop on route24n
+.. list-table:: Power and static drop on route24o
    :header-rows: 1
 
    * - Figure
@@ -457,5 +458,5 @@ With STALL_THR at 0 the two revisions behave alike at every port.
      - ``build/handoff/ulrx_revb``
 
 Software can tell the revisions apart by writing a nonzero STALL_THR and reading
-CTRL back. Revision B's layout comes from the ECO on route24n, and both revisions
+CTRL back. Revision B's layout comes from the ECO on route24o, and both revisions
 pass sign-off there.

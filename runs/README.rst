@@ -240,17 +240,18 @@ are named in each row.
        every own check passes, the clock tree included
      - 779,692 (cell area)
    * - route24o
-     - ``2d01710``, flow at ``8e1209c``, all at ``dfc0101``
+     - ``2d01710``, flow at ``8e1209c``, all at ``dfc0101`` (release 1.1)
      - ``make signoff`` from a clean checkout with an empty build folder at eight
-       threads; revision A's sign-off recorded (``route24o.rst``,
+       threads, its revision B step run again after a kill for memory; sign-off
+       recorded, then run with the release bars (``route24o.rst``,
        ``reports/signoff_route24o.txt``); every database from the detailed route
        on byte for byte route24n's
      - +0.058 / met (extracted, ss)
      - 0
      - +0.033 (ff, port path)
      - 0
-     - SIGNOFF PASS for ``ulrx``, 28 groups passed; every own check passes, the
-       clock tree included; revision B's run still running
+     - SIGNOFF PASS for ``ulrx``, 28 groups passed, and for ``ulrx_revb``, 29;
+       every own check passes, the clock tree included
      - 779,692 (cell area)
 
 Records:
@@ -268,7 +269,8 @@ Records:
   timing-driven reweighting.
 * ``release.rst``: the release 1.0 run, route24m, with both levels' verdicts.
 * ``route24n.rst``: the first run with the clock trim, with both levels' verdicts.
-* ``route24o.rst``: route24n's flow from an empty build folder.
+* ``route24o.rst``: the release 1.1 run, route24n's flow from an empty build
+  folder, with both levels' verdicts.
 * ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,
@@ -278,7 +280,7 @@ Records:
   ``reports/signoff_route24k.txt``, ``reports/signoff_revb_route24k.txt``,
   ``reports/signoff_route24m.txt`` and ``reports/signoff_revb_route24m.txt``,
   ``reports/signoff_route24n.txt`` and ``reports/signoff_revb_route24n.txt``,
-  ``reports/signoff_route24o.txt``: the
+  ``reports/signoff_route24o.txt`` and ``reports/signoff_revb_route24o.txt``: the
   verdict lines of the whole sign-off runs.
   ``reports/own_checks_route24d.txt``, ``reports/own_checks_route24e.txt`` and
   ``reports/own_checks_route24g.txt``: the project's own checks (the fault runs are

@@ -1,6 +1,8 @@
 Release 1.0 run (route24m)
 ==========================
 
+Release 1.1's run is route24o (``route24o.rst``).
+
 Route24m is the release run of both revisions. It was started as one
 ``make signoff`` in a clean clone of ``0f1be7e`` with an empty build folder, at
 eight threads, and with ``SIGNOFF_ARGS="--record --release"``. The RTL,

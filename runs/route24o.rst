@@ -139,5 +139,45 @@ values, so the file is unchanged from route24n's record.
 Revision B
 ----------
 
-Revision B's recorded run, both levels' runs with the release bars and the
-hand-off views were running when this record was first written.
+Revision B was built by ``make revb`` beside revision A's sign-off run, as above;
+its database (``7_revb.odb``) and netlist are byte for byte route24n's. Make's own
+step for it, ``signoff run signoff/ulrx_revb.toml -j 8 --out build/signoff/ulrx_revb
+--record``, was killed by the kernel for memory (out of memory) about 18 minutes in, after
+its mutants group: revision A's run with the release bars and the hand-off session
+ran beside it, and their memory together passed the machine's 47 GB. ``make
+signoff`` therefore ended with exit 2 (``make signoff: failed: signoff-revb``)
+after it had run ``make own-checks-revb``, which passed: the scan shift passes
+through every chain of revision B and fails on the copy with the chain that holds
+the STALL_THR flops broken. A run of revision B's release bars that the run's
+script then started was stopped at once, since revision B had no record of its
+own yet.
+
+Make's step was then run again alone, with make's own target (``make signoff-revb
+SIGNOFF_ARGS=--record``), on the same build: ``SIGNOFF PASS ulrx_revb: 29 passed``
+(``reports/signoff_revb_route24o.txt``), recorded. Of its 95 figures, 94 equal
+route24n's; the one that differs is the RTL simulation's run time. The rows it
+wrote to ``runs/signoff.csv`` are route24n's. The disturbance goal counts 21 cells
+changed, 18 added and 3 removed, against at most 1,046; setup at ss is +0.058 ns
+and hold at ff +0.033 ns, on the same paths as revision A.
+
+Release bars and hand-off
+-------------------------
+
+Revision A's run with the release bars (``signoff run signoff/ulrx.toml -j 6 --out
+build/signoff/ulrx_release --release``, after revision A's recorded run and own
+checks): ``SIGNOFF PASS ulrx: 29 passed`` (``reports/release_route24o.txt``); its
+lines are route24n's apart from the times.
+
+Revision B's run with the release bars (``signoff run signoff/ulrx_revb.toml -j 8
+--out build/signoff/ulrx_revb_release --release``, after its recorded run) was
+running when this record was last written.
+
+``make handoff`` ran at ``ea31c45`` in a clone whose build folder read route24o's
+layouts of both revisions (``6_final`` and ``7_revb``), at four threads beside
+revision A's sign-off runs. It wrote 15 views for each revision, and the models'
+corner check passed for both modes of both revisions (416 arcs each); its fault
+run, with the ss model in the ff place, failed with 2,864 entries out of order.
+The views are route24n's but for the date line of each SPEF and the time stamps
+of the GDS. ``flow/integration_figures.py`` on route24o's build and views printed
+the tables of route24n but for the run's name, and ``doc/integration.rst`` now
+names route24o.

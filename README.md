@@ -18,22 +18,38 @@ are in [doc/integration.rst](doc/integration.rst). Run records are in [runs/](ru
 
 ## Where it stands
 
-Run route24o, one `make signoff SIGNOFF_ARGS=--record` at eight threads in a clean
-clone of `dfc0101` with an empty build folder, has signed off revision A
-(`runs/route24o.rst`). Its flow is route24n's (`8e1209c`, the clock trim in the
-slew stage), and every database from the detailed route on is byte for byte
-route24n's, so route24o's figures are route24n's.
+Run route24o, one `make signoff SIGNOFF_ARGS=--record`
+at eight threads in a clean clone of `dfc0101` with an empty build folder, meets
+every target of the specification on both revisions (`runs/route24o.rst`). Its
+flow is route24n's (`8e1209c`, the clock trim in the slew stage), and every
+database from the detailed route on is byte for byte route24n's, so route24o's
+figures are route24n's. `make signoff` itself ended with exit 2: the kernel killed
+its revision B step for memory while other runs shared the machine, and that step
+was run again alone with make's own target, `make signoff-revb`, on the same build.
 
-- `ulrx`: `SIGNOFF PASS ulrx: 28 passed`, recorded (`runs/reports/signoff_route24o.txt`).
+- `ulrx`: `SIGNOFF PASS ulrx: 28 passed`, recorded in `runs/signoff.csv`
+  (`runs/reports/signoff_route24o.txt`).
+- `ulrx_revb`: `SIGNOFF PASS ulrx_revb: 29 passed`, recorded in `runs/signoff.csv`
+  (`runs/reports/signoff_revb_route24o.txt`), with 21 cells changed (18 added, 3
+  removed) against at most 1,046. Its scan shift check passes, and fails on the
+  broken copy.
 - Own checks: every one passes, the clock tree included
   (`runs/reports/own_checks_route24o.txt`). `signoff/pending` is empty.
-- Revision B's recorded run, both levels' runs with the release bars and the
-  hand-off views of route24o were still running at this commit. Until they end,
-  revision B's figures are route24n's (`runs/route24n.rst`): `SIGNOFF PASS
-  ulrx_revb: 29 passed`, recorded, and 30 passed with the release bars, with 21
-  cells changed against at most 1,046.
+- With the release bars, after the recorded runs on the same build:
+  `SIGNOFF PASS ulrx: 29 passed` (`runs/reports/release_route24o.txt`); revision
+  B's run with the release bars was still running at this commit.
+- `make handoff` at `ea31c45`, in a clone that read route24o's layouts, built the
+  views of both revisions and passed the models' corner check, and
+  `doc/integration.rst` gives route24o's figures.
 
-Release 1.0 below remains the released state until route24o's runs end.
+## Release 1.1
+
+Release 1.1 is tagged once revision B's run with the release bars has passed.
+It describes the design and flow of commit `dfc0101`, built and signed
+off in run route24o. The release commit, tagged `release-1.1`, adds the records,
+the documents and the hand-off models' corner check (`flow/check_models.py`, its
+call in `flow/handoff.sh` and its fault run in the Makefile's hand-off target),
+none of which `make signoff` runs.
 
 ## Release 1.0
 
@@ -56,7 +72,9 @@ recorded and with the release bars, made on the same build (`runs/release.rst`).
 
 ## Targets and results
 
-Every figure comes from run route24n at `8e1209c` unless the row names another run.
+Every figure comes from run route24o (release 1.1) at `dfc0101` unless the row
+names another run; route24n at `8e1209c` gave the same figures from the same
+databases.
 Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 
 | Target | Specification | Revision A | Revision B | Source |
@@ -105,29 +123,29 @@ Closed:
   repairs hold and slew, and routes stuck nets again in a session of their own
   (`runs/electrical.rst`); its slew stage trims the clock tree twice on the
   extracted wires (`runs/clock_tree.rst`). Fill, extraction and GDS follow.
-- The clock tree's targets, in route24n: register skew 0.349 ns at ss against
-  0.4 ns, SRAM clock pins within 0.100 ns of the register mean at every corner.
-- Revision A and revision B at SIGNOFF PASS on route24n's build, recorded and with
-  the release bars (`runs/route24n.rst`), as on route24m's build before the trim
-  (`runs/release.rst`).
+- The clock tree's targets, in route24o as in route24n: register skew 0.349 ns at
+  ss against 0.4 ns, SRAM clock pins within 0.100 ns of the register mean at every
+  corner.
+- Revision A and revision B at SIGNOFF PASS from one clean `make signoff`
+  (route24o, release 1.1), recorded and with the release bars
+  (`runs/route24o.rst`).
 - Revision B's bench (STALL_THR 0 to 3 against a decoder in bursts, checked cycle by
   cycle), its mutants, and its trace match with revision A at STALL_THR 0. Its ECO
   is built from the spare cells of revision A's placement (`runs/revb.rst`).
-- Hand-off views of both revisions, built by `make handoff` from route24n's
-  layouts (15 files each), and the integration notes with route24n's figures
-  (`flow/integration_figures.py build route24n`).
-- `make ci` in 4 minutes 38 seconds from a clean clone of `2932b41` with an empty
-  `HOME`, exit 0, beside a sign-off run; 5 minutes 21 seconds at `2894d31`, the
-  release 1.0 commit (`runs/ci_time.rst`).
+- Hand-off views of both revisions, built by `make handoff` from route24o's
+  layouts (15 files each, the same as route24n's but for the date lines of the
+  SPEF and the time stamps of the GDS), with the models' corner check passing, and
+  the integration notes with route24o's figures (`flow/integration_figures.py`,
+  whose tables on route24o's build equal route24n's but for the run's name).
+- `make ci` in 4 minutes 28 seconds from a clean clone of `f51f94b` with an empty
+  `HOME`, exit 0, beside a global placement (`runs/ci_time.rst`).
 
 Open:
 
-- Route24n is not a release. Its build reused route24m's stages up to the ECO's
-  first target by make's content hashes, and no clean run from an empty build
-  folder has been made at `8e1209c`; release 1.0 stays the released state. The
-  clock trim adds 0.16 ns of mean insertion delay at ss (5.332 ns in sign-off's
-  report, against 5.173 ns), which the integration notes give.
-- Margins in route24n that are thin: the SRAM clock pin `u_res0/u_macro/clk0` sits
+- The clock trim adds 0.16 ns of mean insertion delay at ss (5.332 ns in
+  sign-off's report, against route24m's 5.173 ns), which the integration notes
+  give.
+- Margins in route24o (as in route24n) that are thin: the SRAM clock pin `u_res0/u_macro/clk0` sits
   +0.100 ns from the register mean at tt, under half a picosecond inside the
   target; setup at ss is +0.058 ns on the stall decision's input path, since the
   trim made the stall flop's useful-skew delay cell faster.
@@ -135,8 +153,9 @@ Open:
   its diodes without regard to the tie cells' padding, so a diode can abut a
   padded `conb_1`, which stopped route24l's ECO on its placement check
   (`runs/electrical.rst`).
-  Route24m and route24n did not meet it. One-site placement blockages beside each
-  tie cell keep the diodes off (trial t10b), but they are not yet in the flow.
+  Route24m to route24o did not meet it. One-site placement blockages beside each
+  tie cell keep the diodes off (trial t10b), but they are not in release 1.1's
+  flow.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
@@ -160,7 +179,7 @@ review table:
 
 ## Runs
 
-The run table, from the first placement to route24n, is in
+The run table, from the first placement to route24o, is in
 [runs/README.rst](runs/README.rst), and each closure step has its record there:
 the clock tree, slew and the ECO stage, routing, revision B, the stall path, and CI
 time. Route24k, the run before route24m, signed off both levels with the flow
