@@ -169,8 +169,9 @@ checks): ``SIGNOFF PASS ulrx: 29 passed`` (``reports/release_route24o.txt``); it
 lines are route24n's apart from the times.
 
 Revision B's run with the release bars (``signoff run signoff/ulrx_revb.toml -j 8
---out build/signoff/ulrx_revb_release --release``, after its recorded run) was
-running when this record was last written.
+--out build/signoff/ulrx_revb_release --release``, after its recorded run, alone):
+``SIGNOFF PASS ulrx_revb: 30 passed`` (``reports/release_revb_route24o.txt``); its
+lines are route24n's apart from the times.
 
 ``make handoff`` ran at ``ea31c45`` in a clone whose build folder read route24o's
 layouts of both revisions (``6_final`` and ``7_revb``), at four threads beside

@@ -18,7 +18,7 @@ are in [doc/integration.rst](doc/integration.rst). Run records are in [runs/](ru
 
 ## Where it stands
 
-Run route24o, one `make signoff SIGNOFF_ARGS=--record`
+Release 1.1 is signed off: run route24o, one `make signoff SIGNOFF_ARGS=--record`
 at eight threads in a clean clone of `dfc0101` with an empty build folder, meets
 every target of the specification on both revisions (`runs/route24o.rst`). Its
 flow is route24n's (`8e1209c`, the clock trim in the slew stage), and every
@@ -36,16 +36,15 @@ was run again alone with make's own target, `make signoff-revb`, on the same bui
 - Own checks: every one passes, the clock tree included
   (`runs/reports/own_checks_route24o.txt`). `signoff/pending` is empty.
 - With the release bars, after the recorded runs on the same build:
-  `SIGNOFF PASS ulrx: 29 passed` (`runs/reports/release_route24o.txt`); revision
-  B's run with the release bars was still running at this commit.
+  `SIGNOFF PASS ulrx: 29 passed` and `SIGNOFF PASS ulrx_revb: 30 passed`
+  (`runs/reports/release_route24o.txt`, `runs/reports/release_revb_route24o.txt`).
 - `make handoff` at `ea31c45`, in a clone that read route24o's layouts, built the
   views of both revisions and passed the models' corner check, and
   `doc/integration.rst` gives route24o's figures.
 
 ## Release 1.1
 
-Release 1.1 is tagged once revision B's run with the release bars has passed.
-It describes the design and flow of commit `dfc0101`, built and signed
+Release 1.1 describes the design and flow of commit `dfc0101`, built and signed
 off in run route24o. The release commit, tagged `release-1.1`, adds the records,
 the documents and the hand-off models' corner check (`flow/check_models.py`, its
 call in `flow/handoff.sh` and its fault run in the Makefile's hand-off target),
