@@ -13,6 +13,8 @@ detailed_route \
 
 # ANTENNAS AFTER ROUTING
 # Each round that adds diodes costs another detailed route.
+source flow/tie_blockages.tcl
+tie_blockages_create
 for {set round 0} {$round < 2} {incr round} {
   if {![check_antennas -report_file build/ulrx/reports/route_antennas_$round.txt]} break
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
@@ -20,6 +22,7 @@ for {set round 0} {$round < 2} {incr round} {
     -output_drc build/ulrx/reports/route_drc.rpt \
     -verbose 1
 }
+tie_blockages_destroy
 check_antennas -report_file build/ulrx/reports/route_antennas.txt
 
 write_db build/ulrx/5_2_route.odb

@@ -43,6 +43,8 @@ foreach inst $diodes {
   incr index
 }
 utl::report "$index antenna diodes renamed ANTENNA_0 to ANTENNA_[expr {$index - 1}]"
+source flow/tie_blockages.tcl
+tie_blockages_create
 for {set round 0} {$round < 8} {incr round} {
   if {![check_antennas -report_file build/ulrx/reports/eco${eco_round}_antennas_$round.txt]} break
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 20
@@ -50,6 +52,7 @@ for {set round 0} {$round < 8} {incr round} {
     -output_drc build/ulrx/reports/eco${eco_round}_antenna_drc.rpt \
     -verbose 1
 }
+tie_blockages_destroy
 check_antennas -report_file build/ulrx/reports/eco${eco_round}_antennas.txt
 
 write_db $::env(ULRX_ECO_OUT)

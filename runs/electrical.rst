@@ -844,3 +844,17 @@ the diodes treats the blockages as obstacles, where it ignores the padding. The
 blockages are not yet in the flow. They must be removed again before fill, since
 the filler would leave the blocked sites empty, and the ECO's own antenna rounds
 need them as well.
+
+The blockages are now in the flow (``flow/tie_blockages.tcl``): the detailed route
+stage and the ECO's antenna stage create them before their antenna rounds and
+remove them before they write the database, and the stage stops (FLW-0120) if the
+count of blockages then differs from the count before, which is the floorplan's
+six soft channel blockages. Trial t12a ran ``flow/eco_antenna.tcl`` with them on
+route24n's ``5_3_eco1_route.odb`` (the first ECO round's reroute result) at four
+threads: 86 blockages, three rounds of 12, 8 and 1 nets with 189, 40 and 7 diodes,
+0 antenna nets and 0 router violations at the end, all 86 removed, and
+``check_placement -verbose`` with the padding set passed, with no diode against any
+of the 43 tie cells. Route24n's own stage had found the same 12 nets and inserted
+the same 189 diodes in its first round. The detailed route stage's part is the
+trial t10b code. No full run has yet been made with them, so the runs up to
+route24o were built without them.
