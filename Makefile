@@ -106,7 +106,7 @@ $(BUILD)/4_cts.odb: $(call hashed,flow/cts_repair.tcl flow/corners.tcl $(COMMON_
 $(BUILD)/5_1_grt.odb: $(call hashed,flow/global_route.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/4_cts.odb)
 	$(STAGE) 5_1_grt $(OPENROAD) flow/global_route.tcl
 
-$(BUILD)/5_2_route.odb: $(call hashed,flow/detail_route.tcl $(COMMON_TCL) $(BUILD)/5_1_grt.odb)
+$(BUILD)/5_2_route.odb: $(call hashed,flow/detail_route.tcl flow/tie_blockages.tcl $(COMMON_TCL) $(BUILD)/5_1_grt.odb)
 	$(STAGE) 5_2_route $(OPENROAD) flow/detail_route.tcl
 
 # The ECO repairs on wires extracted at each corner (max, nom and min rules for ss,
@@ -129,7 +129,7 @@ eco_round = \
 	$(STAGE) 5_3_antenna$(1) env ULRX_ECO_ROUND=$(1) ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_route.odb \
 	  ULRX_ECO_OUT=$(3) $(OPENROAD) flow/eco_antenna.tcl || exit 1
 $(BUILD)/5_3_eco1_antenna.odb: $(call hashed,flow/eco_setup.tcl flow/eco_route.tcl flow/eco_finish.tcl \
-    flow/eco_reroute.tcl flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
+    flow/eco_reroute.tcl flow/eco_antenna.tcl flow/tie_blockages.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_2_route.odb)
 	$(call eco_round,1,$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco1_antenna.odb)
 
 # The antenna rounds' result is extracted again, the clock tree is trimmed on that
@@ -149,7 +149,7 @@ eco_slew = \
 	$(STAGE) 5_3_antenna$(1)_slew env ULRX_ECO_ROUND=$(1)_slew ULRX_ECO_IN=$(BUILD)/5_3_eco$(1)_slew_route.odb \
 	  ULRX_ECO_OUT=$(3) $(OPENROAD) flow/eco_antenna.tcl || exit 1
 $(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_setup.tcl flow/eco_slew.tcl flow/clock_trim.tcl flow/eco_finish.tcl \
-    flow/eco_reroute.tcl flow/eco_antenna.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) \
+    flow/eco_reroute.tcl flow/eco_antenna.tcl flow/tie_blockages.tcl flow/extract.tcl flow/corners.tcl $(COMMON_TCL) $(FLOW_SDC) \
     $(BUILD)/5_3_eco1_antenna.odb)
 	$(call eco_slew,1,$(BUILD)/5_3_eco1_antenna.odb,$(BUILD)/5_3_eco1_slew_antenna.odb)
 	$(call eco_slew,2,$(BUILD)/5_3_eco1_slew_antenna.odb,$(BUILD)/5_3_eco.odb)
