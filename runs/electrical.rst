@@ -849,7 +849,9 @@ The blockages are now in the flow (``flow/tie_blockages.tcl``): the detailed rou
 stage and the ECO's antenna stage create them before their antenna rounds and
 remove them before they write the database, and the stage stops (FLW-0120) if the
 count of blockages then differs from the count before, which is the floorplan's
-six soft channel blockages. Trial t12a ran ``flow/eco_antenna.tcl`` with them on
+six soft channel blockages; on t12a's result with one blockage added between the
+two steps it stopped with "7 placement blockages after the antenna repair, 6
+before it". Trial t12a ran ``flow/eco_antenna.tcl`` with them on
 route24n's ``5_3_eco1_route.odb`` (the first ECO round's reroute result) at four
 threads: 86 blockages, three rounds of 12, 8 and 1 nets with 189, 40 and 7 diodes,
 0 antenna nets and 0 router violations at the end, all 86 removed, and
