@@ -42,6 +42,12 @@ was run again alone with make's own target, `make signoff-revb`, on the same bui
   views of both revisions and passed the models' corner check, and
   `doc/integration.rst` gives route24o's figures.
 
+The flow after release 1.1 adds tie cell blockages around the antenna repair of
+the detailed route stage and of the ECO's antenna stage (`flow/tie_blockages.tcl`,
+trial t12a in `runs/electrical.rst`). No full run has been made with them, so the
+flow at the head of the repository has no sign-off run of its own yet; release
+1.1 is the signed-off state.
+
 ## Release 1.1
 
 Release 1.1 describes the design and flow of commit `dfc0101`, built and signed
@@ -153,8 +159,10 @@ Open:
   padded `conb_1`, which stopped route24l's ECO on its placement check
   (`runs/electrical.rst`).
   Route24m to route24o did not meet it. One-site placement blockages beside each
-  tie cell keep the diodes off (trial t10b), but they are not in release 1.1's
-  flow.
+  tie cell keep the diodes off (trial t10b). They are in the flow after release
+  1.1 (`flow/tie_blockages.tcl`); trial t12a ran the ECO's antenna stage with them
+  on route24n's first reroute result (0 antenna nets, 0 router violations, the
+  padding check passes), but no full run has yet been made with them.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
