@@ -205,6 +205,10 @@ After
        route24o at eight threads
      - 4 min 28 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``b834d9c`` (release
+       1.1's records and the tie cell blockages), 15 cores, with no other run
+     - 5 min 54 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven
