@@ -176,9 +176,11 @@ review table:
   own offset measure it again.
 - The table clear never meets a table write, which the bench cannot show at the
   ports. `tests/formal/table_clear.sby` proves it by induction instead.
-- The clock tree keeps the builder's dummy loads (about 700), and the SDC sets no
-  clock-path slew limit, so clock-pin slew is judged by sign-off at tt and reported
-  by `flow/check_clock_tree.sh`.
+- The clock tree keeps the builder's 697 dummy loads (7.8 pF). In trial t13a on
+  route24o's tree, removing them raised register skew at ss by 37 ps and saved
+  4.9 mW of clock power at tt (`runs/clock_tree.rst`, "Dummy loads").
+- The SDC sets no clock-path slew limit, so clock-pin slew is judged by sign-off at
+  tt and reported by `flow/check_clock_tree.sh`.
 - The clock trim judges the tree on the nominal extraction, as the own check reads
   the final one; on the maximum extraction route24m's trial t11a read 0.03 ns less
   spread at ss than on the nominal one.
