@@ -253,6 +253,17 @@ are named in each row.
      - SIGNOFF PASS for ``ulrx``, 28 groups passed, and for ``ulrx_revb``, 29;
        every own check passes, the clock tree included
      - 779,692 (cell area)
+   * - route24p
+     - ``2d01710``, flow at ``f112f23`` (tie cell blockages)
+     - ``make signoff`` from a clean checkout with an empty build folder at eight
+       threads, under way; detailed route reached, with the same wiring as
+       route24o's (``route24p.rst``)
+     - not yet
+     - not yet
+     - not yet
+     - 0
+     - 0 router violations after the detailed route
+     - not yet
 
 Records:
 
@@ -271,6 +282,7 @@ Records:
 * ``route24n.rst``: the first run with the clock trim, with both levels' verdicts.
 * ``route24o.rst``: the release 1.1 run, route24n's flow from an empty build
   folder, with both levels' verdicts.
+* ``route24p.rst``: the first run with the tie cell blockages, under way.
 * ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,

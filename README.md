@@ -44,9 +44,12 @@ was run again alone with make's own target, `make signoff-revb`, on the same bui
 
 The flow after release 1.1 adds tie cell blockages around the antenna repair of
 the detailed route stage and of the ECO's antenna stage (`flow/tie_blockages.tcl`,
-trial t12a in `runs/electrical.rst`). No full run has been made with them, so the
-flow at the head of the repository has no sign-off run of its own yet; release
-1.1 is the signed-off state.
+trial t12a in `runs/electrical.rst`). Run route24p, a clean `make signoff` of
+`f112f23` with them, is under way (`runs/route24p.rst`). Its stages up to the
+detailed route gave route24o's layout again: in route24o no antenna diode had
+been placed beside a tie cell, so the blockages kept nothing off. Until it signs
+off, the flow at the head of the repository has no sign-off run of its own, and
+release 1.1 is the signed-off state.
 
 ## Release 1.1
 
@@ -163,7 +166,8 @@ Open:
   tie cell keep the diodes off (trial t10b). They are in the flow after release
   1.1 (`flow/tie_blockages.tcl`); trial t12a ran the ECO's antenna stage with them
   on route24n's first reroute result (0 antenna nets, 0 router violations, the
-  padding check passes), but no full run has yet been made with them.
+  padding check passes). Route24p, the first full run with them, has not yet
+  reached sign-off.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
