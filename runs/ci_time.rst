@@ -209,6 +209,10 @@ After
        1.1's records and the tie cell blockages), 15 cores, with no other run
      - 5 min 54 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``d4b9e2e`` (route24p
+       under way), 15 cores, beside route24p's ECO round at eight threads
+     - 6 min 54 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven

@@ -145,9 +145,9 @@ Closed:
   SPEF and the time stamps of the GDS), with the models' corner check passing, and
   the integration notes with route24o's figures (`flow/integration_figures.py`,
   whose tables on route24o's build equal route24n's but for the run's name).
-- `make ci` in 5 minutes 54 seconds from a clean clone of `b834d9c` with an empty
-  `HOME`, exit 0 (4 minutes 28 seconds at `f51f94b`, beside a global placement;
-  `runs/ci_time.rst`).
+- `make ci` in 6 minutes 54 seconds from a clean clone of `d4b9e2e` with an empty
+  `HOME`, beside route24p's ECO round, exit 0 (5 minutes 54 seconds at `b834d9c`
+  with no other run; `runs/ci_time.rst`).
 
 Open:
 
