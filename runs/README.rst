@@ -256,13 +256,13 @@ are named in each row.
    * - route24p
      - ``2d01710``, flow at ``f112f23`` (tie cell blockages)
      - ``make signoff`` from a clean checkout with an empty build folder at eight
-       threads, under way; detailed route reached, with the same wiring as
-       route24o's (``route24p.rst``)
+       threads, under way; GDS written, with route24o's layout
+       (``route24p.rst``)
      - not yet
      - not yet
      - not yet
      - 0
-     - 0 router violations after the detailed route
+     - 0 router violations
      - not yet
 
 Records:

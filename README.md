@@ -45,9 +45,9 @@ was run again alone with make's own target, `make signoff-revb`, on the same bui
 The flow after release 1.1 adds tie cell blockages around the antenna repair of
 the detailed route stage and of the ECO's antenna stage (`flow/tie_blockages.tcl`,
 trial t12a in `runs/electrical.rst`). Run route24p, a clean `make signoff` of
-`f112f23` with them, is under way (`runs/route24p.rst`). Its stages up to the
-detailed route gave route24o's layout again: in route24o no antenna diode had
-been placed beside a tie cell, so the blockages kept nothing off. Until it signs
+`f112f23` with them, is under way (`runs/route24p.rst`). It built route24o's
+layout again, to the GDS: in route24o no antenna diode had been placed beside a
+tie cell, so the blockages kept nothing off. Until it signs
 off, the flow at the head of the repository has no sign-off run of its own, and
 release 1.1 is the signed-off state.
 
