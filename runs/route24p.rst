@@ -5,7 +5,7 @@ Route24p is one ``make signoff SIGNOFF_ARGS=--record`` at eight threads in a cle
 clone of ``f112f23`` with an empty build folder. Its flow is route24o's with one
 change, the tie cell blockages around the antenna repair of the detailed route
 stage and of the ECO's antenna stage (``flow/tie_blockages.tcl``). It started at
-05:12 UTC and wrote the GDS at 10:40 UTC. This record gives the stages that had
+05:12 UTC and wrote the GDS at 10:38 UTC. This record gives the stages that had
 ended when it was written; make takes up the stages after the last one that ended
 if the run is stopped.
 
@@ -78,5 +78,5 @@ threads.
      - 70
      - 63
 
-From the start to the GDS took 5 hours 28 minutes, against route24o's 4 hours 25
+From the start to the GDS took 5 hours 26 minutes, against route24o's 4 hours 25
 minutes. CI (``.ci/run`` at ``d4b9e2e``) ran beside the ECO round for 7 minutes.
