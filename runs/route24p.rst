@@ -5,9 +5,8 @@ Route24p is one ``make signoff SIGNOFF_ARGS=--record`` at eight threads in a cle
 clone of ``f112f23`` with an empty build folder. Its flow is route24o's with one
 change, the tie cell blockages around the antenna repair of the detailed route
 stage and of the ECO's antenna stage (``flow/tie_blockages.tcl``). It started at
-05:12 UTC and wrote the GDS at 10:38 UTC. This record gives the stages that had
-ended when it was written; make takes up the stages after the last one that ended
-if the run is stopped.
+05:12 UTC and wrote the GDS at 10:38 UTC. Revision A signed off at 11:30 UTC with
+route24o's figures.
 
 Layout
 ------
@@ -80,3 +79,36 @@ threads.
 
 From the start to the GDS took 5 hours 26 minutes, against route24o's 4 hours 25
 minutes. CI (``.ci/run`` at ``d4b9e2e``) ran beside the ECO round for 7 minutes.
+
+Revision A
+----------
+
+``signoff run signoff/ulrx.toml -j 8 --out build/signoff/ulrx --record``, make's
+own step: ``SIGNOFF PASS ulrx: 28 passed`` (``reports/signoff_route24p.txt``). Of
+the 89 figures in its report (``report.json``), 88 equal route24o's; the one that
+differs is the RTL simulation's run time (5.09 s against 4.05 s). The rows that
+it wrote to ``runs/signoff.csv`` are route24o's, so the file is unchanged. The
+worst paths of each mode (``reports/worst_paths_route24p.txt``) are route24o's
+line for line: setup at ss +0.058 ns (``u_peak_unit/slot_taken[1]`` to
+``u_pass_seq/pass_stall``), hold at ff +0.033 ns (``fec_dec_data[7]`` to
+``u_dec_fifo/in_data[7]``).
+
+``make own-checks``, make's step after it, passes every check, and each fault run
+fails (``reports/own_checks_route24p.txt``). Every line of route24o's excerpt is
+in route24p's output as printed, the clock tree's table included: register skew
+0.349 ns at ss, SRAM clock pins within 0.100 ns of the register mean at every
+corner.
+
+Revision B's steps
+------------------
+
+To finish within the session, make's own sequence was cut after revision A's step.
+``make revb``, the step that ``make signoff`` runs for revision B's layout, was
+started by hand once revision A's GDS was written, beside revision A's sign-off
+run. The shell that ran ``make signoff``'s recipe was then stopped before it
+reached revision B, so ``make signoff`` itself ended with make's "Killed" line and
+no exit status of its own, while its revision A step (``make signoff-a``, the
+sign-off run and the own checks) ran to its end. Revision B's two steps are run
+with make's own targets, ``make signoff-revb SIGNOFF_ARGS=--record`` (started at
+11:22 UTC, beside revision A's own checks) and then ``make own-checks-revb``,
+the same commands that ``make signoff`` runs.

@@ -47,9 +47,10 @@ the detailed route stage and of the ECO's antenna stage (`flow/tie_blockages.tcl
 trial t12a in `runs/electrical.rst`). Run route24p, a clean `make signoff` of
 `f112f23` with them, is under way (`runs/route24p.rst`). It built route24o's
 layout again, to the GDS: in route24o no antenna diode had been placed beside a
-tie cell, so the blockages kept nothing off. Until it signs
-off, the flow at the head of the repository has no sign-off run of its own, and
-release 1.1 is the signed-off state.
+tie cell, so the blockages kept nothing off. Revision A signed off in it with
+route24o's figures (`SIGNOFF PASS ulrx: 28 passed`, recorded, and every own check
+passes; `runs/reports/signoff_route24p.txt`). Until revision B signs off in it,
+release 1.1 stays the signed-off state.
 
 ## Release 1.1
 
