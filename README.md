@@ -167,8 +167,8 @@ Open:
   tie cell keep the diodes off (trial t10b). They are in the flow after release
   1.1 (`flow/tie_blockages.tcl`); trial t12a ran the ECO's antenna stage with them
   on route24n's first reroute result (0 antenna nets, 0 router violations, the
-  padding check passes). Route24p, the first full run with them, has not yet
-  reached sign-off.
+  padding check passes). In route24p, the first full run with them, revision A
+  has signed off and revision B's sign-off is under way.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
