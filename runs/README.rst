@@ -256,14 +256,15 @@ are named in each row.
    * - route24p
      - ``2d01710``, flow at ``f112f23`` (tie cell blockages)
      - ``make signoff`` from a clean checkout with an empty build folder at eight
-       threads, under way; GDS written, with route24o's layout; revision A
-       signed off and recorded (``route24p.rst``, ``reports/signoff_route24p.txt``)
+       threads, revision B's steps run with make's own targets; route24o's
+       layout; sign-off recorded (``route24p.rst``,
+       ``reports/signoff_route24p.txt``)
      - +0.058 / met (extracted, ss)
      - 0
      - +0.033 (ff, port path)
      - 0
-     - SIGNOFF PASS for ``ulrx``, 28 groups passed; every own check passes;
-       ``ulrx_revb`` not yet
+     - SIGNOFF PASS for ``ulrx``, 28 groups passed, and for ``ulrx_revb``, 29;
+       every own check passes, the clock tree included
      - 779,692 (cell area)
 
 Records:
@@ -283,8 +284,8 @@ Records:
 * ``route24n.rst``: the first run with the clock trim, with both levels' verdicts.
 * ``route24o.rst``: the release 1.1 run, route24n's flow from an empty build
   folder, with both levels' verdicts.
-* ``route24p.rst``: the first run with the tie cell blockages, revision A signed
-  off, revision B under way.
+* ``route24p.rst``: the first run with the tie cell blockages, with both levels'
+  verdicts.
 * ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,
@@ -295,7 +296,8 @@ Records:
   ``reports/signoff_route24m.txt`` and ``reports/signoff_revb_route24m.txt``,
   ``reports/signoff_route24n.txt`` and ``reports/signoff_revb_route24n.txt``,
   ``reports/signoff_route24o.txt`` and ``reports/signoff_revb_route24o.txt``,
-  ``reports/signoff_route24p.txt``: the verdict lines of the whole sign-off runs.
+  ``reports/signoff_route24p.txt`` and ``reports/signoff_revb_route24p.txt``: the
+  verdict lines of the whole sign-off runs.
   ``reports/own_checks_route24d.txt``, ``reports/own_checks_route24e.txt`` and
   ``reports/own_checks_route24g.txt``: the project's own checks (the fault runs are
   named in each), and the same for route24g to route24k and route24m to route24p.

@@ -5,8 +5,8 @@ Route24p is one ``make signoff SIGNOFF_ARGS=--record`` at eight threads in a cle
 clone of ``f112f23`` with an empty build folder. Its flow is route24o's with one
 change, the tie cell blockages around the antenna repair of the detailed route
 stage and of the ECO's antenna stage (``flow/tie_blockages.tcl``). It started at
-05:12 UTC and wrote the GDS at 10:38 UTC. Revision A signed off at 11:30 UTC with
-route24o's figures.
+05:12 UTC and wrote the GDS at 10:38 UTC. Revision A signed off at 11:30 UTC and
+revision B at 12:10 UTC, both with route24o's figures.
 
 Layout
 ------
@@ -99,16 +99,30 @@ in route24p's output as printed, the clock tree's table included: register skew
 0.349 ns at ss, SRAM clock pins within 0.100 ns of the register mean at every
 corner.
 
-Revision B's steps
-------------------
+Revision B
+----------
 
 To finish within the session, make's own sequence was cut after revision A's step.
 ``make revb``, the step that ``make signoff`` runs for revision B's layout, was
 started by hand once revision A's GDS was written, beside revision A's sign-off
-run. The shell that ran ``make signoff``'s recipe was then stopped before it
-reached revision B, so ``make signoff`` itself ended with make's "Killed" line and
-no exit status of its own, while its revision A step (``make signoff-a``, the
-sign-off run and the own checks) ran to its end. Revision B's two steps are run
-with make's own targets, ``make signoff-revb SIGNOFF_ARGS=--record`` (started at
-11:22 UTC, beside revision A's own checks) and then ``make own-checks-revb``,
-the same commands that ``make signoff`` runs.
+run, as in route24o. The shell that ran ``make signoff``'s recipe was then stopped
+before it reached revision B, so ``make signoff`` itself ended with make's
+"Killed" line and no exit status of its own, while its revision A step (``make
+signoff-a``, the sign-off run and the own checks) ran to its end with exit 0.
+Revision B's two steps were run with make's own targets, the same commands that
+``make signoff`` runs: ``make signoff-revb SIGNOFF_ARGS=--record`` from 11:22 UTC,
+beside revision A's own checks, then ``make own-checks-revb``. Both ended with
+exit 0.
+
+Revision B's netlist, DEF and scan chain list are byte for byte route24o's, and
+its SPEF differs only in the date line. ``make signoff-revb``: ``SIGNOFF PASS
+ulrx_revb: 29 passed`` (``reports/signoff_revb_route24p.txt``), recorded. Of its
+95 figures, 94 equal route24o's; the one that differs is the RTL simulation's run
+time. The rows that it wrote to ``runs/signoff.csv`` are route24o's. The
+disturbance goal counts 21 cells changed (18 added, 3 removed) against at most
+1,046; setup at ss is +0.058 ns and hold at ff +0.033 ns, on the same paths as
+revision A. ``make own-checks-revb``: the scan shift passes through every chain of
+revision B and fails on the copy with the chain that holds the STALL_THR flops
+broken.
+
+Not yet run on route24p: the release bars of revision B and ``make handoff``.

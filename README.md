@@ -47,10 +47,14 @@ the detailed route stage and of the ECO's antenna stage (`flow/tie_blockages.tcl
 trial t12a in `runs/electrical.rst`). Run route24p, a clean `make signoff` of
 `f112f23` with them, is under way (`runs/route24p.rst`). It built route24o's
 layout again, to the GDS: in route24o no antenna diode had been placed beside a
-tie cell, so the blockages kept nothing off. Revision A signed off in it with
-route24o's figures (`SIGNOFF PASS ulrx: 28 passed`, recorded, and every own check
-passes; `runs/reports/signoff_route24p.txt`). Until revision B signs off in it,
-release 1.1 stays the signed-off state.
+tie cell, so the blockages kept nothing off. Both levels signed off in it with
+route24o's figures, recorded: `SIGNOFF PASS ulrx: 28 passed` and `SIGNOFF PASS
+ulrx_revb: 29 passed`, with every own check passing
+(`runs/reports/signoff_route24p.txt`, `runs/reports/signoff_revb_route24p.txt`).
+Its revision B steps ran with make's own targets after `make signoff`'s recipe
+was cut to finish within a session. The head's flow therefore has a sign-off run
+of its own. Revision B's release bars and the hand-off have not yet been run on
+it, so release 1.1 stays the latest release.
 
 ## Release 1.1
 
@@ -167,8 +171,8 @@ Open:
   tie cell keep the diodes off (trial t10b). They are in the flow after release
   1.1 (`flow/tie_blockages.tcl`); trial t12a ran the ECO's antenna stage with them
   on route24n's first reroute result (0 antenna nets, 0 router violations, the
-  padding check passes). In route24p, the first full run with them, revision A
-  has signed off and revision B's sign-off is under way.
+  padding check passes). Route24p, the first full run with them, signed off
+  both levels with route24o's layout.
 
 Known limits of the design and its tests, also listed in the specification or the
 review table:
