@@ -87,7 +87,8 @@ recorded and with the release bars, made on the same build (`runs/release.rst`).
 
 Every figure comes from run route24o (release 1.1) at `dfc0101` unless the row
 names another run; route24n at `8e1209c` gave the same figures from the same
-databases.
+databases, and route24p at `f112f23` (the tie cell blockages) gave them again
+from a clean build of the same layout.
 Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 
 | Target | Specification | Revision A | Revision B | Source |
