@@ -213,6 +213,10 @@ After
        under way), 15 cores, beside route24p's ECO round at eight threads
      - 6 min 54 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``aebbe38`` (route24p's
+       records), 15 cores, beside the release bars of both levels
+     - 7 min 39 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven

@@ -125,4 +125,14 @@ revision A. ``make own-checks-revb``: the scan shift passes through every chain 
 revision B and fails on the copy with the chain that holds the STALL_THR flops
 broken.
 
-Not yet run on route24p: the release bars of revision B and ``make handoff``.
+Release bars
+------------
+
+Revision A's run with the release bars (``signoff run signoff/ulrx.toml -j 6 --out
+build/signoff/ulrx_release --release``, after revision A's recorded run and own
+checks, beside revision B's steps): ``SIGNOFF PASS ulrx: 29 passed``
+(``reports/release_route24p.txt``); its lines are route24o's apart from the times
+and their order.
+
+Not yet run on route24p when this was written: the release bars of revision B and
+``make handoff``.

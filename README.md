@@ -53,8 +53,9 @@ ulrx_revb: 29 passed`, with every own check passing
 (`runs/reports/signoff_route24p.txt`, `runs/reports/signoff_revb_route24p.txt`).
 Its revision B steps ran with make's own targets after `make signoff`'s recipe
 was cut to finish within a session. The head's flow therefore has a sign-off run
-of its own. Revision B's release bars and the hand-off have not yet been run on
-it, so release 1.1 stays the latest release.
+of its own. Revision A's release bars pass on it (`SIGNOFF PASS ulrx: 29 passed`,
+`runs/reports/release_route24p.txt`); revision B's release bars and the hand-off
+have not yet been run on it, so release 1.1 stays the latest release.
 
 ## Release 1.1
 
@@ -151,9 +152,9 @@ Closed:
   SPEF and the time stamps of the GDS), with the models' corner check passing, and
   the integration notes with route24o's figures (`flow/integration_figures.py`,
   whose tables on route24o's build equal route24n's but for the run's name).
-- `make ci` in 6 minutes 54 seconds from a clean clone of `d4b9e2e` with an empty
-  `HOME`, beside route24p's ECO round, exit 0 (5 minutes 54 seconds at `b834d9c`
-  with no other run; `runs/ci_time.rst`).
+- `make ci` in 7 minutes 39 seconds from a clean clone of `aebbe38` with an empty
+  `HOME`, beside the release bars of both levels, exit 0 (5 minutes 54 seconds at
+  `b834d9c` with no other run; `runs/ci_time.rst`).
 
 Open:
 
