@@ -257,8 +257,8 @@ are named in each row.
      - ``2d01710``, flow at ``f112f23`` (tie cell blockages)
      - ``make signoff`` from a clean checkout with an empty build folder at eight
        threads, revision B's steps run with make's own targets; route24o's
-       layout; sign-off recorded (``route24p.rst``,
-       ``reports/signoff_route24p.txt``)
+       layout; sign-off recorded, then revision A run with the release bars
+       (``route24p.rst``, ``reports/signoff_route24p.txt``)
      - +0.058 / met (extracted, ss)
      - 0
      - +0.033 (ff, port path)
