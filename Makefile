@@ -161,6 +161,12 @@ $(BUILD)/5_4_fill.odb: $(call hashed,flow/fill.tcl $(COMMON_TCL) $(BUILD)/5_3_ec
 $(BUILD)/6_final.odb: $(call hashed,flow/final.tcl $(COMMON_TCL) $(BUILD)/5_4_fill.odb)
 	$(STAGE) 6_final $(OPENROAD) flow/final.tcl
 
+# The own checks read the final layout with the extraction that the ECO stage and
+# the clock trim use, one corner each: max rules for ss, nom for tt, min for ff.
+FINAL_SPEF = $(BUILD)/6_final_max.spef $(BUILD)/6_final_nom.spef $(BUILD)/6_final_min.spef
+$(BUILD)/6_final_%.spef: $(call hashed,flow/extract.tcl $(COMMON_TCL) $(BUILD)/6_final.odb)
+	$(STAGE) 6_extract_$* env ULRX_ODB=$(BUILD)/6_final.odb ULRX_RC=$* ULRX_SPEF=$@ $(OPENROAD) flow/extract.tcl
+
 $(BUILD)/6_final.gds: $(call hashed,flow/gds.py $(BUILD)/6_final.odb $(SRAM_LEF))
 	$(STAGE) 6_gds python3 flow/gds.py $(BUILD)
 
@@ -328,7 +334,7 @@ handoff-b:
 CI_JOBS ?= 4
 ci:
 	$(MAKE) -k -j $(CI_JOBS) --output-sync=target ULRX_GPL_TIMING=0 \
-	  ci-flow check-scan ci-function ci-trace ci-formal ci-model ci-four-state
+	  ci-flow ci-trace-revb check-scan ci-function ci-function-revb ci-trace ci-formal ci-model ci-four-state
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -416,35 +422,43 @@ check-scan-final: $(BUILD)/6_final.odb
 
 # CLOCK TREE AND SRAM PIN SLEW
 # Skew, insertion delay and clock-pin slew at every corner and mode, and the SRAM
-# pin slew at tt. The fault copies are timed with placement parasitics, because
-# the SPEF does not match them.
-check-clock-tree: $(BUILD)/6_final.odb
-	flow/check_clock_tree.sh $(BUILD)/6_final.odb build/checks/clock_tree $(BUILD)/6_final.spef
+# pin slew at tt, each on its corner's extraction. The fault copies are timed with
+# placement parasitics, because the SPEF does not match them. Both checks refuse
+# the extraction of another corner.
+check-clock-tree: $(BUILD)/6_final.odb $(FINAL_SPEF)
+	flow/check_clock_tree.sh $(BUILD)/6_final.odb build/checks/clock_tree $(BUILD)/6_final_
 
-check-clock-tree-fault: $(BUILD)/6_final.odb
+check-clock-tree-fault: $(BUILD)/6_final.odb $(FINAL_SPEF)
 	openroad -python -no_splash -exit flow/broken_clock_tree.py $(BUILD)/6_final.odb build/checks/fault
 	ULRX_CHECK_DB=build/checks/fault/sram_clock_delayed.odb ULRX_MODE=func ULRX_CORNER=ff \
 	  ULRX_CHECK_REPORT=build/checks/fault/clock_delayed.txt $(OPENROAD) flow/check_clock_tree.tcl > /dev/null; \
 	  test $$? -eq 1 && grep -q "^FAIL clk SRAM clock pin u_res0/u_macro/clk1 " build/checks/fault/clock_delayed.txt
-	ULRX_CHECK_DB=$(BUILD)/6_final.odb ULRX_CHECK_SPEF=$(BUILD)/6_final.spef ULRX_CHECK_SDC=build/checks/fault/clock_limit.sdc \
+	ULRX_CHECK_DB=$(BUILD)/6_final.odb ULRX_CHECK_SPEF=$(BUILD)/6_final_max.spef ULRX_CHECK_SDC=build/checks/fault/clock_limit.sdc \
 	  ULRX_MODE=func ULRX_CORNER=ss ULRX_CHECK_REPORT=build/checks/fault/clock_limit.txt \
 	  $(OPENROAD) flow/check_clock_tree.tcl > /dev/null; \
 	  test $$? -eq 1 && grep -q "^FAIL clk: .* over the clock-path limit" build/checks/fault/clock_limit.txt
+	ULRX_CHECK_DB=$(BUILD)/6_final.odb ULRX_CHECK_SPEF=$(BUILD)/6_final_nom.spef \
+	  ULRX_MODE=func ULRX_CORNER=ss ULRX_CHECK_REPORT=build/checks/fault/clock_extraction.txt \
+	  $(OPENROAD) flow/check_clock_tree.tcl > /dev/null; \
+	  test $$? -eq 1 && grep -q "^FAIL .* not the max extraction" build/checks/fault/clock_extraction.txt
 	ULRX_CHECK_DB=build/checks/fault/register_clock_delayed.odb ULRX_MODE=func ULRX_CORNER=ss \
 	  ULRX_CHECK_REPORT=build/checks/fault/register_delayed.txt $(OPENROAD) flow/check_clock_tree.tcl > /dev/null; \
 	  test $$? -eq 1 && grep -q "^FAIL clk register skew .* at ss, over 0.400 ns" build/checks/fault/register_delayed.txt
-	@echo "check_clock_tree fails on all three faults"
+	@echo "check_clock_tree fails on all four faults"
 
-check-sram-slew: $(BUILD)/6_final.odb
-	ULRX_CHECK_DB=$(BUILD)/6_final.odb ULRX_CHECK_SPEF=$(BUILD)/6_final.spef ULRX_CHECK_REPORT=build/checks/sram_slew.txt \
+check-sram-slew: $(BUILD)/6_final.odb $(BUILD)/6_final_nom.spef
+	ULRX_CHECK_DB=$(BUILD)/6_final.odb ULRX_CHECK_SPEF=$(BUILD)/6_final_nom.spef ULRX_CHECK_REPORT=build/checks/sram_slew.txt \
 	  $(OPENROAD) flow/check_sram_slew.tcl
 
-check-sram-slew-fault: $(BUILD)/6_final.odb
+check-sram-slew-fault: $(BUILD)/6_final.odb $(BUILD)/6_final_max.spef
 	openroad -python -no_splash -exit flow/broken_sram_buffer.py $(BUILD)/6_final.odb build/checks/fault
 	ULRX_CHECK_DB=build/checks/fault/sram_buffer_removed.odb ULRX_CHECK_REPORT=build/checks/fault/sram_buffer_removed.txt \
 	  $(OPENROAD) flow/check_sram_slew.tcl > /dev/null; \
 	  test $$? -eq 1 && grep -q "^FAIL u_res0/u_macro/addr1\[0\] " build/checks/fault/sram_buffer_removed.txt
-	@echo "check_sram_slew fails on the copy without a pin buffer"
+	ULRX_CHECK_DB=$(BUILD)/6_final.odb ULRX_CHECK_SPEF=$(BUILD)/6_final_max.spef \
+	  ULRX_CHECK_REPORT=build/checks/fault/sram_slew_extraction.txt $(OPENROAD) flow/check_sram_slew.tcl > /dev/null; \
+	  test $$? -eq 1 && grep -q "^FAIL .* not the nom extraction" build/checks/fault/sram_slew_extraction.txt
+	@echo "check_sram_slew fails on the copy without a pin buffer and on the max extraction"
 
 check-utilization: $(BUILD)/6_final.odb
 	openroad -python -no_splash -exit flow/utilization.py $(BUILD)/3_place.odb $(BUILD)/6_final.odb

@@ -1,19 +1,25 @@
 #!/usr/bin/env bash
 set -uo pipefail
 if [ $# -lt 2 ]; then
-  echo "usage: flow/check_clock_tree.sh DATABASE FOLDER [SPEF]" >&2
+  echo "usage: flow/check_clock_tree.sh DATABASE FOLDER [SPEF_PREFIX]" >&2
   exit 2
 fi
 database=$1
 folder=$2
-spef=${3:-}
+prefix=${3:-}
 mkdir -p "$folder"
 summary=$folder/summary.txt
 status=0
 
 printf "%-5s %-6s %9s %9s %10s %11s %10s %9s  %s\n" mode corner "clk mean" "clk skew" "sram skew" \
   "sram offset" "worst slew" unclocked result | tee "$summary"
+# Each corner reads its own extraction, PREFIXmax.spef at ss, PREFIXnom.spef at tt
+# and PREFIXmin.spef at ff. Without a prefix the wires are estimated from placement.
 for corner in ss tt ff; do
+  spef=""
+  if [ -n "$prefix" ]; then
+    spef=$prefix$(case $corner in ss) echo max ;; tt) echo nom ;; ff) echo min ;; esac).spef
+  fi
   for mode in func scan; do
     report=$folder/${mode}_$corner.txt
     rm -f "$report"

@@ -36,16 +36,31 @@ proc finish {} {
   exit [expr {[llength $failures] > 0}]
 }
 
-# LIBERTY OF ONE CORNER
+# LIBERTY AND EXTRACTION OF ONE CORNER
+# A SPEF is taken only from flow/extract.tcl's extraction of the corner's rules,
+# whose name ends in _max, _nom or _min.
 switch $corner {
-  ss {set libraries $::env(SLOW_LIB_FILES)}
-  tt {set libraries [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
-                       {*}$::env(ADDITIONAL_LIBS)]}
-  ff {set libraries $::env(FAST_LIB_FILES)}
+  ss {
+    set libraries $::env(SLOW_LIB_FILES)
+    set rc max
+  }
+  tt {
+    set libraries [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+                     {*}$::env(ADDITIONAL_LIBS)]
+    set rc nom
+  }
+  ff {
+    set libraries $::env(FAST_LIB_FILES)
+    set rc min
+  }
   default {
     fail "unknown corner $corner"
     finish
   }
+}
+if {$spef ne "" && ![string match *_$rc.spef $spef]} {
+  fail "$spef is not the $rc extraction that $corner is judged on"
+  finish
 }
 set constraints [list constraints/ulrx_$mode.sdc constraints/ulrx_common.sdc]
 if {$extra_sdc ne ""} {

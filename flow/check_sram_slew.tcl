@@ -34,6 +34,9 @@ set constraints {constraints/ulrx_func.sdc constraints/ulrx_common.sdc}
 set inputs [concat [list $cells $original $database] $constraints]
 if {$spef ne ""} {
   lappend inputs $spef
+  if {![string match *_nom.spef $spef]} {
+    lappend failures "$spef is not the nom extraction of flow/extract.tcl that tt is judged on"
+  }
 }
 foreach file $inputs {
   if {![file isfile $file]} {

@@ -332,12 +332,13 @@ proc trim_resize {inst master} {
   dict set trim_forced [$inst getName] 1
 }
 
-# The trim reads the nominal extraction at every corner, as flow/check_clock_tree.sh
-# reads the final one, and the session's corner extractions are read again after
-# it. On route24m's antenna rounds' result the maximum extraction put the registers'
-# extremes up to 0.09 ns elsewhere, against the mean, than the nominal one, which
-# took a trim to 0.379 ns at ss on the maximum and 0.411 ns on the nominal
-# extraction after its route (trial t11a).
+# The trim reads the nominal extraction at every corner, and the session's corner
+# extractions are read again after it. flow/check_clock_tree.sh judges the final
+# layout on each corner's own extraction (max rules at ss, min at ff). On route24m's
+# antenna rounds' result the maximum extraction put the registers' extremes up to
+# 0.09 ns elsewhere, against the mean, than the nominal one, which took a trim to
+# 0.379 ns at ss on the maximum and 0.411 ns on the nominal extraction after its
+# route (trial t11a).
 proc trim_clock_tree {} {
   global block trim_parent trim_sinks trim_cells trim_center trim_window trim_rounds trim_arrival trim_kind
   global trim_below trim_above trim_slew_before trim_forced trim_blocked trim_scenes

@@ -627,18 +627,8 @@ utl::report "instances: $start_insts at the start, [llength [$block getInsts]] n
 utl::report "spare cells used: [llength $used], cells removed: [llength $removed]"
 
 # VIEWS
-# The database and the DEF are written ahead of extraction, which drops the
-# router's min-area patches from the wires.
+# Sign-off and the hand-off extract this layout at each corner themselves.
 write_db build/revb/7_revb.odb
 write_def build/revb/7_revb.def
-
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef build/revb/7_revb.spef
-read_spef build/revb/7_revb.spef
-report_corners
-report_tns -digits 3
-report_checks -path_delay min_max -through [get_pins {u_regs/cfg_stall_thr*/Q}]
 write_verilog build/revb/7_revb.v
 write_verilog -include_pwr_gnd build/revb/7_revb_pg.v

@@ -7,7 +7,6 @@ set out $::env(ULRX_HANDOFF_OUT)
 # it: ss with maximum RC, tt with nominal and ff with minimum. The SRAM has a
 # typical view only, so every corner reads it, and the SDC derates it.
 set corner [expr {[info exists ::env(ULRX_CORNER)] ? $::env(ULRX_CORNER) : "ss"}]
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 switch $corner {
   ss {
     set corner_name ss_100C_1v60
@@ -35,13 +34,13 @@ set spef $spef_dir/ulrx_$rc.spef
 set_thread_count $::env(NUM_CORES)
 
 # SPEF
-# OpenRCX with the PDK's rules of this extraction corner. The platform's own rules
-# file holds a single nominal corner, which the final stage uses.
+# The extraction of the own checks and the ECO stage, with the PDK's rules of this
+# corner and its via resistances.
 if {$step eq "spef"} {
-  read_db $database
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
-  write_spef $out
+  set ::env(ULRX_ODB) $database
+  set ::env(ULRX_RC) $rc
+  set ::env(ULRX_SPEF) $out
+  source flow/extract.tcl
   exit
 }
 
