@@ -26,10 +26,15 @@ Bench runs are named by their plusargs (``test=NAME``).
        at the previous edge, through a mux on ``pass_stall`` beside the macro.
      - ``test=stall_cancel``: stalls of 1, 2 and 7 cycles on read words 511, 512, 528,
        1023, 1024, 1535 and 1560, the pass end and the write-back of words 511, 1535
-       and 2047, results checked against the model. ``test=stall_load``: stalls in
-       the first cycles of a load pass only, because a load pass stalls only on
-       decisions that the previous symbol still owes. Mid-pass stalls of a load pass
-       cannot be driven from the ports and are not tested
+       and 2047, results checked against the model. ``test=stall_load``: the
+       previous symbol's decisions released with gaps of 0 to 9 cycles while a load
+       pass is throttled. ``test=stall_threshold`` (revision B's bench): the previous
+       symbol's eight decisions released in bursts from 200 cycles after the load
+       pass starts, at STALL_THR 0, 1 and 3, with the cycle in which each of the first
+       24 window words is written checked against the stall rule. A load pass sends
+       no soft symbol, so the throttle holds it only while the previous symbol's
+       decisions are in flight, and it moves at most one cycle for each of them.
+       Stalls later in a load pass cannot occur
    * - R2
      - At 16 lanes the last search pass covers offsets 496 to 511, and its results
        are drained only during the next pass, so a strongest user at offset 500 has no

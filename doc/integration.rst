@@ -284,7 +284,7 @@ Resets
      - Release
    * - ``rst_n``
      - ``clk``
-     - 100 ns
+     - 100 ns and three ``apb_pclk`` cycles
      - two-flop synchronizer on ``clk``
    * - ``apb_presetn``
      - ``apb_pclk``
@@ -292,10 +292,10 @@ Resets
      - two-flop synchronizer on ``apb_pclk``
 
 Both resets are active low and may be asserted and released at any time, with no
-relation to either clock. Each clears only its own domain. The 100 ns of ``rst_n``
-lets the APB half see the clk domain's reset through its synchronizer, and holds
-for an ``apb_pclk`` of 24 MHz or faster. The 80 ns of ``apb_presetn`` are four
-``apb_pclk`` cycles at 50 MHz.
+relation to either clock. Each clears only its own domain. The minimum of ``rst_n``
+lets the APB half see the clk domain's reset through its synchronizer, and below
+30 MHz the three ``apb_pclk`` cycles are the longer term. The 80 ns of
+``apb_presetn`` hold at any ``apb_pclk`` up to 50 MHz and are four cycles at 50 MHz.
 
 While the clk domain is in reset, ``fe_ready``, ``fec_dec_ready`` and
 ``fec_soft_valid`` are low and ``fec_flush`` is high, and ``fec_flush`` stays high

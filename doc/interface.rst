@@ -185,7 +185,8 @@ Front end
 ---------
 
 One sample is transferred per handshake. The sample with ``fe_first`` high starts a
-window. After a reset the block takes and drops samples until one carries
+window. After a complete window the next sample taken starts the next window, with or
+without ``fe_first``. After a reset the block takes and drops samples until one carries
 ``fe_first``. A sample with ``fe_first`` high while a window is part written starts
 that window again from word 0, and the part written is lost. ``fe_ready`` is low
 while the window holds a complete symbol that no load pass has started to read, and
@@ -193,10 +194,11 @@ while the writer has caught up with the load pass (it writes word ``v`` only whi
 ``v + 2`` is at most the load pass's read word). With samples sent back to back the
 writer takes one sample per cycle, so a window fills in 4,096 cycles.
 
-A load pass starts in the cycle after the window completes if the block is enabled
-and idle, otherwise when it becomes so. When the window was full, ``fe_ready``
-rises again a fixed number of cycles (at most three) after the load pass starts,
-so the spacing of such load passes can be measured at this port.
+With the block enabled and idle, the load pass starts at the second rising edge of
+``clk`` after the edge that takes the window's last sample, and ``fe_ready`` goes high
+at the third, so the next sample can be taken at the fourth. Otherwise the load pass
+waits until the block is enabled and idle, and ``fe_ready`` goes high one edge after
+it starts, so the spacing of such load passes can be measured at this port.
 
 FEC decoder
 -----------
@@ -234,9 +236,11 @@ FEC decoder
 * Decisions are examined in the order received. One whose entry and tag do not match
   the next queued user without a decision is dropped and counted in DEC_DROPS, one a
   cycle. This covers decisions for an earlier symbol, after a reset, or out of order.
-* ``fec_flush`` is high during the clk domain's reset and for four cycles after its
-  release. A decoder that ignores it sends stale decisions, which are dropped as
-  above.
+* ``fec_flush`` is high during the clk domain's reset. Counting the first rising edge
+  of ``clk`` after ``rst_n`` rises as the first, the domain leaves reset at the second
+  and ``fec_flush`` falls at the sixth (four cycles after release).
+* The decoder must drop what it holds while ``fec_flush`` is high. Stale decisions
+  that arrive before the next symbol's turnaround are dropped as above.
 
 Soft symbols appear in this order within a symbol: at the turnaround one for each
 table entry in table order, then one for each new user found by a cancellation pass,
@@ -252,13 +256,21 @@ without reset. Its value in the first two cycles after ``clk`` starts is undefin
 Registers
 ---------
 
-The registers lie in the clk domain and are reached through the APB bridge. An
-isolated transfer takes six or seven ``apb_pclk`` cycles, and back-to-back transfers
-eight or nine, because the next can complete only after the handshake has returned
-to idle. The APB half learns of the clk domain's reset and of its release through a
-synchronizer, so an access that starts up to about 65 ns after ``rst_n`` rises can
-still complete with ``apb_pslverr``. The 100 ns minimum of ``rst_n`` holds for an
-``apb_pclk`` of 24 MHz or faster. Unlisted addresses read as 0 and ignore writes.
+The registers lie in the clk domain and are reached through the APB bridge. At
+80 MHz ``clk`` and 50 MHz ``apb_pclk``, counted from the setup cycle to the completing
+cycle, a transfer whose setup cycle comes two or more idle cycles after the previous
+completion takes six or seven ``apb_pclk`` cycles. A closer one completes eight or
+nine cycles after the previous completion, because it can start only after the
+handshake has returned to idle. After a transfer that ended with ``apb_pslverr``, the
+next takes at most nine.
+
+The APB half learns of the clk domain's reset and of its release through a
+synchronizer, so an access can still complete with ``apb_pslverr`` up to two ``clk``
+and two ``apb_pclk`` cycles after ``rst_n`` rises (about 65 ns at 50 MHz). ``rst_n``
+must be low for at least 100 ns and at least three ``apb_pclk`` cycles (the second is
+the longer below 30 MHz). Unlisted addresses, and bits that the register table does
+not list, read as 0 and ignore writes (for example STATUS bits 31:21, FLIGHT bits 7:6
+and 31:14, ENTRY word 0 bits 30:9, and CTRL bits other than 0 and 5:4).
 A transfer completes with ``apb_pslverr`` high, and has no effect, when the clk
 domain is in reset or when that reset takes the request away.
 
@@ -283,14 +295,16 @@ domain is in reset or when that reset takes the request away.
      - 5:0
      - RW
      - ``S``
-     - Search passes a symbol. A write of 0 reads back 1, and more than ``S``
-       reads back ``S``
+     - Search passes a symbol. The clamp acts on bits 5:0 of the written data. A
+       write of 0 reads back 1, and more than ``S`` reads back ``S``. A write of 0x40
+       reads back 1
    * - 0x008
      - CANCEL_PASSES
      - 5:0
      - RW
      - 40
-     - Cancellation passes a symbol. More than 40 reads back 40
+     - Cancellation passes a symbol. The clamp acts on bits 5:0 of the written data,
+       and more than 40 reads back 40. A write of 0x40 reads back 0
    * - 0x00C
      - THRESH
      - 19:0
@@ -302,8 +316,9 @@ domain is in reset or when that reset takes the request away.
      - 15:0 TABLE_UPDATES, 19:16 TAG, 20 BUSY
      - RO
      - 0
-     - TABLE_UPDATES counts cycles in which the table changed (wraps). TAG is the
-       current symbol tag. BUSY is high from a load pass until its symbol ends
+     - TABLE_UPDATES counts cycles in which an entry is written, freed or cleared
+       (wraps). TAG is the current symbol tag. BUSY is high from a load pass until
+       its symbol ends
    * - 0x014
      - DEC_DROPS
      - 15:0
@@ -348,9 +363,13 @@ domain is in reset or when that reset takes the request away.
      - 0
      - Holding register, ``acc_q``
 
-Words 1 to 3 return the holding register whatever entry their address names, so
-software reads word 0 and then words 1 to 3 of one entry and never sees a torn entry.
-An entry that is free reads with VALID low and its other fields as last written.
+For e from 0 to 23, words 1 to 3 return the holding register whatever entry their
+address names, so software reads word 0 and then words 1 to 3 of one entry and never
+sees a torn entry. The table ends at 0x27C, and the addresses from 0x280 up are
+unlisted. An entry that is free reads with VALID low and its other fields as last
+written. An insertion in a search pass moves the entries below it down one place (no
+further than an entry that it replaces), free entries included, so a free entry can
+hold the fields of the entry above it.
 
 STALL_THR
 ~~~~~~~~~
@@ -437,6 +456,6 @@ Where requests meet
        waits until the handshake is idle and then completes normally
    * - ``rst_n`` during front-end or FEC traffic
      - All three handshakes are held off (ready and valid low) during the reset. The
-       two FEC handshakes stay off for the ``fec_flush`` cycles that follow, while
-       ``fe_ready`` may rise one cycle after release. In-flight counts, FIFOs, table
-       and queue clear, and the tag restarts at 0
+       two FEC handshakes stay off until ``fec_flush`` falls, while ``fe_ready`` can go
+       high at the third edge after ``rst_n`` rises (see FEC decoder). In-flight
+       counts, FIFOs, table and queue clear, and the tag restarts at 0

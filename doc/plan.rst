@@ -115,7 +115,8 @@ takes at most one pass slot when the decoder answers in time. In it:
 This wait is not part of any pass. ``pass_stall`` may be high during it, which
 holds nothing that moves, because the sweep has ended before the wait begins. With
 CANCEL_PASSES at 0 the symbol ends after step 2 has
-pushed its soft symbols.
+pushed its soft symbols. The first cancellation pass drains no lane results, because
+the turnaround has drained the last search pass.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -192,7 +193,8 @@ of its amplitude, and is rebuilt there. Rule 3 then ignores its stronger neighbo
 This is a known limit of these rules: the user is still removed in part, and its
 residual is found again by later passes.
 
-STATUS.TABLE_UPDATES counts every cycle in which any entry changes.
+STATUS.TABLE_UPDATES counts every cycle in which an entry is written, freed or
+cleared.
 
 Rebuild queue, soft symbols and decisions
 -----------------------------------------
@@ -302,7 +304,10 @@ cycle of a pass when any of these holds:
 * Throttle: the decision FIFO holds no more than the stall threshold and decisions
   are in flight. The threshold is 0 in revision A, so the pass stops only while the
   FIFO is empty. In revision B it is STALL_THR as taken at the load pass. This can
-  fall in any cycle of any pass, the load pass included.
+  fall in any cycle of a cancellation pass. Search passes, the load pass among
+  them, send no soft symbols, so they are throttled only while the previous
+  symbol's decisions are in flight, and move at most one cycle for each of them
+  while throttled.
 * Start wait: it is the first cycle of a cancellation pass, a seeded user's decision
   has not been taken, and decisions are in flight or wait in the FIFO. A decision
   that has been accepted but has not yet reached the FIFO head is no longer in flight,
@@ -351,10 +356,13 @@ as seen by the APB domain, and the reset synchronizers.
   transfer that meets the clk domain in reset, or whose request is lost to that
   reset, completes with ``apb_pslverr``. The clk half needs no view of the APB
   reset, because the request falls with it and the handshake returns to idle.
-* ``rst_n`` must be low for at least 100 ns (five ``apb_pclk`` cycles at 50 MHz),
-  so that the APB half sees it. ``apb_presetn`` must be low for at least 80 ns
-  (four ``apb_pclk`` cycles), covering its own synchronizer and the clk half's view
-  of the request.
+* ``rst_n`` must be low for at least 100 ns and at least three ``apb_pclk`` cycles
+  (the second is the longer below 30 MHz), so that the APB half sees it. The APB
+  half's two-flop view of the clk reset and its abort take up to three ``apb_pclk``
+  edges, while the clk half looks at the request again two ``clk`` edges after
+  release. ``apb_presetn`` must be low for at least 80 ns, which holds at any
+  ``apb_pclk`` up to 50 MHz and is four cycles at 50 MHz, covering its own
+  synchronizer and the clk half's view of the request.
 * While the clk domain is in reset, ``fe_ready``, ``fec_dec_ready`` and
   ``fec_soft_valid`` are low and ``fec_flush`` is high. ``fec_flush`` stays high for
   four cycles after release. The downlink pipe has no reset and keeps its two-cycle
