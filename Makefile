@@ -285,10 +285,10 @@ ci-trace-revb: $(REVB)/rtl/ulrx_regs.sv
 signoff-revb: revb
 	signoff run signoff/ulrx_revb.toml -j $(NUM_CORES) --out build/signoff/ulrx_revb $(SIGNOFF_ARGS)
 
-# Revision B's own check: the scan shift through every chain, the STALL_THR flops
+# Revision B's own checks: the scan shift through every chain, the STALL_THR flops
 # included, passes on its netlist and fails on a copy of the chain that holds them
-# with one flop left out.
-own-checks-revb: check-scan-revb
+# with one flop left out, and its lanes are proved equal to its RTL.
+own-checks-revb: check-scan-revb check-lane-rtl-revb
 
 # HAND-OFF
 # GDS, LEF abstract, netlists, SPEF at each extraction corner, the SDC of each mode
@@ -334,7 +334,8 @@ handoff-b:
 CI_JOBS ?= 4
 ci:
 	$(MAKE) -k -j $(CI_JOBS) --output-sync=target ULRX_GPL_TIMING=0 \
-	  ci-flow ci-trace-revb check-scan ci-function ci-function-revb ci-trace ci-formal ci-model ci-four-state
+	  ci-flow ci-trace-revb check-scan ci-function ci-function-revb ci-trace ci-formal check-lane-rtl \
+	  check-lane-rtl-fault ci-model ci-four-state
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -357,6 +358,31 @@ ci-formal-table-clear:
 
 ci-formal-peak-select:
 	sby -f -d build/formal/peak_select tests/formal/peak_select.sby
+
+# LANES AGAINST THE RTL
+# Sign-off's rtl check leaves the odd and next_odd registers of the twelve even
+# lanes undecided and rests them on its random runs, although synthesis keeps both
+# with the RTL's logic. Each lane module of the synthesised netlist is proved equal
+# to the RTL's lane here, register by register, and sign-off's equiv check proves
+# the final netlist equal to the synthesised one. The fault run inverts the offset
+# parity that next_odd takes in a copy of the RTL, and lane 0 must fail.
+LANE_FAULT = build/formal/lane_rtl_fault
+check-lane-rtl: $(BUILD)/1_synth.v
+	env ULRX_NETLIST=$(BUILD)/1_synth.v ULRX_RTL=rtl ULRX_OUT=build/formal/lane_rtl yosys -q -c tests/formal/lane_rtl.tcl
+
+check-lane-rtl-fault: $(BUILD)/1_synth.v
+	rm -rf $(LANE_FAULT)
+	mkdir -p $(LANE_FAULT)
+	cp -r rtl $(LANE_FAULT)/rtl
+	sed -i 's/next_odd <= next_offset\[0\];/next_odd <= ~next_offset[0];/' $(LANE_FAULT)/rtl/ulrx_lane.sv
+	! cmp -s rtl/ulrx_lane.sv $(LANE_FAULT)/rtl/ulrx_lane.sv
+	env ULRX_NETLIST=$(BUILD)/1_synth.v ULRX_RTL=$(LANE_FAULT)/rtl ULRX_OUT=$(LANE_FAULT)/out ULRX_LANES=1 \
+	  yosys -q -c tests/formal/lane_rtl.tcl > $(LANE_FAULT)/run.log 2>&1; \
+	  test $$? -eq 1 && grep -q "^lane_rtl: lane 0 NOT PROVED" $(LANE_FAULT)/run.log
+	@echo "the lane proof fails on the copy with the inverted offset parity"
+
+check-lane-rtl-revb: $(REVB)/1_synth.v
+	env ULRX_NETLIST=$(REVB)/1_synth.v ULRX_RTL=$(REVB)/rtl ULRX_OUT=build/formal/lane_rtl_revb yosys -q -c tests/formal/lane_rtl.tcl
 
 # The second run removes a reset from a copy of the RTL and must report a failure.
 ci-four-state:
@@ -409,8 +435,8 @@ release: $(FINAL_VIEWS) $(REVB)/7_revb.gds
 
 own-checks: $(FINAL_VIEWS)
 	@failed=""; \
-	for check in check-floorplan check-scan-final ci-four-state check-utilization check-clock-tree \
-	    check-clock-tree-fault check-sram-slew check-sram-slew-fault; do \
+	for check in check-floorplan check-scan-final ci-four-state check-lane-rtl check-lane-rtl-fault check-utilization \
+	    check-clock-tree check-clock-tree-fault check-sram-slew check-sram-slew-fault; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed" >&2; exit 1; fi
@@ -467,4 +493,5 @@ check-utilization: $(BUILD)/6_final.odb
 .PHONY: ci-four-state check-scan check-scan-clean check-scan-broken
 .PHONY: synth floorplan place report picture power-sources check-floorplan check-floorplan-fault early ci-flow ci-early cts route gds signoff
 .PHONY: signoff-a release own-checks-revb revb signoff-revb check-scan-revb ci-function-revb ci-trace-revb handoff handoff-a handoff-b
+.PHONY: check-lane-rtl check-lane-rtl-fault check-lane-rtl-revb
 .PHONY: own-checks check-scan-final check-utilization check-clock-tree check-clock-tree-fault check-sram-slew check-sram-slew-fault
