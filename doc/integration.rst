@@ -10,8 +10,9 @@ one register field and the stall rule that it sets (last section).
 
 The figures below come from run route24o, release 1.1 (commit ``dfc0101``), and
 for revision B from its ECO on route24o's final layout. Both revisions pass
-sign-off there, and the block meets every target of its specification, the clock
-tree's included. Route24n (commit ``8e1209c``, the same flow) built the same
+sign-off there. Its hand-off SPEF had no via resistances, and its clock-tree
+figures were read on the flow's single rule file, so the tables below are those
+of that build and not of the hand-off as it is now written. Route24n (commit ``8e1209c``, the same flow) built the same
 databases and gave the same tables. Release 1.0 (run route24m) had the same pins, outline and supplies, and a clock tree that
 missed its register skew and SRAM balance targets. The tables of insertion delay, port arcs, scan
 chains and power are printed from the run's build folder by
@@ -44,7 +45,8 @@ views have been written. In both folders the cell is ``ulrx``.
      - Final netlist, without and with supply pins
    * - ``ulrx_max.spef``, ``ulrx_nom.spef``, ``ulrx_min.spef``
      - Parasitics extracted by OpenRCX with the PDK's maximum, nominal and minimum
-       rules, for ss, tt and ff in that order
+       rules and the via resistances of the kit's nominal technology LEF, for ss,
+       tt and ff in that order
    * - ``ulrx_func.sdc``, ``ulrx_scan.sdc``
      - Constraints of each mode as OpenSTA holds them after reading the mode's SDC,
        with the port budgets' reference pins resolved

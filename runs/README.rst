@@ -266,6 +266,16 @@ are named in each row.
      - SIGNOFF PASS for ``ulrx``, 28 groups passed, and for ``ulrx_revb``, 29;
        every own check passes, the clock tree included
      - 779,692 (cell area)
+   * - route24q
+     - ``2d01710``, flow at ``b12c506`` (own checks on the corner extraction)
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty
+       build folder at eight threads, under way (``route24q.rst``)
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
 
 Records:
 
@@ -286,6 +296,7 @@ Records:
   folder, with both levels' verdicts.
 * ``route24p.rst``: the first run with the tie cell blockages, with both levels'
   verdicts.
+* ``route24q.rst``: the first run whose own checks read the corner extraction.
 * ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,

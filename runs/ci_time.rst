@@ -217,8 +217,16 @@ After
        records), 15 cores, beside the release bars of both levels
      - 7 min 39 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``a496f08`` (revision
+       B's bench and trace match, and the lane proof), 15 cores, beside route24q's
+       global placement at eight threads
+     - 14 min 0 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
-(synthesis, global placement in 196 s, early sign-off) set the total. The timing-driven
+(synthesis, global placement in 196 s, early sign-off) set the total until the
+lane proof joined CI. From ``a496f08`` the total is set by synthesis (182 s) and
+the lane proof after it, which proves the 24 lanes one after another in about ten
+minutes. The timing-driven
 placement is no longer run by CI, so a fault that shows only with
 ``ULRX_GPL_TIMING=1`` is found by ``make place``.

@@ -205,3 +205,26 @@ Route24n
 Revision B's ECO on route24n's final layout, the first with the clock trim, is in
 ``route24n.rst``: SIGNOFF PASS ``ulrx_revb``, 29 passed, recorded, with the same
 21 cells changed (18 added, 3 removed) as on route24m.
+
+Equivalence with the patched RTL
+--------------------------------
+
+In every sign-off run of revision B the rtl group passes with a note that 24 of
+24,573 compare points rest on its random runs: the ``odd`` and ``next_odd``
+registers of the twelve even lanes, listed as undecided in the check's
+``points.txt``. Revision A's runs show the same 24 points. Synthesis keeps both
+registers in every lane with the RTL's next-state logic, and the points stay
+undecided when the check is run on revision A's floorplan netlist, before scan
+and repair. Those points were therefore simulated, not proved, in every run up
+to route24p.
+
+``make check-lane-rtl-revb`` proves each lane module of revision B's
+``1_synth.v`` equal to ``ulrx_lane`` of the patched RTL with its INDEX, register by
+register (``tests/formal/lane_rtl.tcl``). On a revision B netlist synthesised at
+``a496f08`` from the RTL and patch of route24q, all 24 lanes are proved, 162
+compare points each. Sign-off's equiv group, which fails on any undecided point,
+proves the final netlist equal to ``1_synth.v``, so the two together prove the 24
+points. The fault run of the proof (``make check-lane-rtl-fault``) inverts the
+offset parity that ``next_odd`` takes in a copy of the RTL, and lane 0 then fails
+on that point alone.
+

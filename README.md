@@ -19,8 +19,9 @@ are in [doc/integration.rst](doc/integration.rst). Run records are in [runs/](ru
 ## Where it stands
 
 Release 1.1 is signed off: run route24o, one `make signoff SIGNOFF_ARGS=--record`
-at eight threads in a clean clone of `dfc0101` with an empty build folder, meets
-every target of the specification on both revisions (`runs/route24o.rst`). Its
+at eight threads in a clean clone of `dfc0101` with an empty build folder, met
+every target of the specification on both revisions as the checks of the time read
+them (`runs/route24o.rst`). Its
 flow is route24n's (`8e1209c`, the clock trim in the slew stage), and every
 database from the detailed route on is byte for byte route24n's, so route24o's
 figures are route24n's. `make signoff` itself ended with exit 2: the kernel killed
@@ -33,7 +34,8 @@ was run again alone with make's own target, `make signoff-revb`, on the same bui
   (`runs/reports/signoff_revb_route24o.txt`), with 21 cells changed (18 added, 3
   removed) against at most 1,046. Its scan shift check passes, and fails on the
   broken copy.
-- Own checks: every one passes, the clock tree included
+- Own checks: every one passes, the clock tree included, with the clock-tree and
+  SRAM pin-slew checks on the single rule file
   (`runs/reports/own_checks_route24o.txt`). `signoff/pending` is empty.
 - With the release bars, after the recorded runs on the same build:
   `SIGNOFF PASS ulrx: 29 passed` and `SIGNOFF PASS ulrx_revb: 30 passed`
@@ -42,20 +44,34 @@ was run again alone with make's own target, `make signoff-revb`, on the same bui
   views of both revisions and passed the models' corner check, and
   `doc/integration.rst` gives route24o's figures.
 
-The flow after release 1.1 adds tie cell blockages around the antenna repair of
-the detailed route stage and of the ECO's antenna stage (`flow/tie_blockages.tcl`,
-trial t12a in `runs/electrical.rst`). Run route24p, a clean `make signoff` of
-`f112f23` with them, is under way (`runs/route24p.rst`). It built route24o's
-layout again, to the GDS: in route24o no antenna diode had been placed beside a
-tie cell, so the blockages kept nothing off. Both levels signed off in it with
-route24o's figures, recorded: `SIGNOFF PASS ulrx: 28 passed` and `SIGNOFF PASS
-ulrx_revb: 29 passed`, with every own check passing
-(`runs/reports/signoff_route24p.txt`, `runs/reports/signoff_revb_route24p.txt`).
-Its revision B steps ran with make's own targets after `make signoff`'s recipe
-was cut to finish within a session. The head's flow therefore has a sign-off run
-of its own. Revision A's release bars pass on it (`SIGNOFF PASS ulrx: 29 passed`,
-`runs/reports/release_route24p.txt`); revision B's release bars and the hand-off
-have not yet been run on it, so release 1.1 stays the latest release.
+The flow after release 1.1 adds tie cell blockages around the antenna repair
+(`flow/tie_blockages.tcl`). Route24p, a clean `make signoff` of `f112f23`, built
+route24o's layout again with them and signed off both levels with route24o's
+figures (`runs/route24p.rst`). Its revision B release bars and hand-off were not
+run.
+
+The head then changes three checks that release 1.1 counted as met:
+
+- The clock-tree and SRAM pin-slew checks read the final layout with the corner
+  extraction of `flow/extract.tcl` (max rules at ss, nom at tt, min at ff, with the
+  kit's via resistances), which the ECO stage and the clock trim use. Route24o's
+  figures for register skew, SRAM clock balance and SRAM pin slew were read on the
+  platform's single rule file without via resistance, so they stand only once a
+  run has measured them on the corner extraction. The hand-off writes its SPEF
+  with the same extraction.
+- `make ci` runs revision B's bench, mutants and coverage, and its trace match with
+  revision A at STALL_THR 0.
+- Sign-off's rtl check rests 24 of its compare points, the `odd` and `next_odd`
+  registers of the twelve even lanes, on random runs. Synthesis keeps both
+  registers with the RTL's logic. `make check-lane-rtl` proves every lane module
+  of the synthesised netlist equal to the RTL, and sign-off's equiv check proves
+  the final netlist equal to the synthesised one, which together prove those
+  points. Revision B's lanes are proved the same way (`make check-lane-rtl-revb`).
+
+Run route24q, a clean `make signoff SIGNOFF_ARGS=--record` of `b12c506` at eight
+threads with an empty build folder, is under way (`runs/route24q.rst`). Until it
+has signed off, release 1.1 stays the latest release, and the clock-tree and SRAM
+pin-slew rows of the targets table give route24o's figures on the old extraction.
 
 ## Release 1.1
 
@@ -100,9 +116,10 @@ Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over | `signoff run` electrical |
 | Clock-pin slew at tt | 150 ps | 137.9 ps | 137.9 ps | `signoff run` clocks |
 | Port-register skew | within 0.5 ns of the mean | 0.205 ns at ss | 0.204 ns at ss | `signoff run` clocks |
-| Register skew | at most 0.4 ns at ss | 0.349 ns (tt 0.328, ff 0.289) | the tree is revision A's | `flow/check_clock_tree.sh` |
-| SRAM clock pins | within 0.1 ns of the register mean | up to +0.100 ns at tt, `u_res0/u_macro/clk0` (ss -0.086, ff +0.095) | the tree is revision A's | `flow/check_clock_tree.sh` |
-| SRAM address pin slew | 0.04 ns at tt | all 144 within, worst 0.0381 ns | not run on revision B | `flow/check_sram_slew.tcl` |
+| Register skew | at most 0.4 ns at ss | not yet measured on the corner extraction; 0.349 ns (tt 0.328, ff 0.289) on the single rule file | the tree is revision A's | `flow/check_clock_tree.sh` |
+| SRAM clock pins | within 0.1 ns of the register mean | not yet measured on the corner extraction; up to +0.100 ns at tt on the single rule file, `u_res0/u_macro/clk0` (ss -0.086, ff +0.095) | the tree is revision A's | `flow/check_clock_tree.sh` |
+| SRAM address pin slew | 0.04 ns at tt | not yet measured on the nominal extraction; all 144 within, worst 0.0381 ns, on the single rule file | not run on revision B | `flow/check_sram_slew.tcl` |
+| RTL to final netlist | proved equal | sign-off's rtl check passes with 24 of 24,564 points on random runs; `make check-lane-rtl` proves all 24 lanes of `1_synth.v` (162 points each), and sign-off's equiv check proves the final netlist equal to `1_synth.v` | rtl check: 24 of 24,573 points on random runs; `make check-lane-rtl-revb` proves all 24 lanes of revision B's `1_synth.v` against the patched RTL, and equiv passes as on revision A | `signoff run` rtl and equiv, `make check-lane-rtl` |
 | Routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets | clean, as revision A | `signoff run` |
 | Outline | die area at most 6,581,000 um2 | 6,580,138 um2 (2,806.46 x 2,344.64 um) | unchanged | `signoff run` goals |
 | Utilization | 46% at RTL freeze | 46.6% placed, 48.3% final | unchanged | `flow/utilization.py` |
@@ -138,9 +155,6 @@ Closed:
   repairs hold and slew, and routes stuck nets again in a session of their own
   (`runs/electrical.rst`); its slew stage trims the clock tree twice on the
   extracted wires (`runs/clock_tree.rst`). Fill, extraction and GDS follow.
-- The clock tree's targets, in route24o as in route24n: register skew 0.349 ns at
-  ss against 0.4 ns, SRAM clock pins within 0.100 ns of the register mean at every
-  corner.
 - Revision A and revision B at SIGNOFF PASS from one clean `make signoff`
   (route24o, release 1.1), recorded and with the release bars
   (`runs/route24o.rst`).
@@ -152,11 +166,18 @@ Closed:
   SPEF and the time stamps of the GDS), with the models' corner check passing, and
   the integration notes with route24o's figures (`flow/integration_figures.py`,
   whose tables on route24o's build equal route24n's but for the run's name).
-- `make ci` in 7 minutes 39 seconds from a clean clone of `aebbe38` with an empty
-  `HOME`, beside the release bars of both levels, exit 0 (5 minutes 54 seconds at
-  `b834d9c` with no other run; `runs/ci_time.rst`).
+- `make ci` in 14 minutes 0 seconds from a clean clone of `a496f08` with an empty
+  `HOME`, beside route24q's global placement, exit 0, with revision B's bench and
+  trace match and the lane proof (`runs/ci_time.rst`). A change to `rtl/` that
+  leaves `eco/revb.patch` unable to apply now fails `ci-function-revb` and
+  `ci-trace-revb`.
 
 Open:
+
+- The clock tree's targets and the SRAM pin slew on the corner extraction, which
+  route24q measures. On the single rule file route24o read register skew 0.349 ns
+  at ss against 0.4 ns and SRAM clock pins within 0.100 ns of the register mean at
+  every corner.
 
 - The clock trim adds 0.16 ns of mean insertion delay at ss (5.332 ns in
   sign-off's report, against route24m's 5.173 ns), which the integration notes
@@ -192,9 +213,10 @@ review table:
   4.9 mW of clock power at tt (`runs/clock_tree.rst`, "Dummy loads").
 - The SDC sets no clock-path slew limit, so clock-pin slew is judged by sign-off at
   tt and reported by `flow/check_clock_tree.sh`.
-- The clock trim judges the tree on the nominal extraction, as the own check reads
-  the final one; on the maximum extraction route24m's trial t11a read 0.03 ns less
-  spread at ss than on the nominal one.
+- The clock trim judges the tree on the nominal extraction at every corner, while
+  the own check reads each corner's own extraction of the final layout (max rules
+  at ss, min at ff). On the maximum extraction route24m's trial t11a read 0.03 ns
+  less register spread at ss than on the nominal one.
 - Every SRAM path, the SRAM clock balance, the SRAM pin slew and the macro power
   rest on the macro's typical-only Liberty view, derated by 10% at ss and ff.
 
@@ -224,9 +246,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the sign-off command on the lock, design and bench groups
-(with mutants and coverage), the reference trace match, the stall proof, the
-four-state reset simulation, the scan shift simulation, and the flow from synthesis
-through global placement with the floorplan check and the early sign-off. The steps
+(with mutants and coverage) of both revisions, the reference trace match of both
+revisions, the stall proof, the lane proof against the RTL, the four-state reset
+simulation, the scan shift simulation, and the flow from synthesis through global
+placement with the floorplan check and the early sign-off. The steps
 run as four parallel jobs (`CI_JOBS`), and global placement skips its timing-driven
 reweighting (`ULRX_GPL_TIMING=0`), which only the slack after placement depends on.
 
