@@ -230,3 +230,9 @@ the lane proof after it, which proves the 24 lanes one after another in about te
 minutes. The timing-driven
 placement is no longer run by CI, so a fault that shows only with
 ``ULRX_GPL_TIMING=1`` is found by ``make place``.
+
+Revision B's steps were tried on a scratch clone of ``a496f08`` in which one
+comment line of ``rtl/ulrx_regs.sv`` that ``eco/revb.patch`` holds as context was
+reworded. ``make ci-function-revb ci-trace-revb`` then failed with exit 2, since
+``flow/revb_rtl.sh`` refuses the patch (``Hunk #1 FAILED at 75``). At ``81ef266``
+``make -n ci`` names no revision B target, so CI would have passed that change.
