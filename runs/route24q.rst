@@ -18,4 +18,39 @@ run's netlists of both revisions, as recorded below.
 Progress
 --------
 
-The run had reached global placement when this record was written.
+Wall-clock seconds from the flow's stage log, at eight threads, against route24p.
+This machine is slower again: its global route, which ran with nothing beside
+it, took 1.67 times route24p's. CI and the lane proofs shared the first 35
+minutes of global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Route24q
+     - Route24p
+   * - Synthesis and floorplan stages
+     - 144
+     - 105
+   * - Global placement
+     - 3,263
+     - 2,387
+   * - Stitch, spares, repair, detailed placement
+     - 64
+     - 50
+   * - Tree and its repair
+     - 354
+     - 241
+   * - Global route
+     - 3,277
+     - 1,959
+
+The synthesised netlist equals the one that ``a496f08``'s working checkout built,
+apart from the source paths in its attributes, so the lane proofs recorded in
+``revb.rst`` and the README hold for this run's revision A netlist too. The
+detailed route started at 22:19 UTC and was in its 30th iteration at 01:34 UTC
+with 2 violations left, after 88,425 at the end of its first pass. Nothing after
+the global route has been compared with route24o or route24p, whose builds did not
+survive the change of machine: the comparison rests on their committed reports.
+At this pace the detailed route, the ECO round and both slew passes take about
+nine hours, so ``make signoff`` cannot end within one session on this machine.

@@ -69,9 +69,11 @@ The head then changes three checks that release 1.1 counted as met:
   points. Revision B's lanes are proved the same way (`make check-lane-rtl-revb`).
 
 Run route24q, a clean `make signoff SIGNOFF_ARGS=--record` of `b12c506` at eight
-threads with an empty build folder, is under way (`runs/route24q.rst`). Until it
-has signed off, release 1.1 stays the latest release, and the clock-tree and SRAM
-pin-slew rows of the targets table give route24o's figures on the old extraction.
+threads with an empty build folder, is under way (`runs/route24q.rst`). On this
+machine its stages take about 1.7 times route24p's, so it needs more than one
+session. Until it has signed off, release 1.1 stays the latest release, and the
+clock-tree and SRAM pin-slew rows of the targets table give route24o's figures on
+the old extraction.
 
 ## Release 1.1
 
@@ -154,7 +156,8 @@ Closed:
   database. The ECO stage extracts at each corner, sizes cells in place for setup,
   repairs hold and slew, and routes stuck nets again in a session of their own
   (`runs/electrical.rst`); its slew stage trims the clock tree twice on the
-  extracted wires (`runs/clock_tree.rst`). Fill, extraction and GDS follow.
+  extracted wires (`runs/clock_tree.rst`). Fill, the final views, the GDS and
+  the extraction of each corner follow.
 - Revision A and revision B at SIGNOFF PASS from one clean `make signoff`
   (route24o, release 1.1), recorded and with the release bars
   (`runs/route24o.rst`).
