@@ -44,13 +44,21 @@ minutes of global placement.
    * - Global route
      - 3,277
      - 1,959
+   * - Detailed route
+     - 15,587
+     - 8,190
 
 The synthesised netlist equals the one that ``a496f08``'s working checkout built,
 apart from the source paths in its attributes, so the lane proofs recorded in
 ``revb.rst`` and the README hold for this run's revision A netlist too. The
-detailed route started at 22:19 UTC and was in its 30th iteration at 01:34 UTC
-with 2 violations left, after 88,425 at the end of its first pass. Nothing after
+detailed route started at 22:19 UTC and ended at 02:39 UTC. Its first pass left
+88,425 violations, and the main loop reached 0 in its 35th iteration. The 86
+placement blockages beside the tie cells went in before its antenna rounds and
+came out after them. The rounds found 112, 12 and 1 nets over their antenna
+ratio, and each route after a repair ended at 0 violations. The net that is left
+goes to the ECO stage's antenna rounds. The ECO round's three extractions took 63
+to 74 s each, and its ECO session had started when this record was written. Nothing after
 the global route has been compared with route24o or route24p, whose builds did not
 survive the change of machine: the comparison rests on their committed reports.
-At this pace the detailed route, the ECO round and both slew passes take about
-nine hours, so ``make signoff`` cannot end within one session on this machine.
+At this pace the stages up to the GDS take about 11 hours, so ``make signoff``
+cannot end within one session on this machine.
