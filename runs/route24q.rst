@@ -60,5 +60,5 @@ goes to the ECO stage's antenna rounds. The ECO round's three extractions took 6
 to 74 s each, and its ECO session had started when this record was written. Nothing after
 the global route has been compared with route24o or route24p, whose builds did not
 survive the change of machine: the comparison rests on their committed reports.
-At this pace the stages up to the GDS take about 11 hours, so ``make signoff``
+At this pace the stages up to the GDS take about ten hours, so ``make signoff``
 cannot end within one session on this machine.
