@@ -332,25 +332,15 @@ proc trim_resize {inst master} {
   dict set trim_forced [$inst getName] 1
 }
 
-# The trim reads the nominal extraction at every corner, and the session's corner
-# extractions are read again after it. flow/check_clock_tree.sh judges the final
-# layout on each corner's own extraction (max rules at ss, min at ff). On route24m's
-# antenna rounds' result the maximum extraction put the registers' extremes up to
-# 0.09 ns elsewhere, against the mean, than the nominal one, which took a trim to
-# 0.379 ns at ss on the maximum and 0.411 ns on the nominal extraction after its
-# route (trial t11a).
+# The trim times each corner on the session's own extraction of it (max rules at ss,
+# nom at tt, min at ff, read by flow/eco_setup.tcl), as flow/check_clock_tree.sh
+# judges the final layout. On route24q's layout a trim on the nominal extraction at
+# every corner read 0.350 ns of register spread at ss, and the maximum extraction
+# of its routed result read 0.475 ns, with the clock mean 0.31 ns later.
 proc trim_clock_tree {} {
-  global block trim_parent trim_sinks trim_cells trim_center trim_window trim_rounds trim_arrival trim_kind
-  global trim_below trim_above trim_slew_before trim_forced trim_blocked trim_scenes
+  global trim_scenes
   set trim_scenes {slow typical fast}
-  foreach scene $trim_scenes {
-    read_spef -corner $scene $::env(ULRX_ECO_SPEF)nom.spef
-  }
-  set changed [trim_rounds]
-  foreach {scene rc} {slow max typical nom fast min} {
-    read_spef -corner $scene $::env(ULRX_ECO_SPEF)$rc.spef
-  }
-  return $changed
+  return [trim_rounds]
 }
 
 proc trim_rounds {} {

@@ -216,10 +216,6 @@ review table:
   4.9 mW of clock power at tt (`runs/clock_tree.rst`, "Dummy loads").
 - The SDC sets no clock-path slew limit, so clock-pin slew is judged by sign-off at
   tt and reported by `flow/check_clock_tree.sh`.
-- The clock trim judges the tree on the nominal extraction at every corner, while
-  the own check reads each corner's own extraction of the final layout (max rules
-  at ss, min at ff). On the maximum extraction route24m's trial t11a read 0.03 ns
-  less register spread at ss than on the nominal one.
 - Every SRAM path, the SRAM clock balance, the SRAM pin slew and the macro power
   rest on the macro's typical-only Liberty view, derated by 10% at ss and ff.
 
