@@ -21,7 +21,10 @@ Progress
 Wall-clock seconds from the flow's stage log, at eight threads, against route24p.
 This machine is slower again: its global route, which ran with nothing beside
 it, took 1.67 times route24p's. CI and the lane proofs shared the first 35
-minutes of global placement.
+minutes of global placement. The ECO round was stopped by the end of a session
+after its extractions and restarted by ``make signoff SIGNOFF_ARGS=--record`` in
+the same clone, which skipped every finished stage by content and ran the round
+again from its extractions; the table gives the restarted round.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +50,18 @@ minutes of global placement.
    * - Detailed route
      - 15,587
      - 8,190
+   * - ECO round (extraction, ECO, reroute, antenna rounds)
+     - 7,446
+     - 3,416
+   * - First slew pass with the trim, its reroute and antenna sessions
+     - 3,357
+     - 1,599
+   * - Second slew pass with the trim, its reroute and antenna sessions
+     - 3,042
+     - 1,525
+   * - Fill, final views and GDS
+     - 73
+     - 70
 
 The synthesised netlist equals the one that ``a496f08``'s working checkout built,
 apart from the source paths in its attributes, so the lane proofs recorded in
@@ -55,10 +70,81 @@ detailed route started at 22:19 UTC and ended at 02:39 UTC. Its first pass left
 88,425 violations, and the main loop reached 0 in its 35th iteration. The 86
 placement blockages beside the tie cells went in before its antenna rounds and
 came out after them. The rounds found 112, 12 and 1 nets over their antenna
-ratio, and each route after a repair ended at 0 violations. The net that is left
-goes to the ECO stage's antenna rounds. The ECO round's three extractions took 63
-to 74 s each, and its ECO session had started when this record was written. Nothing after
-the global route has been compared with route24o or route24p, whose builds did not
-survive the change of machine: the comparison rests on their committed reports.
-At this pace the stages up to the GDS take about ten hours, so ``make signoff``
-cannot end within one session on this machine.
+ratio, and each route after a repair ended at 0 violations. The net that was left
+went to the ECO stage's antenna rounds. From the start to the GDS the stages took
+10 hours 10 minutes of run time, over two sessions. Beside the second slew pass
+ran trial t15a (six threads, ``clock_tree.rst``) and revision B's synthesis with
+its lane proof.
+
+The clock trim's own figures, on the nominal extraction at every corner, are
+route24n's: register spread at ss 0.690 to 0.350 ns and SRAM clock pins 0.186 to
+0.099 ns in the first pass (79 cells resized, 9 legalised), 0.372 to 0.293 ns and
+0.107 to 0.096 ns in the second (13 cells). Nothing after the global route has
+been compared byte for byte with route24o or route24p, whose builds did not
+survive the change of machine.
+
+Clock tree and SRAM pin slew on the corner extraction
+-----------------------------------------------------
+
+``flow/check_clock_tree.sh`` on ``6_final.odb`` with ``6_final_max.spef`` at ss,
+``6_final_nom.spef`` at tt and ``6_final_min.spef`` at ff (``make
+check-clock-tree``, run by hand once the three extractions were written, and again
+in ``make own-checks``). Both modes read the same; ns, late arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (extraction)
+     - Register mean
+     - Register skew
+     - SRAM clock pins, furthest from the register mean
+     - Worst tree slew
+     - Result
+   * - ss (max)
+     - 5.598
+     - 0.389 (target 0.4)
+     - +0.106, ``u_win3/u_macro/clk0`` (target 0.1)
+     - 0.673
+     - fails: the SRAM pin
+   * - tt (nom)
+     - 3.129
+     - 0.292
+     - +0.089, ``u_win3/u_macro/clk0``
+     - 0.459
+     - passes
+   * - ff (min)
+     - 2.058
+     - 0.179
+     - +0.059, ``u_win3/u_macro/clk0``
+     - 0.324
+     - passes
+
+On the platform's single rule file route24o read 0.349, 0.328 and 0.289 ns of
+register skew and +0.100 ns at ``u_res0/u_macro/clk0`` at tt. The second trim's
+own view, on the nominal extraction at every corner, had the register mean at
+5.378 ns at ss and ``u_win3/u_macro/clk0`` at +0.093 ns (slow), +0.096 ns
+(typical) and +0.090 ns (fast). On the maximum extraction the final tree is 0.22
+ns later on the mean at ss, and that pin moves 13 ps further from the mean,
+which takes it 6 ps over the target; at tt and ff it stays inside. Register skew meets its target at ss
+with 11 ps to spare.
+
+``flow/check_sram_slew.tcl`` on the nominal extraction (``make check-sram-slew``):
+all 144 address pins within 0.04 ns, worst 0.0378 ns at ``u_win1/u_macro/addr1[7]``
+(``u_res2/u_macro/addr0[3]`` 0.0376 ns on port 0), the write masks tied; passes.
+Both fault runs of each check fail as they must, the new ones included: the
+nominal SPEF at ss and the maximum SPEF for the pin slew are refused.
+
+Before the ECO, on ``5_2_route.odb`` with the ECO round's extraction, the same
+check read 1.054 ns of register skew at ss; after the first slew pass, on its
+antenna rounds' result with the second pass's extraction, 0.475 ns and
+``u_win3/u_macro/clk0`` at +0.131 ns. The miss is listed in ``signoff/pending``,
+and the trim's cause is mended in ``3196ea0`` (the trim keeps each corner's own
+extraction), which route24r builds.
+
+Lane proofs
+-----------
+
+``tests/formal/lane_rtl.tcl`` on this run's ``1_synth.v`` against ``rtl/``: 24 of
+24 lanes proved, 162 compare points each (8 minutes 7 seconds). On revision B's
+``1_synth.v`` from this clone (``make build/revb/1_synth.v``) against the patched
+RTL: 24 of 24 lanes proved.

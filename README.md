@@ -36,7 +36,7 @@ was run again alone with make's own target, `make signoff-revb`, on the same bui
   broken copy.
 - Own checks: every one passes, the clock tree included, with the clock-tree and
   SRAM pin-slew checks on the single rule file
-  (`runs/reports/own_checks_route24o.txt`). `signoff/pending` is empty.
+  (`runs/reports/own_checks_route24o.txt`). `signoff/pending` was empty.
 - With the release bars, after the recorded runs on the same build:
   `SIGNOFF PASS ulrx: 29 passed` and `SIGNOFF PASS ulrx_revb: 30 passed`
   (`runs/reports/release_route24o.txt`, `runs/reports/release_revb_route24o.txt`).
@@ -50,15 +50,12 @@ route24o's layout again with them and signed off both levels with route24o's
 figures (`runs/route24p.rst`). Its revision B release bars and hand-off were not
 run.
 
-The head then changes three checks that release 1.1 counted as met:
+The flow after release 1.1 changes three checks that release 1.1 counted as met:
 
 - The clock-tree and SRAM pin-slew checks read the final layout with the corner
   extraction of `flow/extract.tcl` (max rules at ss, nom at tt, min at ff, with the
-  kit's via resistances), which the ECO stage and the clock trim use. Route24o's
-  figures for register skew, SRAM clock balance and SRAM pin slew were read on the
-  platform's single rule file without via resistance, so they stand only once a
-  run has measured them on the corner extraction. The hand-off writes its SPEF
-  with the same extraction.
+  kit's via resistances), which the ECO stage and the clock trim use. The hand-off
+  writes its SPEF with the same extraction.
 - `make ci` runs revision B's bench, mutants and coverage, and its trace match with
   revision A at STALL_THR 0.
 - Sign-off's rtl check rests 24 of its compare points, the `odd` and `next_odd`
@@ -69,11 +66,16 @@ The head then changes three checks that release 1.1 counted as met:
   points. Revision B's lanes are proved the same way (`make check-lane-rtl-revb`).
 
 Run route24q, a clean `make signoff SIGNOFF_ARGS=--record` of `b12c506` at eight
-threads with an empty build folder, is under way (`runs/route24q.rst`). On this
-machine its stages take about 1.7 times route24p's, so it needs more than one
-session. Until it has signed off, release 1.1 stays the latest release, and the
-clock-tree and SRAM pin-slew rows of the targets table give route24o's figures on
-the old extraction.
+threads, measured them on release 1.1's layout, which it built again
+(`runs/route24q.rst`). On the corner extraction register skew is 0.389 ns at ss
+against 0.4 ns, and the SRAM address pins are within 0.0378 ns against 0.04 ns,
+but the SRAM clock pin `u_win3/u_macro/clk0` is +0.106 ns from the register mean
+at ss, over the 0.1 ns target, so the clock tree misses a target of the
+specification. It is listed in `signoff/pending`. The cause is the clock trim,
+which timed every corner on the nominal extraction. From `3196ea0` it times each
+corner on its own extraction, and run route24r builds that from route24q's ECO
+round on (`runs/clock_tree.rst`, "The trim on each corner's extraction"). Until
+it has been measured and signed off, release 1.1 stays the latest release.
 
 ## Release 1.1
 
@@ -118,9 +120,9 @@ Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over | `signoff run` electrical |
 | Clock-pin slew at tt | 150 ps | 137.9 ps | 137.9 ps | `signoff run` clocks |
 | Port-register skew | within 0.5 ns of the mean | 0.205 ns at ss | 0.204 ns at ss | `signoff run` clocks |
-| Register skew | at most 0.4 ns at ss | not yet measured on the corner extraction; 0.349 ns (tt 0.328, ff 0.289) on the single rule file | the tree is revision A's | `flow/check_clock_tree.sh` |
-| SRAM clock pins | within 0.1 ns of the register mean | not yet measured on the corner extraction; up to +0.100 ns at tt on the single rule file, `u_res0/u_macro/clk0` (ss -0.086, ff +0.095) | the tree is revision A's | `flow/check_clock_tree.sh` |
-| SRAM address pin slew | 0.04 ns at tt | not yet measured on the nominal extraction; all 144 within, worst 0.0381 ns, on the single rule file | not run on revision B | `flow/check_sram_slew.tcl` |
+| Register skew | at most 0.4 ns at ss | route24q, corner extraction: 0.389 ns (tt 0.292, ff 0.179) | the tree is revision A's | `flow/check_clock_tree.sh` |
+| SRAM clock pins | within 0.1 ns of the register mean | missed: route24q, corner extraction: +0.106 ns at ss at `u_win3/u_macro/clk0` (tt +0.089, ff +0.059); in `signoff/pending` | the tree is revision A's | `flow/check_clock_tree.sh` |
+| SRAM address pin slew | 0.04 ns at tt | route24q, nominal extraction: all 144 within, worst 0.0378 ns | not run on revision B | `flow/check_sram_slew.tcl` |
 | RTL to final netlist | proved equal | sign-off's rtl check passes with 24 of 24,564 points on random runs; `make check-lane-rtl` proves all 24 lanes of `1_synth.v` (162 points each), and sign-off's equiv check proves the final netlist equal to `1_synth.v` | rtl check: 24 of 24,573 points on random runs; `make check-lane-rtl-revb` proves all 24 lanes of revision B's `1_synth.v` against the patched RTL, and equiv passes as on revision A | `signoff run` rtl and equiv, `make check-lane-rtl` |
 | Routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets | clean, as revision A | `signoff run` |
 | Outline | die area at most 6,581,000 um2 | 6,580,138 um2 (2,806.46 x 2,344.64 um) | unchanged | `signoff run` goals |
@@ -177,18 +179,17 @@ Closed:
 
 Open:
 
-- The clock tree's targets and the SRAM pin slew on the corner extraction, which
-  route24q measures. On the single rule file route24o read register skew 0.349 ns
-  at ss against 0.4 ns and SRAM clock pins within 0.100 ns of the register mean at
-  every corner.
-
+- The SRAM clock balance at ss: on route24q's final layout and the maximum
+  extraction, `u_win3/u_macro/clk0` sits +0.106 ns from the register mean against
+  0.1 ns (`signoff/pending`). Register skew there is 0.389 ns against 0.4 ns, 11 ps
+  inside. The trim on each corner's own extraction (`3196ea0`) is in run route24r,
+  not yet measured.
 - The clock trim adds 0.16 ns of mean insertion delay at ss (5.332 ns in
   sign-off's report, against route24m's 5.173 ns), which the integration notes
   give.
-- Margins in route24o (as in route24n) that are thin: the SRAM clock pin `u_res0/u_macro/clk0` sits
-  +0.100 ns from the register mean at tt, under half a picosecond inside the
-  target; setup at ss is +0.058 ns on the stall decision's input path, since the
-  trim made the stall flop's useful-skew delay cell faster.
+- A margin in route24o that is thin: setup at ss is +0.058 ns on the stall
+  decision's input path, since the trim made the stall flop's useful-skew delay
+  cell faster.
 - A latent padding hazard: the detailed route stage's own antenna repair places
   its diodes without regard to the tie cells' padding, so a diode can abut a
   padded `conb_1`, which stopped route24l's ECO on its placement check
