@@ -269,7 +269,20 @@ are named in each row.
    * - route24q
      - ``2d01710``, flow at ``b12c506`` (own checks on the corner extraction)
      - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty
-       build folder at eight threads, under way (``route24q.rst``)
+       build folder at eight threads, over two sessions; route24o's layout;
+       revision B's steps run with make's own targets (``route24q.rst``,
+       ``reports/signoff_route24q.txt``)
+     - +0.058 / met (extracted, ss)
+     - 0
+     - +0.033 (ff, port path)
+     - 0
+     - SIGNOFF PASS for ``ulrx``, 28 groups passed; on the corner extraction the
+       SRAM clock pin ``u_win3/u_macro/clk0`` misses its target at ss (+0.106 ns)
+     - 779,692 (cell area)
+   * - route24r
+     - ``2d01710``, flow at ``3196ea0`` (the trim on each corner's extraction)
+     - ``make signoff SIGNOFF_ARGS=--record`` at eight threads on a copy of
+       route24q's build, from the slew stage on; under way
      - not yet
      - not yet
      - not yet
@@ -307,14 +320,15 @@ Records:
   ``reports/signoff_route24m.txt`` and ``reports/signoff_revb_route24m.txt``,
   ``reports/signoff_route24n.txt`` and ``reports/signoff_revb_route24n.txt``,
   ``reports/signoff_route24o.txt`` and ``reports/signoff_revb_route24o.txt``,
-  ``reports/signoff_route24p.txt`` and ``reports/signoff_revb_route24p.txt``: the
+  ``reports/signoff_route24p.txt`` and ``reports/signoff_revb_route24p.txt``,
+  ``reports/signoff_route24q.txt``: the
   verdict lines of the whole sign-off runs.
   ``reports/own_checks_route24d.txt``, ``reports/own_checks_route24e.txt`` and
   ``reports/own_checks_route24g.txt``: the project's own checks (the fault runs are
   named in each), and the same for route24g to route24k and route24m to route24p.
   ``reports/worst_paths_route24e.txt``, ``reports/worst_paths_route24g.txt``,
   ``reports/worst_paths_route24m.txt``, ``reports/worst_paths_route24n.txt``,
-  ``reports/worst_paths_route24o.txt`` and ``reports/worst_paths_route24p.txt``
-  (made by ``flow/worst_paths.py``): the worst
+  ``reports/worst_paths_route24o.txt``, ``reports/worst_paths_route24p.txt`` and
+  ``reports/worst_paths_route24q.txt`` (made by ``flow/worst_paths.py``): the worst
   setup and hold paths of each mode.
 * ``reports/``: short excerpts of the tools' reports that these records quote.

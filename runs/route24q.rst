@@ -148,3 +148,27 @@ Lane proofs
 24 lanes proved, 162 compare points each (8 minutes 7 seconds). On revision B's
 ``1_synth.v`` from this clone (``make build/revb/1_synth.v``) against the patched
 RTL: 24 of 24 lanes proved.
+
+Revision A
+----------
+
+``signoff run signoff/ulrx.toml -j 8 --out build/signoff/ulrx --record``, make's
+own step, from 07:20 UTC beside revision B's layout step and the first slew pass
+of route24r: ``SIGNOFF PASS ulrx: 28 passed`` (``reports/signoff_route24q.txt``).
+Its figures line equals route24p's, and the rows that it wrote to
+``runs/signoff.csv`` are route24o's, so the file is unchanged. The worst paths of
+each mode (``reports/worst_paths_route24q.txt``) are route24p's line for line:
+setup at ss +0.058 ns (``u_peak_unit/slot_taken[1]`` to ``u_pass_seq/pass_stall``),
+hold at ff +0.033 ns (``fec_dec_data[7]`` to ``u_dec_fifo/in_data[7]``). Sign-off's
+rtl group again rests 24 of 24,564 points on random runs; the lane proofs above
+prove them on this run's netlist.
+
+Revision B
+----------
+
+``make revb`` was started by hand once revision A's GDS was written (07:21 UTC)
+and ended at 08:18 UTC. The shell that ran ``make signoff``'s recipe was then
+stopped, so that its revision B step would not start a second time, while its
+revision A step (``make signoff-a``) ran on. Revision B's sign-off, ``make
+signoff-revb SIGNOFF_ARGS=--record``, make's own target, started at 08:25 UTC and
+had not ended when this was written.
