@@ -325,7 +325,7 @@ Records:
   verdict lines of the whole sign-off runs.
   ``reports/own_checks_route24d.txt``, ``reports/own_checks_route24e.txt`` and
   ``reports/own_checks_route24g.txt``: the project's own checks (the fault runs are
-  named in each), and the same for route24g to route24k and route24m to route24p.
+  named in each), and the same for route24g to route24k and route24m to route24q.
   ``reports/worst_paths_route24e.txt``, ``reports/worst_paths_route24g.txt``,
   ``reports/worst_paths_route24m.txt``, ``reports/worst_paths_route24n.txt``,
   ``reports/worst_paths_route24o.txt``, ``reports/worst_paths_route24p.txt`` and

@@ -163,6 +163,11 @@ hold at ff +0.033 ns (``fec_dec_data[7]`` to ``u_dec_fifo/in_data[7]``). Sign-of
 rtl group again rests 24 of 24,564 points on random runs; the lane proofs above
 prove them on this run's netlist.
 
+``make own-checks``, make's step after it, ran every check
+(``reports/own_checks_route24q.txt``): all pass but ``check-clock-tree``, which
+fails on the SRAM clock pin at ss as above, and each fault run fails as it must.
+``make signoff-a`` therefore ended with ``make signoff-a: failed: own-checks``.
+
 Revision B
 ----------
 
