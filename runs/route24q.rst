@@ -175,5 +175,8 @@ Revision B
 and ended at 08:18 UTC. The shell that ran ``make signoff``'s recipe was then
 stopped, so that its revision B step would not start a second time, while its
 revision A step (``make signoff-a``) ran on. Revision B's sign-off, ``make
-signoff-revb SIGNOFF_ARGS=--record``, make's own target, started at 08:25 UTC and
-had not ended when this was written.
+signoff-revb SIGNOFF_ARGS=--record``, make's own target, from 08:25 UTC:
+``SIGNOFF PASS ulrx_revb: 29 passed`` (``reports/signoff_revb_route24q.txt``),
+recorded, with ``runs/signoff.csv`` unchanged and 21 cells changed; its verdict
+lines are route24p's apart from the times. ``make own-checks-revb`` then passed,
+and its fault run failed as it must.

@@ -121,8 +121,8 @@ Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over | `signoff run` electrical |
 | Clock-pin slew at tt | 150 ps | 137.9 ps | 137.9 ps | `signoff run` clocks |
 | Port-register skew | within 0.5 ns of the mean | 0.205 ns at ss | 0.204 ns at ss | `signoff run` clocks |
-| Register skew | at most 0.4 ns at ss | route24q, corner extraction: 0.389 ns (tt 0.292, ff 0.179) | the tree is revision A's | `flow/check_clock_tree.sh` |
-| SRAM clock pins | within 0.1 ns of the register mean | missed: route24q, corner extraction: +0.106 ns at ss at `u_win3/u_macro/clk0` (tt +0.089, ff +0.059); in `signoff/pending` | the tree is revision A's | `flow/check_clock_tree.sh` |
+| Register skew | at most 0.4 ns at ss | missed: route24r (`3196ea0`), corner extraction: 0.401 ns (tt 0.241, ff 0.137); route24q 0.389 ns; in `signoff/pending` | the tree is revision A's | `flow/check_clock_tree.sh` |
+| SRAM clock pins | within 0.1 ns of the register mean | route24r, corner extraction: within 0.083 ns at ss and tt, 0.053 ns at ff; route24q missed at ss (+0.106 ns at `u_win3/u_macro/clk0`) | the tree is revision A's | `flow/check_clock_tree.sh` |
 | SRAM address pin slew | 0.04 ns at tt | route24q, nominal extraction: all 144 within, worst 0.0378 ns | not run on revision B | `flow/check_sram_slew.tcl` |
 | RTL to final netlist | proved equal | sign-off's rtl check passes with 24 of 24,564 points on random runs; `make check-lane-rtl` proves all 24 lanes of `1_synth.v` (162 points each), and sign-off's equiv check proves the final netlist equal to `1_synth.v` | rtl check: 24 of 24,573 points on random runs; `make check-lane-rtl-revb` proves all 24 lanes of revision B's `1_synth.v` against the patched RTL, and equiv passes as on revision A | `signoff run` rtl and equiv, `make check-lane-rtl` |
 | Routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets | clean, as revision A | `signoff run` |
@@ -180,11 +180,13 @@ Closed:
 
 Open:
 
-- The SRAM clock balance at ss: on route24q's final layout and the maximum
-  extraction, `u_win3/u_macro/clk0` sits +0.106 ns from the register mean against
-  0.1 ns (`signoff/pending`). Register skew there is 0.389 ns against 0.4 ns, 11 ps
-  inside. The trim on each corner's own extraction (`3196ea0`) is in run route24r,
-  not yet measured.
+- The clock tree on the corner extraction, two attempts: route24q (trim on the
+  nominal extraction) met register skew (0.389 ns) and missed the SRAM clock
+  balance at ss (+0.106 ns); route24r (`3196ea0`, trim on each corner's own
+  extraction) met the SRAM balance (0.083 ns) and missed register skew at ss by
+  1 ps (0.401 ns), limited by late registers that no tree cell can make earlier
+  (`runs/route24r.rst`, `signoff/pending`). Route24r's revision A signs off
+  (28 passed); its revision B, own checks and release bars are not yet run.
 - The clock trim adds 0.16 ns of mean insertion delay at ss (5.332 ns in
   sign-off's report, against route24m's 5.173 ns), which the integration notes
   give.
