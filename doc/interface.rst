@@ -265,8 +265,9 @@ handshake has returned to idle. After a transfer that ended with ``apb_pslverr``
 next takes at most nine.
 
 The APB half learns of the clk domain's reset and of its release through a
-synchronizer, so an access can still complete with ``apb_pslverr`` up to two ``clk``
-and two ``apb_pclk`` cycles after ``rst_n`` rises (about 65 ns at 50 MHz). ``rst_n``
+synchronizer, so an access whose setup cycle begins up to two ``clk`` and two
+``apb_pclk`` cycles after ``rst_n`` rises (about 65 ns at 50 MHz) can still complete
+with ``apb_pslverr``. ``rst_n``
 must be low for at least 100 ns and at least three ``apb_pclk`` cycles (the second is
 the longer below 30 MHz). Unlisted addresses, and bits that the register table does
 not list, read as 0 and ignore writes (for example STATUS bits 31:21, FLIGHT bits 7:6
