@@ -154,7 +154,26 @@ $(BUILD)/5_3_eco.odb: $(call hashed,flow/eco_setup.tcl flow/eco_slew.tcl flow/cl
 	$(call eco_slew,1,$(BUILD)/5_3_eco1_antenna.odb,$(BUILD)/5_3_eco1_slew_antenna.odb)
 	$(call eco_slew,2,$(BUILD)/5_3_eco1_slew_antenna.odb,$(BUILD)/5_3_eco.odb)
 
-$(BUILD)/5_4_fill.odb: $(call hashed,flow/fill.tcl $(COMMON_TCL) $(BUILD)/5_3_eco.odb)
+# The trim moves a cell only where all its sinks lie on one side of its window, so
+# registers that share a branch with a late useful-skew branch stay early: on
+# route24r eight registers of one leaf set register skew at 0.401 ns at ss. The
+# split pass, on the extraction of the slew passes' result, steps such a cell later
+# and the delay cell under it back (flow/clock_split.tcl); its nets are routed and
+# the antenna rounds run as in the slew passes.
+$(BUILD)/5_3_split.odb: $(call hashed,flow/eco_setup.tcl flow/eco_split.tcl flow/clock_trim.tcl flow/clock_split.tcl \
+    flow/eco_finish.tcl flow/eco_reroute.tcl flow/eco_antenna.tcl flow/tie_blockages.tcl flow/extract.tcl flow/corners.tcl \
+    $(COMMON_TCL) $(FLOW_SDC) $(BUILD)/5_3_eco.odb)
+	$(call eco_extract,3_split,$(BUILD)/5_3_eco.odb)
+	$(STAGE) 5_3_split env ULRX_ECO_ROUND=3_split ULRX_ECO_IN=$(BUILD)/5_3_eco.odb \
+	  ULRX_ECO_SPEF=$(BUILD)/5_3_eco3_split_ ULRX_ECO_OUT=$(BUILD)/5_3_eco3_split_route.odb \
+	  $(OPENROAD) flow/eco_split.tcl
+	$(STAGE) 5_3_reroute3_split env ULRX_ECO_IN=$(BUILD)/5_3_eco3_split_route.odb \
+	  ULRX_DRC=$(BUILD)/reports/eco3_split_route_drc.rpt ULRX_ECO_OUT=$(BUILD)/5_3_eco3_split_route.odb \
+	  $(OPENROAD) flow/eco_reroute.tcl
+	$(STAGE) 5_3_antenna3_split env ULRX_ECO_ROUND=3_split ULRX_ECO_IN=$(BUILD)/5_3_eco3_split_route.odb \
+	  ULRX_ECO_OUT=$@ $(OPENROAD) flow/eco_antenna.tcl
+
+$(BUILD)/5_4_fill.odb: $(call hashed,flow/fill.tcl $(COMMON_TCL) $(BUILD)/5_3_split.odb)
 	$(STAGE) 5_4_fill $(OPENROAD) flow/fill.tcl
 
 # FINAL VIEWS

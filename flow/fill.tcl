@@ -1,5 +1,5 @@
 source flow/libs.tcl
-read_db build/ulrx/5_3_eco.odb
+read_db build/ulrx/5_3_split.odb
 
 # FILL
 # Decap cells first, then plain fill in what is left.
