@@ -282,7 +282,19 @@ are named in each row.
    * - route24r
      - ``2d01710``, flow at ``3196ea0`` (the trim on each corner's extraction)
      - ``make signoff SIGNOFF_ARGS=--record`` at eight threads on a copy of
-       route24q's build, from the slew stage on; under way
+       route24q's build, from the slew stage on (``route24r.rst``,
+       ``reports/signoff_route24r.txt``, ``reports/signoff_revb_route24r.txt``)
+     - +0.097 / met (extracted, ss)
+     - 0
+     - +0.032 (ff, port path)
+     - 0
+     - SIGNOFF PASS for ``ulrx``, 28 groups passed, and for ``ulrx_revb``, 29; on
+       the corner extraction register skew misses its target at ss (0.401 ns)
+     - 779,568 (cell area)
+   * - route24s
+     - ``2d01710``, flow at ``436a0f3`` (the clock split stage)
+     - the stages from the clock split on, at eight threads, on a copy of
+       route24r's build; under way
      - not yet
      - not yet
      - not yet
@@ -310,6 +322,8 @@ Records:
 * ``route24p.rst``: the first run with the tie cell blockages, with both levels'
   verdicts.
 * ``route24q.rst``: the first run whose own checks read the corner extraction.
+* ``route24r.rst``: the trim on each corner's extraction, its figures on both
+  levels, and where its 1 ps of register skew over the target comes from.
 * ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,
