@@ -294,13 +294,15 @@ are named in each row.
    * - route24s
      - ``2d01710``, flow at ``436a0f3`` (the clock split stage)
      - the stages from the clock split on, at eight threads, on a copy of
-       route24r's build; under way
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+       route24r's build; ``make signoff-a SIGNOFF_ARGS=--record`` (``route24s.rst``,
+       ``reports/signoff_route24s.txt``); revision B under way
+     - +0.107 / met (extracted, ss)
+     - 0
+     - +0.032 (ff, port path)
+     - 0
+     - SIGNOFF PASS for ``ulrx``, 28 groups passed; every own check passes, the
+       clock tree on the corner extraction included
+     - 779,566 (cell area)
 
 Records:
 
@@ -324,6 +326,7 @@ Records:
 * ``route24q.rst``: the first run whose own checks read the corner extraction.
 * ``route24r.rst``: the trim on each corner's extraction, its figures on both
   levels, and where its 1 ps of register skew over the target comes from.
+* ``route24s.rst``: the clock split stage, and its figures.
 * ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,

@@ -67,16 +67,15 @@ The flow after release 1.1 changes three checks that release 1.1 counted as met:
 
 Run route24q, a clean `make signoff SIGNOFF_ARGS=--record` of `b12c506` at eight
 threads, measured them on release 1.1's layout, which it built again
-(`runs/route24q.rst`). Revision A signs off with route24o's figures (`SIGNOFF
-PASS ulrx: 28 passed`). On the corner extraction register skew is 0.389 ns at ss
-against 0.4 ns, and the SRAM address pins are within 0.0378 ns against 0.04 ns,
-but the SRAM clock pin `u_win3/u_macro/clk0` is +0.106 ns from the register mean
-at ss, over the 0.1 ns target, so the clock tree misses a target of the
-specification. It is listed in `signoff/pending`. The cause is the clock trim,
-which timed every corner on the nominal extraction. From `3196ea0` it times each
-corner on its own extraction, and run route24r builds that from route24q's ECO
-round on (`runs/clock_tree.rst`, "The trim on each corner's extraction"). Until
-it has been measured and signed off, release 1.1 stays the latest release.
+(`runs/route24q.rst`): the SRAM clock pin `u_win3/u_macro/clk0` was +0.106 ns from
+the register mean at ss, over the 0.1 ns target, since the clock trim timed every
+corner on the nominal extraction. From `3196ea0` the trim times each corner on its
+own extraction; route24r built that and missed register skew at ss by 1 ps
+(`runs/route24r.rst`). From `436a0f3` a clock split stage after the slew passes
+moves the early end that the trim could not, and route24s, built from route24r's
+slew passes on, meets every clock-tree target on the corner extraction
+(`runs/route24s.rst`). Until route24s's revision B and release bars have run,
+release 1.1 stays the latest release.
 
 ## Release 1.1
 
@@ -121,9 +120,9 @@ Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over | `signoff run` electrical |
 | Clock-pin slew at tt | 150 ps | 137.9 ps | 137.9 ps | `signoff run` clocks |
 | Port-register skew | within 0.5 ns of the mean | 0.205 ns at ss | 0.204 ns at ss | `signoff run` clocks |
-| Register skew | at most 0.4 ns at ss | missed: route24r (`3196ea0`), corner extraction: 0.401 ns (tt 0.241, ff 0.137); route24q 0.389 ns; in `signoff/pending` | the tree is revision A's | `flow/check_clock_tree.sh` |
-| SRAM clock pins | within 0.1 ns of the register mean | route24r, corner extraction: within 0.083 ns at ss and tt, 0.053 ns at ff; route24q missed at ss (+0.106 ns at `u_win3/u_macro/clk0`) | the tree is revision A's | `flow/check_clock_tree.sh` |
-| SRAM address pin slew | 0.04 ns at tt | route24q, nominal extraction: all 144 within, worst 0.0378 ns | not run on revision B | `flow/check_sram_slew.tcl` |
+| Register skew | at most 0.4 ns at ss | route24s (`436a0f3`), corner extraction: 0.358 ns (tt 0.223, ff 0.156); route24r 0.401 ns, route24q 0.389 ns | the tree is revision A's | `flow/check_clock_tree.sh` |
+| SRAM clock pins | within 0.1 ns of the register mean | route24s, corner extraction: within 0.083 ns at ss and tt, 0.053 ns at ff; route24q missed at ss (+0.106 ns at `u_win3/u_macro/clk0`) | the tree is revision A's | `flow/check_clock_tree.sh` |
+| SRAM address pin slew | 0.04 ns at tt | route24s, nominal extraction: all 144 within, worst 0.0380 ns | not run on revision B | `flow/check_sram_slew.tcl` |
 | RTL to final netlist | proved equal | sign-off's rtl check passes with 24 of 24,564 points on random runs; `make check-lane-rtl` proves all 24 lanes of `1_synth.v` (162 points each), and sign-off's equiv check proves the final netlist equal to `1_synth.v` | rtl check: 24 of 24,573 points on random runs; `make check-lane-rtl-revb` proves all 24 lanes of revision B's `1_synth.v` against the patched RTL, and equiv passes as on revision A | `signoff run` rtl and equiv, `make check-lane-rtl` |
 | Routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC markers, LVS clean, 0 antenna nets | clean, as revision A | `signoff run` |
 | Outline | die area at most 6,581,000 um2 | 6,580,138 um2 (2,806.46 x 2,344.64 um) | unchanged | `signoff run` goals |
@@ -180,13 +179,16 @@ Closed:
 
 Open:
 
-- The clock tree on the corner extraction, two attempts: route24q (trim on the
-  nominal extraction) met register skew (0.389 ns) and missed the SRAM clock
-  balance at ss (+0.106 ns); route24r (`3196ea0`, trim on each corner's own
-  extraction) met the SRAM balance (0.083 ns) and missed register skew at ss by
-  1 ps (0.401 ns), limited by late registers that no tree cell can make earlier
-  (`runs/route24r.rst`, `signoff/pending`). Route24r's revision A signs off
-  (28 passed); its revision B, own checks and release bars are not yet run.
+- Route24s (`436a0f3`, the clock split stage after the slew passes, on a copy of
+  route24r's build) meets every clock-tree target on the corner extraction:
+  register skew 0.358 ns at ss, SRAM clock pins within 0.083 ns
+  (`runs/route24s.rst`). Its revision A signs off (`SIGNOFF PASS ulrx: 28
+  passed`, recorded) and every own check passes, so `signoff/pending` is empty.
+  Its revision B sign-off, the release bars of both levels and the hand-off views
+  are being run. Route24q met register skew and missed the SRAM balance at ss
+  (+0.106 ns); route24r met the SRAM balance and missed register skew by 1 ps
+  (0.401 ns), set by eight registers on a leaf that also drives the stall flop's
+  useful-skew delay cell (`runs/route24r.rst`).
 - The clock trim adds 0.16 ns of mean insertion delay at ss (5.332 ns in
   sign-off's report, against route24m's 5.173 ns), which the integration notes
   give.
