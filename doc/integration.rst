@@ -8,13 +8,12 @@ bus from north to south through a two-stage pipe. Revisions A and B share the
 outline, the pins, the pin order, the supply pins and the clock tree, and differ in
 one register field and the stall rule that it sets (last section).
 
-The figures below come from run route24o, release 1.1 (commit ``dfc0101``), and
-for revision B from its ECO on route24o's final layout. Both revisions pass
-sign-off there. Its hand-off SPEF had no via resistances, and its clock-tree
-figures were read on the flow's single rule file, so the tables below are those
-of that build and not of the hand-off as it is now written. Route24n (commit ``8e1209c``, the same flow) built the same
-databases and gave the same tables. Release 1.0 (run route24m) had the same pins, outline and supplies, and a clock tree that
-missed its register skew and SRAM balance targets. The tables of insertion delay, port arcs, scan
+The figures below come from run route24s (flow at ``436a0f3``), and
+for revision B from its ECO on route24s's final layout. Both revisions pass
+sign-off there. The hand-off SPEF and the clock-tree figures are read on the
+extraction of each corner with the kit's rules and via resistances (max at ss, nom
+at tt, min at ff). Release 1.1 (run route24o) had the same pins, outline and
+supplies, and its clock-tree figures were read on the flow's single rule file. The tables of insertion delay, port arcs, scan
 chains and power are printed from the run's build folder by
 ``flow/integration_figures.py``. Every figure that rests on the SRAM's typical-only view is an
 estimate (see the section on the SRAM view). Ports and registers are specified in
@@ -62,7 +61,7 @@ the chip's own drivers add to them. ``make handoff`` then runs
 unless every clock-to-output and clock-tree arc, at every table entry, is slower
 at ss than at tt and slower at tt than at ff, which a fast model written with a
 slow corner loaded would not be. Its fault run (``make check-models-fault``) puts
-the ss model in the ff place and must fail. On route24n's and route24o's views it read 416 arcs
+the ss model in the ff place and must fail. On route24s's views it read 416 arcs
 in each set and passed for both modes and both revisions, and the fault run failed
 with 2,864 entries out of order. The SDC files keep the block's drivers
 (``sky130_fd_sc_hd__buf_4`` on every input) and loads (10 fF on every output).
@@ -140,7 +139,7 @@ with the insertion delay below, so that the block's registers are balanced with 
 chip's. The Liberty models give the same delay as their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, measured without the port's driver.
 
-.. list-table:: Insertion delay on route24o (ns)
+.. list-table:: Insertion delay on route24s (ns)
    :header-rows: 1
 
    * - Corner
@@ -151,21 +150,21 @@ chip's. The Liberty models give the same delay as their ``min_clock_tree_path`` 
      - ``apb_pclk`` mean
    * - ss_100C_1v60
      - max
-     - 5.332
-     - 0.349
-     - up to -0.086
+     - 5.504
+     - 0.358
+     - up to +0.083
      - 1.241
    * - tt_025C_1v80
      - nom
-     - 2.980
-     - 0.328
-     - up to +0.100
+     - 3.060
+     - 0.223
+     - up to +0.083
      - 0.704
    * - ff_n40C_1v95
      - min
-     - 1.960
-     - 0.289
-     - up to +0.095
+     - 2.007
+     - 0.156
+     - up to +0.053
      - 0.475
 
 The means are the sign-off run's figures, midway between the early and the late
@@ -221,7 +220,7 @@ interfaces come from the insertion delay and are met when the chip balances the
 block as above. The table gives the worst bit of each interface in the ``func``
 models, with clock to output at 10 fF.
 
-.. list-table:: Port arcs of the route24o models (ns)
+.. list-table:: Port arcs of the route24s models (ns)
    :header-rows: 1
 
    * - Interface
@@ -232,26 +231,26 @@ models, with clock to output at 10 fF.
      - Hold ff
      - Clock to output ff
    * - ``fe_``
-     - 0.178
-     - 3.735
-     - 8.313 to 8.437
-     - 0.024
-     - 1.437
-     - 2.966 to 3.046
+     - 0.058
+     - 3.797
+     - 8.520 to 8.644
+     - -0.016
+     - 1.451
+     - 3.029 to 3.110
    * - ``fec_``
-     - -1.390
-     - 4.347
-     - 6.331 to 7.492
-     - -0.728
-     - 1.658
-     - 2.286 to 2.663
+     - -1.597
+     - 4.488
+     - 6.490 to 7.695
+     - -0.778
+     - 1.701
+     - 2.335 to 2.725
    * - ``dl_``
-     - -3.199
-     - 4.026
-     - 6.137 to 6.959
-     - -1.313
-     - 1.535
-     - 2.243 to 2.486
+     - -3.341
+     - 4.175
+     - 6.327 to 7.021
+     - -1.351
+     - 1.576
+     - 2.294 to 2.498
    * - ``apb_``
      - 1.607
      - 0.599
@@ -260,16 +259,16 @@ models, with clock to output at 10 fF.
      - 0.284
      - 0.784 to 1.079
    * - ``scan_`` on ``clk``
-     - -2.907
-     - 4.384
-     - 6.456 to 7.900
-     - -1.091
-     - 1.637
-     - 2.351 to 2.866
+     - -3.049
+     - 4.618
+     - 6.551 to 8.093
+     - -1.116
+     - 1.703
+     - 2.381 to 2.923
    * - ``scan_`` on ``apb_pclk``
      - -0.303
      - 0.589
-     - 2.798 to 2.992
+     - 2.799 to 2.992
      - -0.175
      - 0.254
      - 1.018 to 1.040
@@ -320,7 +319,7 @@ and ``scan_en`` opens every clock gate. In functional use both pins must be held
 low. The constraints time shift only, so capture at the functional clock is not a
 signed-off mode.
 
-.. list-table:: Scan chains on route24o
+.. list-table:: Scan chains on route24s
    :header-rows: 1
 
    * - Chains
@@ -341,7 +340,7 @@ the last flop of its chain in every mode, although the RTL ties it low. The 256
 flops of the downlink pipe are in the clk chains, so ``dl_out`` carries chain data
 during shift. The chain lengths of a layout are recorded in ``scan_chains.txt`` of
 its build folder, and the scan shift simulation passes through all eight chains of
-route24o's final netlist.
+route24s's final netlist.
 
 Power
 -----
@@ -373,13 +372,13 @@ both edges (``flow/grid.tcl``).
 The chip's grid must reach every pin on both edges, since the static drop below was
 found with the supplies ideal at all 170 pins of each net.
 
-.. list-table:: Power and static drop on route24o
+.. list-table:: Power and static drop on route24s
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the sustained workload, ``func``, tt_025C_1v80
-     - 168.7 mW, of which the macros take 67.5 mW and the clock 39.4 mW (estimate)
+     - 168.6 mW, of which the macros take 67.5 mW and the clock 39.3 mW (estimate)
    * - Static drop, VDD
      - 0.38% (6.78 mV)
    * - Static drop, VSS
@@ -460,5 +459,5 @@ With STALL_THR at 0 the two revisions behave alike at every port.
      - ``build/handoff/ulrx_revb``
 
 Software can tell the revisions apart by writing a nonzero STALL_THR and reading
-CTRL back. Revision B's layout comes from the ECO on route24o, and both revisions
+CTRL back. Revision B's layout comes from the ECO on route24s, and both revisions
 pass sign-off there.

@@ -294,14 +294,16 @@ are named in each row.
    * - route24s
      - ``2d01710``, flow at ``436a0f3`` (the clock split stage)
      - the stages from the clock split on, at eight threads, on a copy of
-       route24r's build; ``make signoff-a SIGNOFF_ARGS=--record`` (``route24s.rst``,
-       ``reports/signoff_route24s.txt``); revision B under way
+       route24r's build; make's sign-off targets of both levels, recorded, and
+       revision A's release bars (``route24s.rst``, ``reports/signoff_route24s.txt``,
+       ``reports/signoff_revb_route24s.txt``, ``reports/release_route24s.txt``)
      - +0.107 / met (extracted, ss)
      - 0
      - +0.032 (ff, port path)
      - 0
-     - SIGNOFF PASS for ``ulrx``, 28 groups passed; every own check passes, the
-       clock tree on the corner extraction included
+     - SIGNOFF PASS for ``ulrx``, 28 groups passed (29 with the release bars), and
+       for ``ulrx_revb``, 29; every own check passes, the clock tree on the corner
+       extraction included
      - 779,566 (cell area)
 
 Records:

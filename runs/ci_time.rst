@@ -222,6 +222,11 @@ After
        global placement at eight threads
      - 14 min 0 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``8b33997`` (route24s's
+       revision A records), 15 cores, beside route24s's revision A release bars
+       and the hand-off of revision B
+     - 15 min 45 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total until the

@@ -84,3 +84,40 @@ recorded sign-off and then ``make own-checks``), at eight threads, exit 0:
   within 0.0380 ns on the nominal extraction, the lane proof of all 24 lanes, the
   final scan shift, the four-state reset run, the floorplan and utilization (46.6%
   placed, 48.3% final).
+
+Revision A's release bars
+-------------------------
+
+``signoff run signoff/ulrx.toml -j 6 --out build/signoff/ulrx_release --release``,
+after revision A's recorded run, on the same build: ``SIGNOFF PASS ulrx: 29
+passed``, its record group comparing 17 figures with the run's own record
+(``reports/release_route24s.txt``).
+
+Revision B
+----------
+
+``make revb`` at six threads built revision B's ECO on the final layout beside
+revision A's sign-off: 19 spare cells used and one tie cell removed. Its first
+recorded sign-off, started beside revision A's release bars and the hand-off,
+lost its routing group's router to the kernel's out-of-memory killer (12 GB
+resident, while the two sign-off processes held about 11 and 8 GB) and was
+stopped. The second start, ``make signoff-revb SIGNOFF_ARGS=--record
+NUM_CORES=7``, ran beside the last group (drc) of revision A's release bars and
+``make own-checks-revb``: ``SIGNOFF PASS ulrx_revb: 29
+passed``, recorded, 21 cells changed (18 added, 3 removed) against at most 1,046,
+setup at ss +0.107 ns and hold at ff +0.032 ns on revision A's paths
+(``reports/signoff_revb_route24s.txt``). ``make own-checks-revb``: scan shift
+passes on all eight chains and fails as it must on the broken copy of chain 5,
+and the lane proof of revision B proves 24 of 24 lanes.
+
+Hand-off and picture
+--------------------
+
+``make handoff`` at four threads wrote the 15 views of revision A; revision B's
+``flow/handoff.sh`` was stopped by mistake while it listed its views, and ``make
+handoff-b`` then ran again to the end, followed by ``make check-models-fault``.
+The models' corner check passed for both modes of both revisions (416 arcs
+each), and its fault run failed for both (2,864 entries out of order).
+``flow/integration_figures.py build route24s`` printed the tables that
+``doc/integration.rst`` now gives. ``runs/ulrx_route.png`` is ``make
+runs/ulrx_route.png`` on route24s's final layout.

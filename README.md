@@ -9,7 +9,7 @@ sky130hd at 80 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros. Revisi
 moves the pass stall threshold into a register field and is built as a functional
 ECO on revision A's routed database.
 
-![Routed ulrx, run route24o (release 1.1)](runs/ulrx_route.png)
+![Routed ulrx, run route24s](runs/ulrx_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
@@ -18,64 +18,48 @@ are in [doc/integration.rst](doc/integration.rst). Run records are in [runs/](ru
 
 ## Where it stands
 
-Release 1.1 is signed off: run route24o, one `make signoff SIGNOFF_ARGS=--record`
-at eight threads in a clean clone of `dfc0101` with an empty build folder, met
-every target of the specification on both revisions as the checks of the time read
-them (`runs/route24o.rst`). Its
-flow is route24n's (`8e1209c`, the clock trim in the slew stage), and every
-database from the detailed route on is byte for byte route24n's, so route24o's
-figures are route24n's. `make signoff` itself ended with exit 2: the kernel killed
-its revision B step for memory while other runs shared the machine, and that step
-was run again alone with make's own target, `make signoff-revb`, on the same build.
+Run route24s meets every target of the specification on both revisions, the clock
+tree included on the corner extraction (`runs/route24s.rst`). Revision B's run with
+the release bars is under way; until it passes, release 1.1 stays the latest
+release. Route24s is the flow of `436a0f3` on a copy of route24r's
+build. Make rebuilt, by the content of their inputs, the clock split stage and
+everything after it; route24r (`3196ea0`) had rebuilt the two slew passes on a copy
+of route24q's build, and route24q was one `make signoff` of `b12c506` from a clean
+clone with an empty build folder. Every stage of route24s's layout therefore ran
+from committed files, but no single run built it from an empty folder.
 
 - `ulrx`: `SIGNOFF PASS ulrx: 28 passed`, recorded in `runs/signoff.csv`
-  (`runs/reports/signoff_route24o.txt`).
+  (`runs/reports/signoff_route24s.txt`); setup at ss +0.107 ns, hold at ff
+  +0.032 ns.
 - `ulrx_revb`: `SIGNOFF PASS ulrx_revb: 29 passed`, recorded in `runs/signoff.csv`
-  (`runs/reports/signoff_revb_route24o.txt`), with 21 cells changed (18 added, 3
-  removed) against at most 1,046. Its scan shift check passes, and fails on the
-  broken copy.
-- Own checks: every one passes, the clock tree included, with the clock-tree and
-  SRAM pin-slew checks on the single rule file
-  (`runs/reports/own_checks_route24o.txt`). `signoff/pending` was empty.
+  (`runs/reports/signoff_revb_route24s.txt`), with 21 cells changed (18 added, 3
+  removed) against at most 1,046; setup at ss +0.107 ns, hold at ff +0.032 ns.
+  Its scan shift check passes, and fails on the broken copy; the lane proof of
+  its synthesised netlist proves all 24 lanes.
+- Own checks: every one passes, each fault run failing as it must
+  (`runs/reports/own_checks_route24s.txt`). On the corner extraction register
+  skew is 0.358 / 0.223 / 0.156 ns at ss / tt / ff, the SRAM clock pins are within
+  0.083 ns of the register mean, and the SRAM address pins within 0.0380 ns at tt.
+  `signoff/pending` is empty.
 - With the release bars, after the recorded runs on the same build:
-  `SIGNOFF PASS ulrx: 29 passed` and `SIGNOFF PASS ulrx_revb: 30 passed`
-  (`runs/reports/release_route24o.txt`, `runs/reports/release_revb_route24o.txt`).
-- `make handoff` at `ea31c45`, in a clone that read route24o's layouts, built the
-  views of both revisions and passed the models' corner check, and
-  `doc/integration.rst` gives route24o's figures.
+  `SIGNOFF PASS ulrx: 29 passed` (`runs/reports/release_route24s.txt`);
+  revision B's is under way.
+- `make handoff` on route24s's layouts built the views of both revisions and
+  passed the models' corner check, and `doc/integration.rst` gives route24s's
+  figures.
+- `make ci` from a clean clone of `8b33997` with an empty `HOME`: exit 0 in 15
+  minutes 45 seconds, beside the release bars (`runs/ci_time.rst`).
 
-The flow after release 1.1 adds tie cell blockages around the antenna repair
-(`flow/tie_blockages.tcl`). Route24p, a clean `make signoff` of `f112f23`, built
-route24o's layout again with them and signed off both levels with route24o's
-figures (`runs/route24p.rst`). Its revision B release bars and hand-off were not
-run.
-
-The flow after release 1.1 changes three checks that release 1.1 counted as met:
-
-- The clock-tree and SRAM pin-slew checks read the final layout with the corner
-  extraction of `flow/extract.tcl` (max rules at ss, nom at tt, min at ff, with the
-  kit's via resistances), which the ECO stage and the clock trim use. The hand-off
-  writes its SPEF with the same extraction.
-- `make ci` runs revision B's bench, mutants and coverage, and its trace match with
-  revision A at STALL_THR 0.
-- Sign-off's rtl check rests 24 of its compare points, the `odd` and `next_odd`
-  registers of the twelve even lanes, on random runs. Synthesis keeps both
-  registers with the RTL's logic. `make check-lane-rtl` proves every lane module
-  of the synthesised netlist equal to the RTL, and sign-off's equiv check proves
-  the final netlist equal to the synthesised one, which together prove those
-  points. Revision B's lanes are proved the same way (`make check-lane-rtl-revb`).
-
-Run route24q, a clean `make signoff SIGNOFF_ARGS=--record` of `b12c506` at eight
-threads, measured them on release 1.1's layout, which it built again
-(`runs/route24q.rst`): the SRAM clock pin `u_win3/u_macro/clk0` was +0.106 ns from
-the register mean at ss, over the 0.1 ns target, since the clock trim timed every
-corner on the nominal extraction. From `3196ea0` the trim times each corner on its
-own extraction; route24r built that and missed register skew at ss by 1 ps
-(`runs/route24r.rst`). From `436a0f3` a clock split stage after the slew passes
-moves the early end that the trim could not, and route24s, built from route24r's
-slew passes on, meets every clock-tree target on the corner extraction
-(`runs/route24s.rst`). Until route24s's revision B and release bars have run,
-release 1.1 stays the latest release.
+Since release 1.1 the flow reads its clock-tree and SRAM pin-slew checks on the
+corner extraction of `flow/extract.tcl` (max rules at ss, nom at tt, min at ff,
+with the kit's via resistances), which the ECO stage, the clock trim and the
+hand-off's SPEF use; `make ci` runs revision B's bench and trace match; and
+`make check-lane-rtl` proves the 24 points that sign-off's rtl check leaves to
+random runs. On release 1.1's layout the corner extraction put an SRAM clock pin
++0.106 ns from the register mean at ss (route24q). The clock trim now times each
+corner on its own extraction (`3196ea0`, route24r: register skew 0.401 ns), and a
+clock split stage moves the early registers that share a leaf with the stall
+flop's useful-skew delay cell (`436a0f3`, route24s: 0.358 ns).
 
 ## Release 1.1
 
@@ -106,20 +90,18 @@ recorded and with the release bars, made on the same build (`runs/release.rst`).
 
 ## Targets and results
 
-Every figure comes from run route24o (release 1.1) at `dfc0101` unless the row
-names another run; route24n at `8e1209c` gave the same figures from the same
-databases, and route24p at `f112f23` (the tie cell blockages) gave them again
-from a clean build of the same layout.
+Every figure comes from run route24s (flow at `436a0f3`) unless the row names
+another run.
 Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | +0.058 ns (`u_peak_unit/slot_taken[1]` to `u_pass_seq/pass_stall`) | +0.058 ns, same path | `signoff run` slack |
-| Setup, `scan`, 40 ns | slack >= 0 | +4.783 ns at ss | +4.787 ns at ss | `signoff run` slack |
-| Hold at ss, tt and ff | slack >= 0 | +0.033 ns at ff, on the port path `fec_dec_data[7]` to `u_dec_fifo/in_data[7]` | +0.033 ns at ff, same path | `signoff run` slack |
+| Setup, `func`, ss 1.60 V 100 C, 12.5 ns | slack >= 0 | +0.107 ns (`u_peak_unit/near[23]` to `u_peak_table/amp_q_q[292]`) | +0.107 ns, same path | `signoff run` slack |
+| Setup, `scan`, 40 ns | slack >= 0 | +6.650 ns at ss | +6.655 ns at ss | `signoff run` slack |
+| Hold at ss, tt and ff | slack >= 0 | +0.032 ns at ff, on the port path `scan_in[1]` to `u_win1/replay_addr[1]` | +0.032 ns at ff, same path | `signoff run` slack |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over | `signoff run` electrical |
-| Clock-pin slew at tt | 150 ps | 137.9 ps | 137.9 ps | `signoff run` clocks |
-| Port-register skew | within 0.5 ns of the mean | 0.205 ns at ss | 0.204 ns at ss | `signoff run` clocks |
+| Clock-pin slew at tt | 150 ps | 133.95 ps | 133.95 ps | `signoff run` clocks |
+| Port-register skew | within 0.5 ns of the mean | 0.135 ns at ss | 0.135 ns at ss | `signoff run` clocks |
 | Register skew | at most 0.4 ns at ss | route24s (`436a0f3`), corner extraction: 0.358 ns (tt 0.223, ff 0.156); route24r 0.401 ns, route24q 0.389 ns | the tree is revision A's | `flow/check_clock_tree.sh` |
 | SRAM clock pins | within 0.1 ns of the register mean | route24s, corner extraction: within 0.083 ns at ss and tt, 0.053 ns at ff; route24q missed at ss (+0.106 ns at `u_win3/u_macro/clk0`) | the tree is revision A's | `flow/check_clock_tree.sh` |
 | SRAM address pin slew | 0.04 ns at tt | route24s, nominal extraction: all 144 within, worst 0.0380 ns | not run on revision B | `flow/check_sram_slew.tcl` |
@@ -128,7 +110,7 @@ Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 | Outline | die area at most 6,581,000 um2 | 6,580,138 um2 (2,806.46 x 2,344.64 um) | unchanged | `signoff run` goals |
 | Utilization | 46% at RTL freeze | 46.6% placed, 48.3% final | unchanged | `flow/utilization.py` |
 | Static IR drop | 3% per rail | 0.38% (6.78 mV) VDD, 0.36% (6.45 mV) VSS | 0.38% VDD, 0.36% VSS | `signoff run` ir |
-| Power | none set | 168.7 mW at tt on the workload (estimate), clock 39.4 mW | 168.7 mW (estimate) | `signoff run` power |
+| Power | none set | 168.6 mW at tt on the workload (estimate), clock 39.3 mW | 168.6 mW (estimate) | `signoff run` power |
 | Stall-free pass | at most 2,064 cycles | 2,055 cycles | 2,055 cycles at STALL_THR 0 | bench `test=workload` |
 | Full symbol (S = 22, 40 cancellation passes) | within 163,840 cycles | 127,707 cycles | 127,707 cycles | bench `test=budget` |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control | 30 of 30, 20 of 20 control | `signoff run` mutants |
@@ -158,43 +140,35 @@ Closed:
   database. The ECO stage extracts at each corner, sizes cells in place for setup,
   repairs hold and slew, and routes stuck nets again in a session of their own
   (`runs/electrical.rst`); its slew stage trims the clock tree twice on the
-  extracted wires (`runs/clock_tree.rst`). Fill, the final views, the GDS and
-  the extraction of each corner follow.
-- Revision A and revision B at SIGNOFF PASS from one clean `make signoff`
-  (route24o, release 1.1), recorded and with the release bars
-  (`runs/route24o.rst`).
+  extracted wires, and a split stage then moves early registers that share a
+  branch with a late useful-skew branch (`runs/clock_tree.rst`). Fill, the final
+  views, the GDS and the extraction of each corner follow.
+- Revision A and revision B at SIGNOFF PASS on route24s, recorded, and revision A
+  with the release bars (`runs/route24s.rst`); before it, on route24o from one
+  clean `make signoff` (release 1.1, `runs/route24o.rst`).
 - Revision B's bench (STALL_THR 0 to 3 against a decoder in bursts, checked cycle by
   cycle), its mutants, and its trace match with revision A at STALL_THR 0. Its ECO
   is built from the spare cells of revision A's placement (`runs/revb.rst`).
-- Hand-off views of both revisions, built by `make handoff` from route24o's
-  layouts (15 files each, the same as route24n's but for the date lines of the
-  SPEF and the time stamps of the GDS), with the models' corner check passing, and
-  the integration notes with route24o's figures (`flow/integration_figures.py`,
-  whose tables on route24o's build equal route24n's but for the run's name).
-- `make ci` in 14 minutes 0 seconds from a clean clone of `a496f08` with an empty
-  `HOME`, beside route24q's global placement, exit 0, with revision B's bench and
-  trace match and the lane proof (`runs/ci_time.rst`). A change to `rtl/` that
+- Hand-off views of both revisions, built by `make handoff` from route24s's
+  layouts (15 files each), with the models' corner check passing for both modes
+  of both revisions and its fault run failing, and the integration notes with
+  route24s's figures (`flow/integration_figures.py build route24s`).
+- `make ci` in 15 minutes 45 seconds from a clean clone of `8b33997` with an
+  empty `HOME`, beside route24s's release bars and hand-off, exit 0, with revision
+  B's bench and trace match and the lane proof (`runs/ci_time.rst`). A change to `rtl/` that
   leaves `eco/revb.patch` unable to apply now fails `ci-function-revb` and
   `ci-trace-revb`.
 
 Open:
 
-- Route24s (`436a0f3`, the clock split stage after the slew passes, on a copy of
-  route24r's build) meets every clock-tree target on the corner extraction:
-  register skew 0.358 ns at ss, SRAM clock pins within 0.083 ns
-  (`runs/route24s.rst`). Its revision A signs off (`SIGNOFF PASS ulrx: 28
-  passed`, recorded) and every own check passes, so `signoff/pending` is empty.
-  Its revision B sign-off, the release bars of both levels and the hand-off views
-  are being run. Route24q met register skew and missed the SRAM balance at ss
-  (+0.106 ns); route24r met the SRAM balance and missed register skew by 1 ps
-  (0.401 ns), set by eight registers on a leaf that also drives the stall flop's
-  useful-skew delay cell (`runs/route24r.rst`).
-- The clock trim adds 0.16 ns of mean insertion delay at ss (5.332 ns in
-  sign-off's report, against route24m's 5.173 ns), which the integration notes
-  give.
-- A margin in route24o that is thin: setup at ss is +0.058 ns on the stall
-  decision's input path, since the trim made the stall flop's useful-skew delay
-  cell faster.
+- Revision B's run with the release bars on route24s is under way.
+- No single run has built route24s's layout from an empty build folder: route24q
+  built to the end from one, route24r rebuilt its slew passes, and route24s its
+  split stage and what follows, each by the content of its inputs.
+- The mean clk insertion delay at ss is 5.504 ns on the max extraction (the
+  integration notes' table), which the chip's clock budget must allow for: the
+  clock trim and the split stage balance the tree by making its early branches
+  later.
 - A latent padding hazard: the detailed route stage's own antenna repair places
   its diodes without regard to the tie cells' padding, so a diode can abut a
   padded `conb_1`, which stopped route24l's ECO on its placement check
@@ -227,7 +201,7 @@ review table:
 
 ## Runs
 
-The run table, from the first placement to route24o, is in
+The run table, from the first placement to route24s, is in
 [runs/README.rst](runs/README.rst), and each closure step has its record there:
 the clock tree, slew and the ECO stage, routing, revision B, the stall path, and CI
 time. Route24k, the run before route24m, signed off both levels with the flow
