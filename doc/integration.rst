@@ -8,7 +8,7 @@ bus from north to south through a two-stage pipe. Revisions A and B share the
 outline, the pins, the pin order, the supply pins and the clock tree, and differ in
 one register field and the stall rule that it sets (last section).
 
-The figures below come from run route24s (flow at ``436a0f3``), and
+The figures below come from run route24s, release 1.2 (flow at ``436a0f3``), and
 for revision B from its ECO on route24s's final layout. Both revisions pass
 sign-off there. The hand-off SPEF and the clock-tree figures are read on the
 extraction of each corner with the kit's rules and via resistances (max at ss, nom

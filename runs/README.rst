@@ -295,15 +295,16 @@ are named in each row.
      - ``2d01710``, flow at ``436a0f3`` (the clock split stage)
      - the stages from the clock split on, at eight threads, on a copy of
        route24r's build; make's sign-off targets of both levels, recorded, and
-       revision A's release bars (``route24s.rst``, ``reports/signoff_route24s.txt``,
-       ``reports/signoff_revb_route24s.txt``, ``reports/release_route24s.txt``)
+       the release bars of both (``route24s.rst``, ``reports/signoff_route24s.txt``,
+       ``reports/signoff_revb_route24s.txt``, ``reports/release_route24s.txt``,
+       ``reports/release_revb_route24s.txt``)
      - +0.107 / met (extracted, ss)
      - 0
      - +0.032 (ff, port path)
      - 0
      - SIGNOFF PASS for ``ulrx``, 28 groups passed (29 with the release bars), and
-       for ``ulrx_revb``, 29; every own check passes, the clock tree on the corner
-       extraction included
+       for ``ulrx_revb``, 29 (30 with the release bars); every own check passes,
+       the clock tree on the corner extraction included (release 1.2)
      - 779,566 (cell area)
 
 Records:

@@ -1,7 +1,8 @@
 Release 1.0 run (route24m)
 ==========================
 
-Release 1.1's run is route24o (``route24o.rst``).
+Release 1.1's run is route24o (``route24o.rst``), and release 1.2's is route24s
+(``route24s.rst``).
 
 Route24m is the release run of both revisions. It was started as one
 ``make signoff`` in a clean clone of ``0f1be7e`` with an empty build folder, at

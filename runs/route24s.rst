@@ -110,6 +110,14 @@ setup at ss +0.107 ns and hold at ff +0.032 ns on revision A's paths
 passes on all eight chains and fails as it must on the broken copy of chain 5,
 and the lane proof of revision B proves 24 of 24 lanes.
 
+Revision B's release bars
+-------------------------
+
+``signoff run signoff/ulrx_revb.toml -j 12 --out build/signoff/ulrx_revb_release
+--release``, after revision B's recorded run and own checks, on the same build and
+alone on the machine: ``SIGNOFF PASS ulrx_revb: 30 passed``
+(``reports/release_revb_route24s.txt``). Route24s is the run of release 1.2.
+
 Hand-off and picture
 --------------------
 

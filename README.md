@@ -18,10 +18,9 @@ are in [doc/integration.rst](doc/integration.rst). Run records are in [runs/](ru
 
 ## Where it stands
 
-Run route24s meets every target of the specification on both revisions, the clock
-tree included on the corner extraction (`runs/route24s.rst`). Revision B's run with
-the release bars is under way; until it passes, release 1.1 stays the latest
-release. Route24s is the flow of `436a0f3` on a copy of route24r's
+Release 1.2 is signed off: run route24s met every target of the specification on
+both revisions, the clock tree included on the corner extraction
+(`runs/route24s.rst`). Route24s is the flow of `436a0f3` on a copy of route24r's
 build. Make rebuilt, by the content of their inputs, the clock split stage and
 everything after it; route24r (`3196ea0`) had rebuilt the two slew passes on a copy
 of route24q's build, and route24q was one `make signoff` of `b12c506` from a clean
@@ -42,8 +41,8 @@ from committed files, but no single run built it from an empty folder.
   0.083 ns of the register mean, and the SRAM address pins within 0.0380 ns at tt.
   `signoff/pending` is empty.
 - With the release bars, after the recorded runs on the same build:
-  `SIGNOFF PASS ulrx: 29 passed` (`runs/reports/release_route24s.txt`);
-  revision B's is under way.
+  `SIGNOFF PASS ulrx: 29 passed` and `SIGNOFF PASS ulrx_revb: 30 passed`
+  (`runs/reports/release_route24s.txt`, `runs/reports/release_revb_route24s.txt`).
 - `make handoff` on route24s's layouts built the views of both revisions and
   passed the models' corner check, and `doc/integration.rst` gives route24s's
   figures.
@@ -60,6 +59,12 @@ random runs. On release 1.1's layout the corner extraction put an SRAM clock pin
 corner on its own extraction (`3196ea0`, route24r: register skew 0.401 ns), and a
 clock split stage moves the early registers that share a leaf with the stall
 flop's useful-skew delay cell (`436a0f3`, route24s: 0.358 ns).
+
+## Release 1.2
+
+Release 1.2 describes the design and flow of commit `436a0f3`, built and signed
+off in run route24s. The release commit, tagged `release-1.2`, adds the records and
+documents of that run, none of which the build runs.
 
 ## Release 1.1
 
@@ -143,8 +148,8 @@ Closed:
   extracted wires, and a split stage then moves early registers that share a
   branch with a late useful-skew branch (`runs/clock_tree.rst`). Fill, the final
   views, the GDS and the extraction of each corner follow.
-- Revision A and revision B at SIGNOFF PASS on route24s, recorded, and revision A
-  with the release bars (`runs/route24s.rst`); before it, on route24o from one
+- Revision A and revision B at SIGNOFF PASS on route24s, recorded and with the
+  release bars (release 1.2, `runs/route24s.rst`); before it, on route24o from one
   clean `make signoff` (release 1.1, `runs/route24o.rst`).
 - Revision B's bench (STALL_THR 0 to 3 against a decoder in bursts, checked cycle by
   cycle), its mutants, and its trace match with revision A at STALL_THR 0. Its ECO
@@ -161,7 +166,6 @@ Closed:
 
 Open:
 
-- Revision B's run with the release bars on route24s is under way.
 - No single run has built route24s's layout from an empty build folder: route24q
   built to the end from one, route24r rebuilt its slew passes, and route24s its
   split stage and what follows, each by the content of its inputs.
