@@ -227,6 +227,10 @@ After
        and the hand-off of revision B
      - 15 min 45 s
      - exit 0
+   * - ``.ci/run`` with an empty ``HOME`` in a clean clone of ``2029521`` (release
+       1.2), 15 cores, with no other run
+     - 13 min 17 s
+     - exit 0
 
 In the parallel run ``ci-function`` took about 5.5 minutes and the flow chain
 (synthesis, global placement in 196 s, early sign-off) set the total until the

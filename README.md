@@ -46,8 +46,8 @@ from committed files, but no single run built it from an empty folder.
 - `make handoff` on route24s's layouts built the views of both revisions and
   passed the models' corner check, and `doc/integration.rst` gives route24s's
   figures.
-- `make ci` from a clean clone of `8b33997` with an empty `HOME`: exit 0 in 15
-  minutes 45 seconds, beside the release bars (`runs/ci_time.rst`).
+- `make ci` from a clean clone of the release commit `2029521` with an empty
+  `HOME`: exit 0 in 13 minutes 17 seconds (`runs/ci_time.rst`).
 
 Since release 1.1 the flow reads its clock-tree and SRAM pin-slew checks on the
 corner extraction of `flow/extract.tcl` (max rules at ss, nom at tt, min at ff,
@@ -158,9 +158,9 @@ Closed:
   layouts (15 files each), with the models' corner check passing for both modes
   of both revisions and its fault run failing, and the integration notes with
   route24s's figures (`flow/integration_figures.py build route24s`).
-- `make ci` in 15 minutes 45 seconds from a clean clone of `8b33997` with an
-  empty `HOME`, beside route24s's release bars and hand-off, exit 0, with revision
-  B's bench and trace match and the lane proof (`runs/ci_time.rst`). A change to `rtl/` that
+- `make ci` in 13 minutes 17 seconds from a clean clone of `2029521` (release 1.2)
+  with an empty `HOME`, exit 0, with revision B's bench and trace match and the
+  lane proof (`runs/ci_time.rst`). A change to `rtl/` that
   leaves `eco/revb.patch` unable to apply now fails `ci-function-revb` and
   `ci-trace-revb`.
 
