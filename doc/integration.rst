@@ -9,8 +9,10 @@ outline, the pins, the pin order, the supply pins and the clock tree, and differ
 one register field and the stall rule that it sets (last section).
 
 The figures below come from run route24s, release 1.2 (flow at ``436a0f3``), and
-for revision B from its ECO on route24s's final layout. Both revisions pass
-sign-off there. The hand-off SPEF and the clock-tree figures are read on the
+for revision B from its ECO on route24s's final layout. Both revisions pass the
+sign-off command there, but route24s was built on copies of earlier runs' build
+folders, so release 1.2 is not signed off until one clean ``make signoff`` builds
+it (the README's status). The hand-off SPEF and the clock-tree figures are read on the
 extraction of each corner with the kit's rules and via resistances (max at ss, nom
 at tt, min at ff). Release 1.1 (run route24o) had the same pins, outline and
 supplies, and its clock-tree figures were read on the flow's single rule file. The tables of insertion delay, port arcs, scan
@@ -459,5 +461,4 @@ With STALL_THR at 0 the two revisions behave alike at every port.
      - ``build/handoff/ulrx_revb``
 
 Software can tell the revisions apart by writing a nonzero STALL_THR and reading
-CTRL back. Revision B's layout comes from the ECO on route24s, and both revisions
-pass sign-off there.
+CTRL back. Revision B's layout comes from the ECO on route24s.

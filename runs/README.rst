@@ -304,8 +304,19 @@ are named in each row.
      - 0
      - SIGNOFF PASS for ``ulrx``, 28 groups passed (29 with the release bars), and
        for ``ulrx_revb``, 29 (30 with the release bars); every own check passes,
-       the clock tree on the corner extraction included (release 1.2)
+       the clock tree on the corner extraction included (release 1.2, built on
+       copies of earlier runs' build folders, so not signed off)
      - 779,566 (cell area)
+   * - route24t
+     - ``2d01710``, flow at ``4aec89f`` (release 1.2's flow)
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty
+       build folder at eight threads, under way (``route24t.rst``)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
 
 Records:
 
@@ -330,6 +341,8 @@ Records:
 * ``route24r.rst``: the trim on each corner's extraction, its figures on both
   levels, and where its 1 ps of register skew over the target comes from.
 * ``route24s.rst``: the clock split stage, and its figures.
+* ``route24t.rst``: release 1.2's design and flow in one ``make signoff`` from a
+  clean clone, and its stage outputs against route24s's.
 * ``reports/signoff_route24d.txt``, ``reports/signoff_route24e.txt``,
   ``reports/signoff_route24g.txt``, ``reports/signoff_route24g_e1.txt``,
   ``reports/signoff_revb_route24g_e1.txt``, ``reports/signoff_route24h.txt``,

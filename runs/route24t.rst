@@ -1,0 +1,48 @@
+Route24t: release 1.2 from a clean clone
+========================================
+
+Route24t is one ``make signoff SIGNOFF_ARGS=--record`` of ``4aec89f`` at eight
+threads in a clean clone with an empty build folder, started at 22:17 UTC on 28
+December. ``4aec89f`` holds the design and flow of release 1.2 (``436a0f3``); the
+commits after ``436a0f3`` change records and documents only. No build folder was
+copied and the run reads no database of another run. Route24s's layout, which the
+release describes, was built on copies of route24q's and route24r's build folders,
+so this run is the first to build that design and flow from the RTL to GDS in one
+``make signoff``.
+
+Progress
+--------
+
+Wall-clock seconds of each stage from the flow's stage log, at eight threads, with
+nothing else running beside it, against route24q, the last run from an empty
+build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Route24t
+     - Route24q
+   * - Synthesis and floorplan stages
+     - 153
+     - 144
+
+Stage outputs against route24s
+------------------------------
+
+Each stage output was compared after the stage with the file of the same name in
+route24s's build folder, once the stage had written it (``cmp``; netlists and text
+reports with the source paths and date lines taken out). Route24s's files up to
+the ECO round's antenna stage were written by route24q, those of the slew passes
+by route24r, and those from the split stage on by route24s. The comparison reads
+route24s's folder only and feeds nothing into the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Against route24s
+   * - ``1_synth.v``
+     - equal apart from the source paths in its attributes
+   * - ``2_1_floorplan.odb`` to ``2_6_scan.odb``
+     - equal byte for byte

@@ -18,14 +18,13 @@ are in [doc/integration.rst](doc/integration.rst). Run records are in [runs/](ru
 
 ## Where it stands
 
-Release 1.2 is signed off: run route24s met every target of the specification on
-both revisions, the clock tree included on the corner extraction
-(`runs/route24s.rst`). Route24s is the flow of `436a0f3` on a copy of route24r's
-build. Make rebuilt, by the content of their inputs, the clock split stage and
-everything after it; route24r (`3196ea0`) had rebuilt the two slew passes on a copy
-of route24q's build, and route24q was one `make signoff` of `b12c506` from a clean
-clone with an empty build folder. Every stage of route24s's layout therefore ran
-from committed files, but no single run built it from an empty folder.
+Release 1.2 is not signed off, because no `make signoff` from a clean checkout has
+built its layout. The figures in this README come from run route24s, whose
+stages ran from committed files but on copies of earlier runs' build folders
+(`runs/route24s.rst`). Run route24t, one `make signoff SIGNOFF_ARGS=--record` of
+`4aec89f` (the release's design and flow) from a clean clone with an empty build
+folder, is under way (`runs/route24t.rst`), and `signoff/pending` lists the item
+until it passes. On route24s:
 
 - `ulrx`: `SIGNOFF PASS ulrx: 28 passed`, recorded in `runs/signoff.csv`
   (`runs/reports/signoff_route24s.txt`); setup at ss +0.107 ns, hold at ff
@@ -39,7 +38,6 @@ from committed files, but no single run built it from an empty folder.
   (`runs/reports/own_checks_route24s.txt`). On the corner extraction register
   skew is 0.358 / 0.223 / 0.156 ns at ss / tt / ff, the SRAM clock pins are within
   0.083 ns of the register mean, and the SRAM address pins within 0.0380 ns at tt.
-  `signoff/pending` is empty.
 - With the release bars, after the recorded runs on the same build:
   `SIGNOFF PASS ulrx: 29 passed` and `SIGNOFF PASS ulrx_revb: 30 passed`
   (`runs/reports/release_route24s.txt`, `runs/reports/release_revb_route24s.txt`).
@@ -62,9 +60,10 @@ flop's useful-skew delay cell (`436a0f3`, route24s: 0.358 ns).
 
 ## Release 1.2
 
-Release 1.2 describes the design and flow of commit `436a0f3`, built and signed
-off in run route24s. The release commit, tagged `release-1.2`, adds the records and
-documents of that run, none of which the build runs.
+Release 1.2 describes the design and flow of commit `436a0f3`, built in run
+route24s. The release commit, tagged `release-1.2`, adds the records and documents
+of that run, none of which the build runs. It is not signed off, because no `make
+signoff` from a clean checkout has built its layout.
 
 ## Release 1.1
 
@@ -96,7 +95,8 @@ recorded and with the release bars, made on the same build (`runs/release.rst`).
 ## Targets and results
 
 Every figure comes from run route24s (flow at `436a0f3`) unless the row names
-another run.
+another run. Route24s was not one clean `make signoff`, so these figures stand
+until route24t gives its own.
 Timing rests on the SRAM's typical-only view, so SRAM paths are estimates.
 
 | Target | Specification | Revision A | Revision B | Source |
@@ -148,9 +148,9 @@ Closed:
   extracted wires, and a split stage then moves early registers that share a
   branch with a late useful-skew branch (`runs/clock_tree.rst`). Fill, the final
   views, the GDS and the extraction of each corner follow.
-- Revision A and revision B at SIGNOFF PASS on route24s, recorded and with the
-  release bars (release 1.2, `runs/route24s.rst`); before it, on route24o from one
-  clean `make signoff` (release 1.1, `runs/route24o.rst`).
+- Revision A and revision B at SIGNOFF PASS on route24o from one clean `make
+  signoff` (release 1.1, `runs/route24o.rst`), with the clock tree then read on the
+  flow's single rule file.
 - Revision B's bench (STALL_THR 0 to 3 against a decoder in bursts, checked cycle by
   cycle), its mutants, and its trace match with revision A at STALL_THR 0. Its ECO
   is built from the spare cells of revision A's placement (`runs/revb.rst`).
@@ -166,9 +166,11 @@ Closed:
 
 Open:
 
-- No single run has built route24s's layout from an empty build folder: route24q
-  built to the end from one, route24r rebuilt its slew passes, and route24s its
-  split stage and what follows, each by the content of its inputs.
+- Sign-off of release 1.2. Both levels pass the sign-off command on route24s,
+  recorded and with the release bars, and every own check passes there, but
+  route24s was built on copies of earlier runs' build folders. Route24t, the
+  clean `make signoff` of the same design and flow, is under way
+  (`runs/route24t.rst`).
 - The mean clk insertion delay at ss is 5.504 ns on the max extraction (the
   integration notes' table), which the chip's clock budget must allow for: the
   clock trim and the split stage balance the tree by making its early branches
@@ -205,7 +207,7 @@ review table:
 
 ## Runs
 
-The run table, from the first placement to route24s, is in
+The run table, from the first placement to route24t, is in
 [runs/README.rst](runs/README.rst), and each closure step has its record there:
 the clock tree, slew and the ECO stage, routing, revision B, the stall path, and CI
 time. Route24k, the run before route24m, signed off both levels with the flow
