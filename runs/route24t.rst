@@ -26,6 +26,21 @@ build folder.
    * - Synthesis and floorplan stages
      - 153
      - 144
+   * - Global placement
+     - 3,080
+     - 3,263
+   * - Stitch, spares, repair, detailed placement
+     - 62
+     - 64
+   * - Tree and its repair
+     - 282
+     - 354
+   * - Global route
+     - 2,982
+     - 3,277
+   * - Detailed route
+     - under way from 00:06 UTC
+     - 15,587
 
 Stage outputs against route24s
 ------------------------------
@@ -44,5 +59,14 @@ route24s's folder only and feeds nothing into the run.
      - Against route24s
    * - ``1_synth.v``
      - equal apart from the source paths in its attributes
-   * - ``2_1_floorplan.odb`` to ``2_6_scan.odb``
+   * - ``2_1_floorplan.odb`` to ``2_6_scan.odb``, ``3_1_global.odb`` to
+       ``3_place.odb``, ``4_1_tree.odb``, ``4_cts.odb``, scan chain list, cell
+       counts
      - equal byte for byte
+   * - ``5_1_grt.guide``
+     - equal byte for byte
+   * - ``5_1_grt.odb``
+     - not equal byte for byte (240 bytes longer, first difference in a count
+       stored after the module names); the DEF that OpenROAD writes from each is
+       equal byte for byte, and the stage logs are equal apart from the clone's
+       path
