@@ -39,8 +39,11 @@ build folder.
      - 2,982
      - 3,277
    * - Detailed route
-     - under way from 00:06 UTC
+     - 14,579
      - 15,587
+   * - ECO round
+     - under way from 04:09 UTC (extractions 66, 55 and 74)
+     - 7,446
 
 Stage outputs against route24s
 ------------------------------
@@ -70,3 +73,18 @@ route24s's folder only and feeds nothing into the run.
        stored after the module names); the DEF that OpenROAD writes from each is
        equal byte for byte, and the stage logs are equal apart from the clone's
        path
+   * - ``5_2_route.odb``
+     - equal byte for byte
+   * - ``5_3_eco1_max.spef``, ``5_3_eco1_nom.spef``, ``5_3_eco1_min.spef``
+     - equal apart from the date and path lines
+
+Not yet run
+-----------
+
+The ECO round, the two slew passes, the split stage, fill, the final views and
+GDS, both levels' sign-off and own checks, the release bars and the hand-off have
+not run yet. A stop of the machine ends the run; it is then taken up again by
+``make signoff SIGNOFF_ARGS=--record`` in the same clone, which skips each
+finished stage by the content of its inputs, as route24q was. Until both levels
+give SIGNOFF PASS and the own checks pass in this run, release 1.2 is not signed
+off, and the README's figures remain route24s's.
