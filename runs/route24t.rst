@@ -42,7 +42,8 @@ build folder.
      - 14,579
      - 15,587
    * - ECO round
-     - under way from 04:09 UTC (extractions 66, 55 and 74)
+     - extractions 66, 55 and 74, ECO 2,006, reroute 1,092; its antenna stage
+       under way from 05:05 UTC
      - 7,446
 
 Stage outputs against route24s
@@ -77,11 +78,13 @@ route24s's folder only and feeds nothing into the run.
      - equal byte for byte
    * - ``5_3_eco1_max.spef``, ``5_3_eco1_nom.spef``, ``5_3_eco1_min.spef``
      - equal apart from the date and path lines
+   * - ``5_3_eco1_route.odb``
+     - equal byte for byte
 
 Not yet run
 -----------
 
-The ECO round, the two slew passes, the split stage, fill, the final views and
+The ECO round's antenna stage, the two slew passes, the split stage, fill, the final views and
 GDS, both levels' sign-off and own checks, the release bars and the hand-off have
 not run yet. A stop of the machine ends the run; it is then taken up again by
 ``make signoff SIGNOFF_ARGS=--record`` in the same clone, which skips each
